@@ -1,0 +1,210 @@
+Alfalfa-KNN plan
+================
+
+Alfalfa-KNN is the ball-query and kNN unit of the lidar accelerator. It loads 32 query points, streams a pass of
+candidates past all of them at one candidate per cycle, and returns each query's neighbor list, packed with no
+empty slots and followed by an offset record. It is hardened on ASAP7 at 938 ps (1.066 GHz) in two levels: the
+top ``alfalfa_knn`` and the partition ``query_tile``, which the top places sixteen times as ``u_tile_0`` to
+``u_tile_15``. There are no memories. What is visible at the ports and registers is in the Alfalfa-KNN interface
+document; this plan is the specification of how the block is built.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty (setup, hold)
+     - use
+   * - main
+     - ``clk``
+     - 938 ps
+     - 28 ps, 8 ps
+     - every datapath register, both levels
+   * - fabric
+     - ``hclk``
+     - 2.5 ns
+     - 75 ps, 8 ps
+     - AHB-Lite registers only, asynchronous to ``clk``
+
+The sign-off modes are ``func`` (``scan_en`` held at 0) and ``shift`` (``scan_en`` held at 1, both clocks at
+10 ns). Both resets are synchronous at the pins and timed like the other inputs of their clock, so the block has
+no reset synchronizer. Every register has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one.
+
+* ``rst_n`` is sampled by the three stream handshake registers (``cand_ready``, ``query_ready``,
+  ``list_valid``) directly, and by one spine register that starts the reset pipeline. The pipeline has one more
+  register for each tile chain, and each tile registers its ``rst_n`` pin once more before it fans out. A tile's
+  registers therefore enter and leave reset three cycles after the port.
+* Every clock-gate enable includes the reset, so a gated register is cleared even while its function is idle.
+* The register block's ``clk`` side and its synchronizers use ``rst_n`` directly.
+* ``hresetn`` reaches every ``hclk`` register directly.
+
+Tile interface
+--------------
+
+A tile has two lanes (global lane ``2 * tile_id + lane``), a broadcast stage and a drain stage. Every tile port
+except ``stall``, ``rst_n`` and ``tile_id`` is registered inside the tile on the side where it enters or leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge (unmirrored)
+     - use
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - main clock
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - pipelined main reset, synchronous
+   * - ``tile_id``
+     - in
+     - 4
+     - west
+     - tied at the top
+   * - ``stall``
+     - in
+     - 1
+     - west
+     - global stall, to clock-gate enables only
+   * - ``bcast_in_kind``, ``bcast_in_data``
+     - in
+     - 3, 64
+     - west
+     - broadcast beat from the spine side
+   * - ``bcast_out_kind``, ``bcast_out_data``
+     - out
+     - 3, 64
+     - east
+     - broadcast beat to the next tile
+   * - ``drain_in_kind``, ``drain_in_tag``, ``drain_in_data``
+     - in
+     - 3, 7, 128
+     - east
+     - drain beat from the next tile, or the loop-back
+   * - ``drain_out_kind``, ``drain_out_tag``, ``drain_out_data``
+     - out
+     - 3, 7, 128
+     - west
+     - drain beat to the spine side
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - west
+     - two scan chains
+
+Broadcast beats
+~~~~~~~~~~~~~~~
+
+The kinds are in ``knn_pkg``. A beat of kind IDLE carries nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - data
+     - lane action
+   * - CONFIG (1)
+     - 33:0 radius squared, 38:34 ``k``, 40 mode
+     - load the pass configuration and clear the sorter
+   * - QUERY (2)
+     - 47:0 coordinates, 48 enable, 60:56 global lane number
+     - the lane whose number matches loads the query
+   * - CAND (3)
+     - the candidate beat as received
+     - compute the distance and insert
+   * - COUNT (4)
+     - 6:0 tag (0 or 1)
+     - a drain command, see below
+   * - OFFSET (5)
+     - 47:0 four 12-bit start offsets, 49:48 beat number ``j``
+     - tile ``t`` with ``t / 4 = j`` loads field ``t mod 4`` (bits ``12i+11:12i``) as its first lane's start
+   * - LIST (6)
+     - 6:0 list beat number
+     - a drain command, see below
+
+A tile's second lane starts at its first lane's start plus the first lane's count.
+
+Drain beats and the loop-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Drain commands go out on the broadcast chain like any beat. At the far end of a chain the top ties the last
+tile's ``drain_in_kind`` to its ``bcast_out_kind``, ``drain_in_tag`` to ``bcast_out_data[6:0]`` and
+``drain_in_data`` to zero, so the command turns round and comes back through the drain stages. Each tile passes
+kind and tag through its drain register and ORs its own window into the data:
+
+* COUNT with tag ``t``: lane ``L`` with ``L / 16 = t`` puts its count, zero-extended, into bits
+  ``8 (L mod 16) + 7 : 8 (L mod 16)``.
+* LIST with tag ``b``: for slot ``s``, the lane whose list holds position ``p = 8b + s`` puts that entry's index
+  into the slot. The lane with start ``O`` and count ``c`` holds positions ``O`` to ``O + c - 1``.
+
+A lane's count is the number of valid sorter entries in ball-query mode, and that number capped at ``k`` in kNN
+mode. A disabled lane has count 0. The drain register's clock gate opens only for COUNT and LIST beats and for
+the cycle that clears it, so the drain chain does not toggle while candidates stream.
+
+Tile timing contract
+~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted at edges where ``stall`` was low. At an edge where ``stall`` was high every tile register
+holds, so all tiles and the spine stay in step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - latency
+   * - ``bcast_in`` to ``bcast_out``
+     - 1 cycle
+   * - ``drain_in`` to ``drain_out``
+     - 1 cycle
+   * - CONFIG, QUERY or OFFSET in the broadcast register to the lane's register
+     - 1 cycle
+   * - CAND in the broadcast register to its insertion, seen by a COUNT or LIST on ``drain_in``
+     - ``LANE_DEPTH`` cycles (``knn_pkg``)
+   * - last OFFSET in the broadcast register to the first LIST on ``drain_in``
+     - at least ``OFFSET_GAP`` cycles (``knn_pkg``)
+
+Register block interface
+------------------------
+
+``knn_regs`` holds the AHB-Lite slave, the working, committed and holding sets, and both sides of the
+handshake. Its ``clk`` side gives the top the newest received set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir (from ``knn_regs``)
+     - width
+     - meaning
+   * - ``config_valid``
+     - out
+     - 1
+     - a set has arrived since ``rst_n``
+   * - ``config_mode``, ``config_k``, ``config_radius_sq``, ``config_pass_len``
+     - out
+     - 1, 5, 34, 17
+     - the newest received set, stable between arrivals
+   * - ``pass_busy``
+     - in
+     - 1
+     - a pass is in progress
+   * - ``pass_done``
+     - in
+     - 1
+     - one-cycle pulse when a pass ends
+
+The handshake is a four-phase request and acknowledge with two-register synchronizers behind the ``knn_sync``
+wrapper. The ``clk`` side captures the holding register in the cycle after its synchronized request rises, so
+the data is qualified by a synchronizer of the same domain. ``pass_done`` crosses as a toggle, ``pass_busy``
+and the ``clk`` reset flag as levels.
