@@ -208,3 +208,76 @@ The handshake is a four-phase request and acknowledge with two-register synchron
 wrapper. The ``clk`` side captures the holding register in the cycle after its synchronized request rises, so
 the data is qualified by a synchronizer of the same domain. ``pass_done`` crosses as a toggle, ``pass_busy``
 and the ``clk`` reset flag as levels.
+
+Tile port budgets
+-----------------
+
+Every chain hop runs from a register in one tile to a register in its neighbor, so the budgets split the period
+between the sending tile, the wire and the receiving tile. Delays count from the mean clock arrival at the tile's
+registers. The drain input gets the larger share inside the tile, because the window logic sits between
+``drain_in`` and the drain register, while a chain output is a register and at most a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (max)
+     - left inside the tile at 938 ps with 28 ps uncertainty
+     - what the outside path holds
+   * - ``bcast_in_*``, ``drain_in_*``
+     - input 300 ps
+     - 610 ps
+     - clock to output in the sending tile, its output buffer and about 80 um of wire
+   * - ``bcast_out_*``, ``drain_out_*``
+     - output 600 ps
+     - 310 ps
+     - the wire and the receiving tile's input path
+   * - ``stall``
+     - input 450 ps
+     - 460 ps
+     - the stall register's clock to output and up to 360 um of wire from the spine
+   * - ``rst_n``, ``tile_id``
+     - input 450 ps
+     - 460 ps
+     - the spine's reset pipeline register and its wire, or a tie cell
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 3 ns
+     - 7 ns at 10 ns
+     - scan wiring in the spine
+
+Every minimum delay is 0, so each tile meets hold at its own pins against a neighbor whose clock arrives with the
+mean. Scan enable is held by case analysis in both modes and has no budget.
+
+Stall budget
+------------
+
+The stall is the one single-cycle path that crosses the whole die. It leaves the spine's ``stall`` register and
+reaches only clock-gate enables inside the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - ``stall`` clock to output at SS
+     - 90
+   * - spine to the farthest tile pin, about 360 um on M6 and M7 with repeaters
+     - 210
+   * - tile pin to the clock-gate enables (one gate per sorter entry, about 40 a tile)
+     - 120
+   * - clock-gate setup at SS
+     - 57
+   * - clock gates sit earlier in the tile's tree than its registers
+     - 100
+   * - skew between tile clock pins
+     - 25
+   * - uncertainty and 5% OCV
+     - 70
+   * - total
+     - 672 of 938
+
+IR drop
+-------
+
+The 3% static drop per rail is shared between the levels, because their drops add: 1.0% inside the tile, from its
+M5 supply pins to its cells, and 2.0% in the top, from the M9 bumps to the tiles' M5 pins and the spine's rails.

@@ -22,8 +22,8 @@ package knn_pkg;
   localparam int DRAIN_W = 128;
 
   // tile timing contract, in unstalled cycles
-  localparam int LANE_DEPTH = 5;
-  localparam int OFFSET_GAP = 2;
+  localparam int LANE_DEPTH = 4;
+  localparam int OFFSET_GAP = 1;
 
   // broadcast and drain beat kinds
   localparam logic [KIND_W-1:0] KIND_IDLE = 3'd0;

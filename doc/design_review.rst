@@ -1,0 +1,131 @@
+Alfalfa-KNN design review
+=========================
+
+The plan was reviewed before design work started, by reading it against the requirements and working concrete
+cases through it. A second review of the plan added the cases R-14 to R-17. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
+are named by their plusargs in the testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A drain command for beat ``c`` returns from chain depths 1, 2 and 3 after 2, 4 and 6 cycles, so in a
+       three-tile chain the far tile's window for beat 4 lands in the same output beat as the near tile's window
+       for beat 8.
+     - serious
+     - The far end loops the broadcast output into the drain input, the command's tag travels back with the data,
+       each tile windows on the tag it receives, and the collector delays the two-tile chains by two cycles.
+     - ``test=ball``, ``test=knn``: uneven lane counts checked beat by beat
+   * - DR-2
+     - With the query skid buffer free, the next pass's first query is taken 35 cycles into the current pass, so
+       that pass measures about 8,400 cycles, and candidates held valid through drain see about 130 stall cycles.
+     - serious
+     - ``query_ready`` is low from the 32nd query beat to the pass's last list beat, candidates follow the 32nd
+       query beat, and back-pressure is counted from each pass's first candidate to its last.
+     - ``test=workload``: ``FIGURE pass_cycles`` and ``FIGURE cand_stall_cycles``
+   * - DR-3
+     - ``cand_valid`` drops for one cycle, the stall rises, and because the stall also froze the head's loading,
+       the head stays empty and the stall stays high.
+     - serious
+     - The stall freezes only what lies downstream of the broadcast head, never the intake or the head's loading.
+     - ``test=backpressure``: random ``cand_valid`` and ``query_valid`` gaps with a watchdog
+   * - DR-4
+     - With exclusive start offsets, a ball-query pass whose lists total ``8m + 3`` entries ends on a beat with
+       five zero slots, so the last query's count cannot be told.
+     - minor
+     - Record entry ``q`` is the inclusive prefix sum ``E_q``, so ``E_31`` is the total.
+     - ``test=ball``: a total that is not a multiple of 8, record checked against the model
+   * - DR-5
+     - A kNN pass after a ball-query pass with radius squared 10,000 would keep only points within 100.
+     - minor
+     - The radius is used in ball-query mode only.
+     - ``test=knn``: a kNN pass with a small radius in the registers
+   * - DR-6
+     - Software writes ``RADIUS_LO``, a pass starts before ``RADIUS_HI`` is written, and the pass runs with half of
+       each value. A sample during a handshake can also mix old and new bits.
+     - serious
+     - Writes change working registers only. ``COMMIT`` copies a complete set, the handshake sends it from a
+       holding register, and a pass takes the newest complete set at its start.
+     - ``test=commit``: commits racing a pass start, writes during a handshake
+   * - DR-7
+     - ``rst_n`` alone returns the ``clk`` copy of the configuration to its defaults while the registers still read
+       the set values, and the next pass runs with the defaults.
+     - serious
+     - When either domain leaves reset the committed set is sent again, and ``query_ready`` stays low until the
+       ``clk`` side holds a set received since its own reset.
+     - ``test=reset_main``: ``rst_n`` alone after configuration and in mid-pass, then a pass against the model
+   * - DR-8
+     - With reset synchronizers, a write in the second ``hclk`` cycle after ``hresetn`` is lost, and ``rst_n``
+       falling mid-stream accepts up to three beats in reset.
+     - serious
+     - Both resets are synchronous at the pins with port budgets, and no synchronizer is built. The edge that
+       first samples ``rst_n`` low clears every ready and valid output.
+     - ``test=reset_main``, ``test=reset_fabric``: an access in the first cycle after each reset, ``rst_n`` in each
+       cycle of a stream transfer
+   * - DR-9
+     - ``rst_n`` arrives mid-pass with the per-entry sorter gates closed, so entries and counts keep the old pass's
+       values.
+     - serious
+     - Every clock-gate enable includes the reset.
+     - ``test=reset_main``: reset in mid-pass, then a pass with fewer kept entries; the four-state reset simulation
+   * - DR-10
+     - At 2,900 um2 of synthesized cells a 4,990 um2 outline reaches 67 to 77% after the scan swap and repair,
+       against 58%.
+     - serious
+     - Utilization is measured on placed cells after clock tree synthesis and repair, and the outline is sized
+       from a trial tile taken that far.
+     - the tile layout runs and the floorplan check
+   * - DR-11
+     - A keep-out centered in a 52 um slot leaves 22 um of plain space on each side, against the 12 um limit.
+     - serious
+     - The spine spans slots (2,0) and (2,1), and its logic fills the space around the keep-out.
+     - the floorplan check, which measures every plain gap
+   * - DR-12
+     - With 25 ps between tile clock pins and 40 ps inside a tile, a chain hop needs about 93 ps of hold at FF and
+       about 770 hold buffers a tile.
+     - minor
+     - 10 ps between neighbors on a chain, balanced port registers in the tile, and the rest of the hold repair
+       budgeted in the tile's area.
+     - flat timing of the chain hops at FF
+   * - DR-13
+     - The cycle table left out the configuration beat, and priming the candidate skid buffer during the query
+       load would cost back-pressure cycles.
+     - minor
+     - Candidates follow the 32nd query beat, and the specification counts every stage in ``L``.
+     - ``test=workload``: ``FIGURE pass_cycles`` against the exact formula
+   * - R-14
+     - The plan's port table called both resets asynchronous. A constraint writer who follows it puts a false path
+       on them, sign-off is clean with the reset paths untimed, and in silicon the pass controller's state bits
+       can leave reset in different cycles.
+     - serious
+     - ``rst_n`` is timed on ``clk`` (input 420 ps) and ``hresetn`` on ``hclk`` (input 1.1 ns) in ``func``, with no
+       false path from either.
+     - both levels' early sign-off (``sdc`` and ``constrained``), and ``test=reset_main``, ``test=reset_fabric``
+   * - R-15
+     - ``hresetn`` alone clears the holding set while the ``clk`` side captures it, so some bits are captured old
+       and some cleared, and a torn ``PASS_LEN`` can hang the next pass.
+     - serious
+     - The holding register is never reset and is loaded only while the handshake is idle. ``hresetn`` clears the
+       request and leaves the data stable.
+     - ``test=reset_fabric``: ``hresetn`` in each cycle of a handshake
+   * - R-16
+     - After ``rst_n`` alone the ``hclk`` side sends the working registers, which hold an uncommitted
+       ``RADIUS_LO`` write, so the next ball-query pass uses a radius that nobody committed.
+     - serious
+     - The committed set is kept apart from the working registers and is what is sent after ``rst_n``. Only
+       ``hresetn`` returns it to its reset values.
+     - ``test=reset_main``: an uncommitted write, then ``rst_n`` alone and a pass against the model
+   * - R-17
+     - A commit during a handshake has nowhere to keep its copy. Copied late it mixes a newer ``RADIUS_LO`` with
+       the old ``RADIUS_HI``. Copied at once it overwrites the holding set while the first send is in flight.
+     - serious
+     - Every commit copies into the committed set at once, the holding register is loaded from it only when the
+       handshake is idle, and a new send starts if a commit arrived meanwhile.
+     - ``test=commit``: a commit and a ``RADIUS_LO`` write during a handshake

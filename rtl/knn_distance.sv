@@ -1,0 +1,126 @@
+// Squared distance pipeline of one lane
+//
+// Three registered stages turn a candidate into its exact squared distance to the
+// lane's query: absolute coordinate differences, the three squares, and their sum.
+// The candidate index and a valid bit travel with the data. Each stage has its own
+// clock gate, so the data registers only toggle behind a valid candidate.
+
+module knn_distance
+  import knn_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   scan_en,
+  input  logic                   reset,
+  input  logic                   stall,
+  input  logic                   cand_valid,
+  input  logic [BCAST_W-1:0]     cand_data,
+  input  logic [3*COORD_W-1:0]   query,
+  output logic                   distance_valid,
+  output logic [DIST_W-1:0]      distance,
+  output logic [INDEX_W-1:0]     distance_index
+);
+
+  localparam int SQUARE_W = 2 * COORD_W;
+
+  logic valid_clock;
+  logic delta_clock;
+  logic square_clock;
+  logic sum_clock;
+
+  logic delta_valid;
+  logic square_valid;
+
+  logic [COORD_W-1:0]  delta_next [3];
+  logic [COORD_W-1:0]  delta [3];
+  logic [INDEX_W-1:0]  delta_index;
+  logic [SQUARE_W-3:0] quarter_next [3];
+  logic [SQUARE_W-3:0] square_quarter [3];
+  logic                square_odd [3];
+  logic [SQUARE_W-1:0] square [3];
+  logic [INDEX_W-1:0]  square_index;
+
+  // clock gates
+  knn_clock_gate u_valid_gate (
+    .clk(clk),
+    .enable(reset | ~stall),
+    .scan_enable(scan_en),
+    .gated_clock(valid_clock)
+  );
+
+  knn_clock_gate #(.DRIVE(2)) u_delta_gate (
+    .clk(clk),
+    .enable(reset | (~stall & cand_valid)),
+    .scan_enable(scan_en),
+    .gated_clock(delta_clock)
+  );
+
+  knn_clock_gate #(.DRIVE(3)) u_square_gate (
+    .clk(clk),
+    .enable(reset | (~stall & delta_valid)),
+    .scan_enable(scan_en),
+    .gated_clock(square_clock)
+  );
+
+  knn_clock_gate #(.DRIVE(2)) u_sum_gate (
+    .clk(clk),
+    .enable(reset | (~stall & square_valid)),
+    .scan_enable(scan_en),
+    .gated_clock(sum_clock)
+  );
+
+  // valid chain
+  always_ff @(posedge valid_clock) begin
+    delta_valid <= ~reset & cand_valid;
+    square_valid <= ~reset & delta_valid;
+    distance_valid <= ~reset & square_valid;
+  end
+
+  // absolute differences, both directions in parallel
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    logic signed [COORD_W:0] candidate_coord;
+    logic signed [COORD_W:0] query_coord;
+    logic signed [COORD_W:0] forward;
+    logic [COORD_W-1:0] backward;
+
+    assign candidate_coord = {cand_data[axis*COORD_W + COORD_W-1], cand_data[axis*COORD_W +: COORD_W]};
+    assign query_coord = {query[axis*COORD_W + COORD_W-1], query[axis*COORD_W +: COORD_W]};
+    assign forward = candidate_coord - query_coord;
+    assign backward = COORD_W'(query_coord - candidate_coord);
+    assign delta_next[axis] = forward[COORD_W] ? backward : forward[COORD_W-1:0];
+  end
+
+  always_ff @(posedge delta_clock) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      delta[axis] <= delta_next[axis];
+    end
+    delta_index <= cand_data[3*COORD_W +: INDEX_W];
+  end
+
+  // squares
+  for (genvar axis = 0; axis < 3; axis++) begin : g_square
+    logic [SQUARE_W-1:0] wide;
+
+    assign wide = SQUARE_W'(delta[axis]);
+    assign quarter_next[axis] = (SQUARE_W-2)'((wide * wide) >> 2);
+  end
+
+  // bit 1 of a square is always zero, so it gets no register
+  always_ff @(posedge square_clock) begin
+    for (int axis = 0; axis < 3; axis++) begin
+      square_quarter[axis] <= quarter_next[axis];
+      square_odd[axis] <= delta[axis][0];
+    end
+    square_index <= delta_index;
+  end
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_square_word
+    assign square[axis] = {square_quarter[axis], 1'b0, square_odd[axis]};
+  end
+
+  // sum
+  always_ff @(posedge sum_clock) begin
+    distance <= DIST_W'(square[0]) + DIST_W'(square[1]) + DIST_W'(square[2]);
+    distance_index <= square_index;
+  end
+
+endmodule

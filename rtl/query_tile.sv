@@ -1,0 +1,165 @@
+// Query tile: two search lanes between a broadcast stage and a drain stage
+//
+// The broadcast register feeds both lanes and the next tile. Drain commands come back
+// on drain_in, and the drain register passes their kind and tag on while both lanes
+// OR their windows into the data. Every register except the reset stage sits behind
+// a clock gate, and stall only reaches the gate enables.
+
+module query_tile
+  import knn_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [3:0]           tile_id,
+  input  logic                 stall,
+  input  logic [KIND_W-1:0]    bcast_in_kind,
+  input  logic [BCAST_W-1:0]   bcast_in_data,
+  output logic [KIND_W-1:0]    bcast_out_kind,
+  output logic [BCAST_W-1:0]   bcast_out_data,
+  input  logic [KIND_W-1:0]    drain_in_kind,
+  input  logic [TAG_W-1:0]     drain_in_tag,
+  input  logic [DRAIN_W-1:0]   drain_in_data,
+  output logic [KIND_W-1:0]    drain_out_kind,
+  output logic [TAG_W-1:0]     drain_out_tag,
+  output logic [DRAIN_W-1:0]   drain_out_data,
+  input  logic                 scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]           scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]           scan_out
+);
+
+  localparam int OFFSET_BEAT = 4 * OFFSET_W;
+  localparam int K_FIELD = DIST_W;
+  localparam int MODE_BIT = 40;
+  localparam logic [KIND_W-1:0] DRAIN_KIND_BITS = KIND_COUNT | KIND_LIST;
+
+  logic reset;
+  logic bcast_kind_clock;
+  logic bcast_data_clock;
+  logic config_clock;
+  logic start_clock;
+  logic drain_clock;
+
+  logic offset_beat;
+  logic [OFFSET_W-1:0]  offset_field;
+  logic [DIST_W-1:0]    radius_sq;
+  logic [K_W-1:0]       k;
+  logic                 mode;
+  logic drain_command;
+  logic drain_busy;
+
+  logic [OFFSET_W-1:0]  lane_start [LANES_PER_TILE];
+  logic [COUNT_W-1:0]   lane_count [LANES_PER_TILE];
+  logic [DRAIN_W-1:0]   lane_window [LANES_PER_TILE];
+
+  // the layout flow replaces the flops by scan flops and stitches both chains
+  assign scan_out = '0;
+
+  // reset stage, ungated
+  always_ff @(posedge clk) begin
+    reset <= ~rst_n;
+  end
+
+  // broadcast stage
+  knn_clock_gate u_bcast_kind_gate (
+    .clk(clk),
+    .enable(reset | ~stall),
+    .scan_enable(scan_en),
+    .gated_clock(bcast_kind_clock)
+  );
+
+  knn_clock_gate #(.DRIVE(4)) u_bcast_data_gate (
+    .clk(clk),
+    .enable(reset | (~stall & (bcast_in_kind != KIND_IDLE))),
+    .scan_enable(scan_en),
+    .gated_clock(bcast_data_clock)
+  );
+
+  always_ff @(posedge bcast_kind_clock) begin
+    bcast_out_kind <= reset ? KIND_IDLE : bcast_in_kind;
+  end
+
+  always_ff @(posedge bcast_data_clock) begin
+    bcast_out_data <= bcast_in_data;
+  end
+
+  // pass configuration, shared by both lanes
+  knn_clock_gate u_config_gate (
+    .clk(clk),
+    .enable(reset | (~stall & (bcast_out_kind == KIND_CONFIG))),
+    .scan_enable(scan_en),
+    .gated_clock(config_clock)
+  );
+
+  always_ff @(posedge config_clock) begin
+    radius_sq <= bcast_out_data[DIST_W-1:0];
+    k <= bcast_out_data[K_FIELD +: K_W];
+    mode <= bcast_out_data[MODE_BIT];
+  end
+
+  // start offsets; the counts are final before the offsets arrive, so the second start is registered too
+  assign offset_beat = (bcast_out_kind == KIND_OFFSET) & (bcast_out_data[OFFSET_BEAT +: 2] == tile_id[3:2]);
+  assign offset_field = bcast_out_data[OFFSET_W * tile_id[1:0] +: OFFSET_W];
+
+  knn_clock_gate u_start_gate (
+    .clk(clk),
+    .enable(reset | (~stall & offset_beat)),
+    .scan_enable(scan_en),
+    .gated_clock(start_clock)
+  );
+
+  always_ff @(posedge start_clock) begin
+    lane_start[0] <= offset_field;
+    lane_start[1] <= offset_field + OFFSET_W'(lane_count[0]);
+  end
+
+  // lanes
+  for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
+    knn_lane u_lane (
+      .clk(clk),
+      .scan_en(scan_en),
+      .reset(reset),
+      .stall(stall),
+      .lane_number({tile_id, 1'(lane)}),
+      .bcast_kind(bcast_out_kind),
+      .bcast_data(bcast_out_data),
+      .mode(mode),
+      .k(k),
+      .radius_sq(radius_sq),
+      .start(lane_start[lane]),
+      .drain_kind(drain_in_kind),
+      .drain_tag(drain_in_tag),
+      .count(lane_count[lane]),
+      .window(lane_window[lane])
+    );
+  end
+
+  // drain stage, open only for drain commands and the cycle that clears it
+  assign drain_command = (drain_in_kind == KIND_COUNT) | (drain_in_kind == KIND_LIST);
+  assign drain_busy = (drain_out_kind == KIND_COUNT) | (drain_out_kind == KIND_LIST);
+
+  knn_clock_gate #(.DRIVE(4)) u_drain_gate (
+    .clk(clk),
+    .enable(reset | (~stall & (drain_command | drain_busy))),
+    .scan_enable(scan_en),
+    .gated_clock(drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
+    drain_out_tag <= drain_in_tag;
+    drain_out_data <= drain_in_data | lane_window[0] | lane_window[1];
+  end
+
+  // kind bits that no drain command sets are tied off rather than registered
+  for (genvar b = 0; b < KIND_W; b++) begin : g_drain_kind
+    if (DRAIN_KIND_BITS[b]) begin : g_register
+      always_ff @(posedge drain_clock) begin
+        drain_out_kind[b] <= ~reset & drain_command & drain_in_kind[b];
+      end
+    end else begin : g_tie
+      assign drain_out_kind[b] = 1'b0;
+    end
+  end
+
+endmodule

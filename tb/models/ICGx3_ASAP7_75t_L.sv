@@ -1,0 +1,21 @@
+// Simulation model of the kit cell ICGx3_ASAP7_75t_L
+
+module ICGx3_ASAP7_75t_L (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latch;
+
+  // enable latch, transparent while CLK is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
