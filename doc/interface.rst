@@ -231,9 +231,9 @@ query beat with no gap, and ``list_ready`` held high, a pass takes exactly
 
 ``pass_cycles = 32 + PASS_LEN + ceil(T / 8) + 4 + L``
 
-where ``L`` is the block's fixed pipeline latency, 40 cycles at most (the exact value is given in the plan). The
-requirement is ``pass_cycles < 4186 + 4k`` for 32 queries and 4,096 candidates, which at ``k`` = ``K`` = 16 and a
-full ``T`` of 512 allows ``L`` up to 53. Gaps in the candidate stream and cycles with ``list_ready`` low add to
+where ``L`` = 27 is the block's fixed pipeline latency. The requirement is ``pass_cycles < 4186 + 4k`` for 32
+queries and 4,096 candidates, which at ``k`` = ``K`` = 16 and a full ``T`` of 512 allows ``L`` up to 53, so a full
+pass takes 4,223 cycles against a limit of 4,249. Gaps in the candidate stream and cycles with ``list_ready`` low add to
 the pass one for one, or less.
 
 Registers

@@ -281,3 +281,51 @@ IR drop
 
 The 3% static drop per rail is shared between the levels, because their drops add: 1.0% inside the tile, from its
 M5 supply pins to its cells, and 2.0% in the top, from the M9 bumps to the tiles' M5 pins and the spine's rails.
+
+Pass latency
+------------
+
+A pass takes ``32 + PASS_LEN + ceil(T / 8) + 4 + L`` cycles with back-to-back streams and ``list_ready`` high
+(the interface document's pass length). ``L`` is 27, counted from the edge that accepts the last candidate to the
+edge that loads the first list beat into the output register. The first list beat's own transfer is counted in
+``ceil(T / 8)``. With ``T`` = 0 the first record beat takes that place, so ``L`` does not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - total
+   * - intake port register to skid stage
+     - 1
+     - 1
+   * - skid stage to the broadcast head (last CAND in the head)
+     - 1
+     - 2
+   * - last CAND to COUNT tag 0 in the head (``LANE_DEPTH`` = 4, three IDLE beats)
+     - 4
+     - 6
+   * - COUNT tag 0 out and back over a three-tile chain into the count registers
+     - 7
+     - 13
+   * - prefix sums of the first count group into the offset register
+     - 1
+     - 14
+   * - OFFSET beat 0 into the head
+     - 1
+     - 15
+   * - OFFSET beats 1 to 3
+     - 3
+     - 18
+   * - ``OFFSET_GAP`` = 1, LIST beat 0 into the head
+     - 1
+     - 19
+   * - LIST beat 0 out and back into the collector register
+     - 7
+     - 26
+   * - list output register
+     - 1
+     - 27
+
+At ``K`` = 16, ``k`` = 16 and 4,096 candidates a full pass (``T`` = 512) takes 4,223 cycles, 26 under the
+requirement's 4,249. The configuration beat and the two intake stages overlap the query load, so they add nothing.

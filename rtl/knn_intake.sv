@@ -67,7 +67,7 @@ module knn_intake
       cand_ready <= 1'b0;
     end else begin
       if (query_ready) begin
-        query_ready <= config_valid && !(query_valid && query_final);
+        query_ready <= !(query_valid && query_final);
       end else begin
         query_ready <= config_valid && (idle || pass_end);
       end
