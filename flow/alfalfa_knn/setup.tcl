@@ -1,0 +1,45 @@
+# Alfalfa-KNN top: views, netlist and constraints
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(TOP_RESULTS)
+file mkdir $results
+set_thread_count $::env(TOP_THREADS)
+
+# technology and cells
+if {[info exists start_db]} {
+  read_db $start_db
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavor {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  read_lef $::env(TILE_LEF)
+}
+
+# slow and fast corners, tile last
+define_corners ss ff
+foreach {corner kit_corner tile_library} [list ss SS $::env(TILE_LIB_SLOW) ff FF $::env(TILE_LIB_FAST)] {
+  foreach flavor {LVT SLVT} {
+    foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${kit_corner}_nldm_2*.lib*]] {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_liberty -corner $corner $tile_library
+}
+
+# netlist
+if {![info exists start_db]} {
+  read_verilog $::env(TOP_NETLIST)
+  link_design alfalfa_knn
+}
+
+read_sdc $::env(TOP_SDC)
+
+# wire parasitics
+source $platform/setRC.tcl
+# The kit's wire values leave the two supply layers without resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# cells kept out of repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*}
