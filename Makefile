@@ -1,0 +1,235 @@
+# Alfalfa-KNN: synthesis, layout, views and sign-off of both levels
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+THREADS ?= 6
+BUILD := build
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LIBS := $(KIT)/lib/NLDM
+kit_libs = $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+    $(foreach vt,LVT SLVT,$(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+        $(KIT_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+        $(KIT_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+        $(KIT_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS := $(call kit_libs,FF)
+SDC_HELPER_DIR := /opt/signoff
+
+include tools/tools.mk
+
+# content stamps
+# A stamp holds the hash of a stage's inputs and the text given to it (settings, tool versions), and is
+# rewritten only when that hash changes. Stages depend on stamps, so they rerun when the content of an
+# input changes and never for its date alone.
+.PHONY: FORCE
+FORCE:
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Runs a step with its log in LOG, and shows the log's end if the step fails.
+logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
+
+.PHONY: all signoff ci clean
+all: query_tile alfalfa_knn
+signoff: signoff-query_tile signoff-alfalfa_knn
+ci: ci-tile
+
+# query tile
+QT ?= $(BUILD)/query_tile
+QT_FLOW := flow/query_tile
+QT_LIB_TCL := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/report.tcl
+QT_SETUP := $(QT_FLOW)/setup.tcl $(QT_LIB_TCL)
+QUERY_TILE_RTL ?= rtl/knn_pkg.sv rtl/knn_clock_gate.sv rtl/knn_distance.sv rtl/knn_sorter.sv \
+    rtl/knn_drain_window.sv rtl/knn_lane.sv rtl/query_tile.sv
+QUERY_TILE_FUNC_SDC := constraints/query_tile.func.sdc
+QUERY_TILE_SHIFT_SDC := constraints/query_tile.shift.sdc
+QT_STAMP_TEXT = $(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(KIT) $(FLOW_TILE_CELL_AREA)
+
+# views of the placed and routed tile, for the top level
+QUERY_TILE_VIEWS := $(QT)/views
+QUERY_TILE_LEF := $(QUERY_TILE_VIEWS)/query_tile.lef
+QUERY_TILE_GDS := $(QUERY_TILE_VIEWS)/query_tile.gds
+QUERY_TILE_NETLIST := $(QUERY_TILE_VIEWS)/query_tile.v
+QUERY_TILE_DEF := $(QUERY_TILE_VIEWS)/query_tile.def
+QUERY_TILE_LIB_SLOW := $(QUERY_TILE_VIEWS)/query_tile_ss.lib
+QUERY_TILE_LIB_TYPICAL := $(QUERY_TILE_VIEWS)/query_tile_tt.lib
+QUERY_TILE_LIB_FAST := $(QUERY_TILE_VIEWS)/query_tile_ff.lib
+QUERY_TILE_SCAN_CHAINS := $(QT)/scan_chains.txt
+QUERY_TILE_VIEW_FILES := $(QUERY_TILE_LEF) $(QUERY_TILE_GDS) $(QUERY_TILE_NETLIST) $(QUERY_TILE_DEF) \
+    $(QUERY_TILE_LIB_SLOW) $(QUERY_TILE_LIB_TYPICAL) $(QUERY_TILE_LIB_FAST)
+
+$(QT)/%: export FLOW_PLATFORM := $(KIT)
+$(QT)/%: export FLOW_BUILD := $(QT)
+$(QT)/%: export FLOW_THREADS := $(THREADS)
+$(QT)/%: export FLOW_LIBS_SLOW := $(SLOW_LIBS)
+$(QT)/%: export FLOW_LIBS_TYPICAL := $(TYPICAL_LIBS)
+$(QT)/%: export FLOW_LIBS_FAST := $(FAST_LIBS)
+$(QT)/%: export FLOW_SDC := $(QUERY_TILE_FUNC_SDC)
+$(QT)/%: export FLOW_SHIFT_SDC := $(QUERY_TILE_SHIFT_SDC)
+$(QT)/%: export FLOW_TILE_CELL_AREA := $(FLOW_TILE_CELL_AREA)
+
+.PHONY: query_tile query_tile-synth query_tile-floorplan query_tile-scan query_tile-global_place \
+    query_tile-place query_tile-cts query_tile-route query_tile-final query_tile-check query_tile-equiv \
+    query_tile-early query_tile-eco ci-tile signoff-query_tile check-cases
+query_tile: $(QUERY_TILE_VIEW_FILES)
+query_tile-synth: $(QT)/synth/query_tile.v
+query_tile-floorplan: $(QT)/1_floorplan.odb
+query_tile-scan: $(QT)/2_scan.odb
+query_tile-global_place: $(QT)/3_global_place.odb
+query_tile-place: $(QT)/4_place.odb
+query_tile-cts: $(QT)/5_cts.odb
+query_tile-route: $(QT)/6_route.odb
+query_tile-final: $(QT)/7_final.odb
+query_tile-eco: $(QT)/8_eco.odb
+query_tile-check: $(QT)/check/passed
+query_tile-equiv: $(QT)/equiv/passed
+query_tile-early: $(QT)/early/passed
+
+# CI: the tile through placement, held to its floorplan and scan targets, proved equal to the RTL, and
+# its constraints judged early by sign-off
+ci-tile: query_tile-check query_tile-equiv query_tile-early check-cases
+
+# synthesis
+$(QT)/synth.stamp: $(QUERY_TILE_RTL) $(QUERY_TILE_FUNC_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))
+$(QT)/synth/query_tile.v: $(QT)/synth.stamp
+	rm -rf $(@D)
+	$(SYNTH_RUN) query_tile $(@D) $(QUERY_TILE_FUNC_SDC) $(SDC_HELPER_DIR) $(SLOW_LIBS) -- $(QUERY_TILE_RTL) \
+	    $(call logged,$(QT)/synth.log)
+	grep -h -E '^(cells|registers|area|worst|total|logic)' $(@D)/results.rpt
+
+# floorplan, pins, taps and supply grid
+$(QT)/1_floorplan.stamp: $(QT)/synth/query_tile.v $(QT_FLOW)/floorplan.tcl $(QT_FLOW)/pdn.tcl $(QT_SETUP) \
+    $(QUERY_TILE_FUNC_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/1_floorplan.odb: $(QT)/1_floorplan.stamp
+	FLOW_NETLIST=$(QT)/synth/query_tile.v FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/floorplan.tcl \
+	    $(call logged,$(QT)/1_floorplan.log)
+
+# scan swap
+$(QT)/2_scan.stamp: $(QT)/1_floorplan.odb $(QT_FLOW)/scan.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/2_scan.odb: $(QT)/2_scan.stamp
+	FLOW_IN=$(QT)/1_floorplan.odb FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/scan.tcl $(call logged,$(QT)/2_scan.log)
+
+# global placement and scan stitching
+$(QT)/3_global_place.stamp: $(QT)/2_scan.odb $(QT_FLOW)/global_place.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/3_global_place.odb $(QUERY_TILE_SCAN_CHAINS) &: $(QT)/3_global_place.stamp
+	FLOW_IN=$(QT)/2_scan.odb FLOW_OUT=$(QT)/3_global_place.odb $(PNR_RUN) $(QT_FLOW)/global_place.tcl \
+	    $(call logged,$(QT)/3_global_place.log)
+
+# placement repair and legalization
+$(QT)/4_place.stamp: $(QT)/3_global_place.odb $(QT_FLOW)/place.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/4_place.odb $(QT)/4_place.def $(QT)/4_place.v &: $(QT)/4_place.stamp
+	FLOW_IN=$(QT)/3_global_place.odb FLOW_OUT=$(QT)/4_place.odb FLOW_DEF=$(QT)/4_place.def \
+	    FLOW_VERILOG=$(QT)/4_place.v $(PNR_RUN) $(QT_FLOW)/place.tcl $(call logged,$(QT)/4_place.log)
+	head -n 1 $(QT)/reports/place.rpt
+
+# clock tree and its timing repair
+$(QT)/5_cts.stamp: $(QT)/4_place.odb $(QT_FLOW)/cts.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) \
+    $(QUERY_TILE_SHIFT_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/5_cts.odb: $(QT)/5_cts.stamp
+	FLOW_IN=$(QT)/4_place.odb FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/cts.tcl $(call logged,$(QT)/5_cts.log)
+	head -n 1 $(QT)/reports/cts.rpt
+
+# routing
+$(QT)/6_route.stamp: $(QT)/5_cts.odb $(QT_FLOW)/route.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/6_route.odb: $(QT)/6_route.stamp
+	FLOW_IN=$(QT)/5_cts.odb FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/route.tcl $(call logged,$(QT)/6_route.log)
+	head -n 1 $(QT)/reports/route.rpt
+
+# fill, final database and the tile's views
+$(QT)/7_final.stamp: $(QT)/6_route.odb $(QT_FLOW)/views.tcl $(QT_FLOW)/timing_view.tcl $(QT_SETUP) \
+    $(QUERY_TILE_FUNC_SDC) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT) $(TYPICAL_LIBS))
+$(QT)/7_final.odb $(QUERY_TILE_VIEW_FILES) &: $(QT)/7_final.stamp
+	mkdir -p $(QUERY_TILE_VIEWS)
+	FLOW_IN=$(QT)/6_route.odb FLOW_OUT=$(QT)/7_final.odb FLOW_VIEWS=$(QUERY_TILE_VIEWS) \
+	    $(PNR_RUN) $(QT_FLOW)/views.tcl $(call logged,$(QT)/7_final.log)
+	FLOW_IN=$(QT)/7_final.odb FLOW_VIEWS=$(QUERY_TILE_VIEWS) FLOW_VIEW_CORNER=ss FLOW_VIEW_LIBS="$(SLOW_LIBS)" \
+	    $(PNR_RUN) $(QT_FLOW)/timing_view.tcl $(call logged,$(QT)/view_ss.log)
+	FLOW_IN=$(QT)/7_final.odb FLOW_VIEWS=$(QUERY_TILE_VIEWS) FLOW_VIEW_CORNER=tt FLOW_VIEW_LIBS="$(TYPICAL_LIBS)" \
+	    $(PNR_RUN) $(QT_FLOW)/timing_view.tcl $(call logged,$(QT)/view_tt.log)
+	FLOW_IN=$(QT)/7_final.odb FLOW_VIEWS=$(QUERY_TILE_VIEWS) FLOW_VIEW_CORNER=ff FLOW_VIEW_LIBS="$(FAST_LIBS)" \
+	    $(PNR_RUN) $(QT_FLOW)/timing_view.tcl $(call logged,$(QT)/view_ff.log)
+
+# ECO round on the final database: make query_tile-eco QUERY_TILE_ECO=eco/NAME.tcl
+QUERY_TILE_ECO ?=
+$(QT)/eco.stamp: $(QT)/7_final.odb $(QT_FLOW)/eco.tcl $(QT_SETUP) $(QUERY_TILE_ECO) FORCE
+	@test -n "$(QUERY_TILE_ECO)" || { echo "query_tile-eco needs QUERY_TILE_ECO"; exit 1; }
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/8_eco.odb: $(QT)/eco.stamp
+	FLOW_IN=$(QT)/7_final.odb FLOW_OUT=$@ FLOW_ECO=$(QUERY_TILE_ECO) $(PNR_RUN) $(QT_FLOW)/eco.tcl \
+	    $(call logged,$(QT)/8_eco.log)
+	head -n 1 $(QT)/reports/eco.rpt
+
+# floorplan and scan targets
+$(QT)/check.stamp: $(QT)/4_place.odb $(QUERY_TILE_SCAN_CHAINS) flow/check/floorplan.tcl \
+    flow/check/query_tile.targets $(QT_SETUP) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/check/passed: $(QT)/check.stamp
+	mkdir -p $(@D)
+	CHECK_DESIGN=$(QT)/4_place.odb CHECK_TARGETS=flow/check/query_tile.targets \
+	    CHECK_SETTINGS=$(QT_FLOW)/setup.tcl CHECK_CHAINS=$(QUERY_TILE_SCAN_CHAINS) \
+	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
+	grep -E '^(PASS|FAIL)' $(@D)/check.log
+	touch $@
+
+# equivalence of the placed netlist with the RTL, scan held off
+$(QT)/equiv.stamp: $(QT)/4_place.v $(QT)/synth/query_tile.v $(QUERY_TILE_RTL) $(EQUIV_SCRIPT) FORCE
+	$(call content_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))
+$(QT)/equiv/passed: $(QT)/equiv.stamp
+	rm -f $@
+	$(EQUIV_RUN) $(QT)/equiv query_tile $(QT)/4_place.v $(QT)/synth/stages "scan_out" "scan_en: 0" \
+	    $(SLOW_LIBS) -- $(QUERY_TILE_RTL) $(call logged,$(QT)/equiv.log)
+	grep -h 'Verdict' $(QT)/equiv.log
+	touch $@
+
+# sign-off's early judgement of the constraints and taps on the placed tile
+QUERY_TILE_SIGNOFF_CONFIG ?= signoff/query_tile.toml
+QUERY_TILE_SIGNOFF := $(QUERY_TILE_SIGNOFF_CONFIG) signoff/query_tile.limits.toml designs/query_tile.json
+$(QT)/early.stamp: $(QT)/4_place.def $(QUERY_TILE_SIGNOFF) $(QUERY_TILE_FUNC_SDC) $(QUERY_TILE_SHIFT_SDC) FORCE
+	$(call content_stamp,$(shell signoff --version 2>/dev/null))
+$(QT)/early/passed: $(QT)/early.stamp
+	rm -f $@
+	signoff run $(QUERY_TILE_SIGNOFF_CONFIG) --early $(QT)/4_place.def --out $(QT)/early -j $(THREADS) \
+	    $(call logged,$(QT)/early.log)
+	tail -n 1 $(QT)/early.log
+	touch $(@D)/passed
+
+# full sign-off of the tile
+signoff-query_tile: $(QUERY_TILE_VIEW_FILES)
+	signoff run signoff/query_tile.toml -j $(THREADS)
+
+# The floorplan check must fail on each of its bad cases, with the failure that the case expects.
+FLOOR_CASES := $(sort $(patsubst %/targets,%,$(wildcard tests/cases/floorplan_*/targets)))
+check-cases:
+	@mkdir -p $(QT)/cases
+	@for case in $(FLOOR_CASES); do \
+	    log=$(QT)/cases/$$(basename $$case).log; \
+	    if FLOW_PLATFORM=$(KIT) CHECK_DESIGN=$$case/design.def CHECK_TARGETS=$$case/targets \
+	        $(PNR_RUN) flow/check/floorplan.tcl > $$log 2>&1; then \
+	        echo "$$case: the check passed a bad input"; exit 1; fi; \
+	    grep -q -F -f $$case/expected $$log || { echo "$$case: not the expected failure"; tail -n 20 $$log; exit 1; }; \
+	    echo "$$case: failed as expected"; \
+	done
+
+-include flow/alfalfa_knn/alfalfa_knn.mk
+
+clean:
+	rm -rf $(QT)

@@ -1,0 +1,387 @@
+# Floorplan and scan targets of one level, held against its placed design and its flow settings
+#   CHECK_DESIGN (.odb or .def), CHECK_TARGETS, and optionally CHECK_SETTINGS and CHECK_CHAINS
+
+set failures 0
+proc verdict {name ok detail} {
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr ::failures
+    }
+}
+
+proc target {name {default ""}} {
+    if {[dict exists $::targets $name]} { return [dict get $::targets $name] }
+    return $default
+}
+
+proc layer_level {name} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} { error "check: no layer $name" }
+    $layer getRoutingLevel
+}
+
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# targets and settings
+set channel [open $::env(CHECK_TARGETS)]
+set targets [dict create {*}[regsub -all -line {^\s*#.*$} [read $channel] ""]]
+close $channel
+if {[info exists ::env(CHECK_SETTINGS)] && $::env(CHECK_SETTINGS) ne ""} {
+    source $::env(CHECK_SETTINGS)
+}
+
+# design
+set design $::env(CHECK_DESIGN)
+if {[file extension $design] eq ".odb"} {
+    read_db $design
+} else {
+    set kit $::env(FLOW_PLATFORM)
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_def $design
+}
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# flow settings
+dict for {name expected} [target settings] {
+    if {![info exists ::$name]} {
+        verdict settings/$name 0 "the flow sets no $name"
+    } else {
+        verdict settings/$name [expr {[set ::$name] eq $expected}] "[set ::$name], target $expected"
+    }
+}
+if {[target top_layer] ne "" && [info exists ::signal_layers]} {
+    set highest [lindex [split $::signal_layers -] end]
+    verdict settings/signal_layers [expr {[layer_level $highest] <= [layer_level [target top_layer]]}] \
+        "signals up to $highest, target [target top_layer]"
+}
+
+# utilization: placed cells and taps over the core, fill left out
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
+if {[target utilization_max] ne ""} {
+    set utilization [expr {$core_area > 0 ? 100.0 * $cell_area / $core_area : 100.0}]
+    verdict utilization [expr {$utilization <= [target utilization_max]}] \
+        [format "%.1f%% of %.0f um2, target at most %s%%" $utilization $core_area [target utilization_max]]
+}
+
+# threshold voltage mix: the share of SLVT cells among the logic
+if {[target slvt_max] ne ""} {
+    set logic 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        incr logic
+        if {[string match [target slvt_cells *_SL] [$master getName]]} { incr slvt }
+    }
+    set share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+    verdict slvt [expr {$share <= [target slvt_max]}] \
+        [format "%.1f%% of %d cells, target at most %s%%" $share $logic [target slvt_max]]
+}
+
+# macros and their orientation
+set expected_macros [target macros]
+if {[dict exists $targets macros]} {
+    verdict macros/count [expr {[llength $macros] == [dict size $expected_macros]}] \
+        "[llength $macros] placed, [dict size $expected_macros] in the targets"
+}
+foreach inst $macros {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set allowed ""
+    dict for {pattern orients} $expected_macros {
+        if {[string match $pattern $name]} { set allowed $orients; break }
+    }
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin]
+                      && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    verdict macros/$name [expr {$inside && [$inst isFixed] && $orient in $allowed}] \
+        "$orient, [expr {$inside ? "inside" : "outside"}] the die, [$inst getPlacementStatus], target $allowed"
+}
+
+# keep-outs: no cell overlaps them
+foreach keepout [target keepouts] {
+    lassign $keepout x0 y0 x1 y1
+    set units [$block getDbUnitsPerMicron]
+    set intruders 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 * $units && [$box xMin] < $x1 * $units
+            && [$box yMax] > $y0 * $units && [$box yMin] < $y1 * $units} { incr intruders }
+    }
+    verdict keepout/[join $keepout ,] [expr {$intruders == 0}] "$intruders cells inside"
+}
+
+# channels: the gap between neighboring macros, where no logic is meant to stand
+if {[target channel_max] ne ""} {
+    set widest 0.0
+    foreach first $macros {
+        set a [$first getBBox]
+        set nearest_x ""
+        set nearest_y ""
+        foreach second $macros {
+            if {$second eq $first} continue
+            set b [$second getBBox]
+            if {[$b yMin] < [$a yMax] && [$b yMax] > [$a yMin] && [$b xMin] >= [$a xMax]} {
+                set gap [microns [expr {[$b xMin] - [$a xMax]}]]
+                if {$nearest_x eq "" || $gap < $nearest_x} { set nearest_x $gap }
+            }
+            if {[$b xMin] < [$a xMax] && [$b xMax] > [$a xMin] && [$b yMin] >= [$a yMax]} {
+                set gap [microns [expr {[$b yMin] - [$a yMax]}]]
+                if {$nearest_y eq "" || $gap < $nearest_y} { set nearest_y $gap }
+            }
+        }
+        foreach gap [list $nearest_x $nearest_y] {
+            if {$gap ne "" && $gap > $widest && $gap <= [target channel_span 1e9]} { set widest $gap }
+        }
+    }
+    verdict channels [expr {$widest <= [target channel_max]}] \
+        [format "widest %.1f um between neighbors, target at most %s um" $widest [target channel_max]]
+}
+
+# pins: side, layer and partners at the same height
+set pin_layer [target pin_layer]
+set sides [target pin_sides]
+set wrong_side {}
+set wrong_layer {}
+set heights [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend wrong_side "$name (unplaced)"; continue }
+    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    set layer [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+    set side ""
+    if {[$box xMin] <= [$die xMin]} { set side west }
+    if {[$box xMax] >= [$die xMax]} { set side east }
+    if {[$box yMin] <= [$die yMin]} { set side south }
+    if {[$box yMax] >= [$die yMax]} { set side north }
+    set wanted ""
+    dict for {edge patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set wanted $edge; break }
+        }
+        if {$wanted ne ""} break
+    }
+    if {$wanted ne "" && $side ne $wanted} { lappend wrong_side "$name ($side, target $wanted)" }
+    if {$pin_layer ne "" && $layer ne $pin_layer} { lappend wrong_layer "$name ($layer)" }
+    dict set heights $name [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+if {[dict size $sides]} {
+    verdict pin_sides [expr {![llength $wrong_side]}] \
+        [expr {[llength $wrong_side] ? [join [lrange $wrong_side 0 9] ", "] : "every pin on its edge"}]
+}
+if {$pin_layer ne ""} {
+    verdict pin_layer [expr {![llength $wrong_layer]}] \
+        [expr {[llength $wrong_layer] ? [join [lrange $wrong_layer 0 9] ", "] : "every pin on $pin_layer"}]
+}
+foreach pair [target pin_pairs] {
+    lassign $pair from to
+    set apart {}
+    set count 0
+    dict for {name y} $heights {
+        if {[string first $from $name] != 0} continue
+        set partner $to[string range $name [string length $from] end]
+        incr count
+        if {![dict exists $heights $partner]} {
+            lappend apart "$name (no $partner)"
+        } elseif {[dict get $heights $partner] != $y} {
+            lappend apart "$name and $partner"
+        }
+    }
+    verdict pin_pairs/$from$to [expr {$count > 0 && ![llength $apart]}] \
+        [expr {[llength $apart] ? [join [lrange $apart 0 9] ", "] : "$count pins level with their partners"}]
+}
+
+# supply pins and routing layers
+if {[target supply_layer] ne ""} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        set layers {}
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+            }
+        }
+        set layers [lsort -unique $layers]
+        verdict supply/[$net getName] [expr {$layers eq [list [target supply_layer]]}] \
+            "pins on [expr {[llength $layers] ? $layers : "no layer"}], target [target supply_layer]"
+    }
+}
+if {[target top_layer] ne ""} {
+    set limit [layer_level [target top_layer]]
+    set above 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia]} continue
+            if {[[$shape getTechLayer] getRoutingLevel] > $limit} { incr above; break }
+        }
+    }
+    verdict routing_layers [expr {$above == 0}] "$above signal nets above [target top_layer]"
+}
+
+# scan chains, traced in the netlist from each scan input
+proc chain_loads {net} {
+    # Scan inputs and the chain's output gate (by instance name) behind buffers and inverters.
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match [target scan_flop SDFH*] $master] && $pin eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$out getNet]]
+                }
+            }
+        } elseif {[string match [target scan_gate scan_out_gate_*] [$inst getName]]} {
+            lappend found [list gate $inst]
+        }
+    }
+    return $found
+}
+
+proc ports_behind {net} {
+    # The ports that a net reaches, through buffers and inverters.
+    set found [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                lappend found {*}[ports_behind [$out getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_source {iterm} {
+    # The port that clocks a pin, through buffers, inverters and clock gates.
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} { set next [$inst findITerm A] }
+        if {$next eq "NULL"} { return "" }
+        set iterm $next
+    }
+    return ""
+}
+
+if {[target scan_chains] ne ""} {
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[string match [target scan_flop SDFH*] [[$inst getMaster] getName]]} { lappend scan_flops [$inst getName] }
+    }
+    set plain 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isSequential] && ![string match [target scan_flop SDFH*] [[$inst getMaster] getName]]
+            && ![string match ICG* [[$inst getMaster] getName]]} { incr plain }
+    }
+    verdict scan/swapped [expr {$plain == 0}] "$plain flops without scan, [llength $scan_flops] scan flops"
+
+    set seen [dict create]
+    set lengths {}
+    set traced {}
+    set bterms [lsort -dictionary [lmap bterm [$block getBTerms] {
+        if {![string match [target scan_in scan_in*] [$bterm getName]]} continue
+        $bterm getName
+    }]]
+    foreach in_name $bterms {
+        set net [[$block findBTerm $in_name] getNet]
+        set order {}
+        set ending ""
+        set problem ""
+        while {$net ne "NULL"} {
+            set loads [chain_loads $net]
+            if {[llength $loads] != 1} { set problem "[llength $loads] scan loads after [llength $order] flops"; break }
+            lassign [lindex $loads 0] kind inst
+            if {$kind eq "gate"} {
+                set out_net [[$inst findITerm Y] getNet]
+                set ending [ports_behind $out_net]
+                set enable [[$inst findITerm B] getNet]
+                if {$enable eq "NULL" || [lsearch [lmap b [$enable getBTerms] { $b getName }] [target scan_enable scan_en]] < 0} {
+                    set found_enable 0
+                    foreach iterm [$enable getITerms] {
+                        if {[$iterm isOutputSignal] && [clock_source [[$iterm getInst] findITerm A]] eq [target scan_enable scan_en]} {
+                            set found_enable 1
+                        }
+                    }
+                    if {!$found_enable} { set problem "the output gate is not enabled by [target scan_enable scan_en]" }
+                }
+                break
+            }
+            set name [$inst getName]
+            if {[dict exists $seen $name]} { set problem "$name on two chains"; break }
+            dict set seen $name 1
+            lappend order $name
+            set clock [clock_source [$inst findITerm CLK]]
+            if {$clock ni [target scan_clocks clk]} { set problem "$name clocked by '$clock'"; break }
+            set net [[$inst findITerm QN] getNet]
+        }
+        lappend lengths [llength $order]
+        lappend traced $order
+        verdict scan/$in_name [expr {$problem eq "" && [llength $ending] == 1}] \
+            "[llength $order] flops to [expr {[llength $ending] ? $ending : "no port"}] [expr {$problem ne "" ? "($problem)" : ""}]"
+    }
+    verdict scan/chains [expr {[llength $bterms] == [target scan_chains]}] \
+        "[llength $bterms] chains, target [target scan_chains]"
+    verdict scan/coverage [expr {[dict size $seen] == [llength $scan_flops]}] \
+        "[dict size $seen] of [llength $scan_flops] scan flops on a chain"
+    if {[llength $lengths]} {
+        set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+        verdict scan/balance [expr {$spread <= [target scan_balance 1]}] "lengths $lengths"
+    }
+
+    # the chain order that the flow wrote for the shift simulation
+    if {[info exists ::env(CHECK_CHAINS)] && $::env(CHECK_CHAINS) ne ""} {
+        set channel [open $::env(CHECK_CHAINS)]
+        set listed {}
+        set current -1
+        foreach line [split [read $channel] \n] {
+            set words [regexp -all -inline {\S+} $line]
+            if {[lindex $words 0] eq "chain"} { incr current; lappend listed {}; continue }
+            if {[llength $words] == 2} { lset listed $current end+1 [lindex $words 0] }
+        }
+        close $channel
+        set plain [lmap chain $traced { lmap name $chain { string map {\\ {}} $name } }]
+        verdict scan/order_file [expr {$listed eq $plain}] "the chain file lists [lmap chain $listed { llength $chain }] flops"
+    }
+}
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,36 @@
+# Query tile routing on M2 to M5
+
+source [file dirname [info script]]/setup.tcl
+read_stage $::env(FLOW_IN)
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+
+# global route and repair on its wires
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route ss
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
+    -droute_end_iter 64
+check_wiring
+
+# timing on extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage route ss
+report_stage route_fast ff
+
+global_connect
+write_db $::env(FLOW_OUT)

@@ -1,0 +1,88 @@
+# Query tile: kit views, constraints and the settings that every stage shares
+
+set design query_tile
+set platform $::env(FLOW_PLATFORM)
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(FLOW_THREADS)
+
+source [file dirname [info script]]/../lib/report.tcl
+source [file dirname [info script]]/../lib/pins.tcl
+source [file dirname [info script]]/../lib/scan.tcl
+
+# outline
+# The core is sized from the tile's cell area after clock tree synthesis and repair, taps included, at the
+# specification's 58% utilization. The area is the plan's estimate until the outline is frozen; a trial
+# layout may give its own figure in FLOW_TILE_CELL_AREA.
+set tile_cell_area 3550.0
+if {[info exists ::env(FLOW_TILE_CELL_AREA)] && $::env(FLOW_TILE_CELL_AREA) ne ""} {
+    set tile_cell_area $::env(FLOW_TILE_CELL_AREA)
+}
+set tile_utilization 0.58
+set tile_aspect [expr {105.0 / 58.0}]
+set row_height 0.270
+set site_width 0.054
+set core_margin_x [expr {10 * $site_width}]
+set core_margin_y [expr {2 * $row_height}]
+set core_area [expr {$tile_cell_area / $tile_utilization}]
+set core_rows [expr {int(ceil(sqrt($core_area * $tile_aspect) / $row_height))}]
+set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
+set die_width [expr {$core_sites * $site_width + 2 * $core_margin_x}]
+set die_height [expr {$core_rows * $row_height + 2 * $core_margin_y}]
+
+# layers
+set pin_layer M4
+set supply_layer M5
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# cells
+set tap_cell TAPCELL_ASAP7_75t_L
+set flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_flop_cell SDFHx1_ASAP7_75t_L
+set scan_flop_pattern SDFH*_ASAP7_75t_*
+set scan_gate_cell AND2x2_ASAP7_75t_L
+set dont_use {
+    DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
+}
+set scan_chains 2
+
+# placement
+set place_density 0.62
+
+# clock tree, built on M4 and M5 with strong buffers
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set hold_margin 5
+
+# kit views, slow and fast corners
+set slow_libraries $::env(FLOW_LIBS_SLOW)
+set fast_libraries $::env(FLOW_LIBS_FAST)
+set func_sdc $::env(FLOW_SDC)
+
+proc read_libraries {} {
+    define_corners ss ff
+    foreach library $::slow_libraries { read_liberty -corner ss $library }
+    foreach library $::fast_libraries { read_liberty -corner ff $library }
+}
+
+proc read_kit_lefs {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    read_lef $::platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $::platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
+# A later stage starts from the database that the one before wrote.
+# The flow leaves scan_en free, so that repairs also see the shift paths into the scan inputs, and
+# sign-off holds it in each mode by the case analysis of that mode's constraints.
+proc read_stage {database} {
+    read_libraries
+    read_db $database
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports scan_en]
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}

@@ -1,0 +1,59 @@
+# Query tile sign-off configuration
+include = "signoff/query_tile.limits.toml"
+design = "designs/query_tile.json"
+
+[files]
+synth = "build/query_tile/synth/query_tile.v"
+def = "build/query_tile/views/query_tile.def"
+gds = "build/query_tile/views/query_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/query_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/query_tile.shift.sdc"]
+
+# broadcast and drain chains, and scan, between neighbor tiles
+[[timing.port]]
+name = ["bcast_in_*", "drain_in_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["bcast_out_*", "drain_out_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+# stall, reset and identity from the spine
+[[timing.port]]
+name = ["stall", "rst_n", "tile_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+# tester, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# every port, every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# The chains are stitched in the layout, and the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# No drain command kind has bit 0 set (COUNT is 4 and LIST is 6), so the RTL ties that output low.
+[[allow]]
+what = "constant_output"
+names = ["drain_out_kind[0]"]
+reason = "no drain command kind sets bit 0"
