@@ -4,7 +4,7 @@ Alfalfa-KNN interface
 Alfalfa-KNN takes 32 query points and a stream of candidate points, and returns for each query a list of neighbor
 indices. It has three streams on the main clock ``clk`` (candidates and queries in, neighbor lists out), an
 AHB-Lite register slave on the fabric clock ``hclk``, and scan. This page gives everything that is visible at the
-ports and registers. The sorter depth ``K`` is 16 in this release, and the figures below use it.
+ports and registers. The sorter depth ``K`` is 20 in this release, and the figures below use it.
 
 Ports
 -----
@@ -232,8 +232,8 @@ query beat with no gap, and ``list_ready`` held high, a pass takes exactly
 ``pass_cycles = 32 + PASS_LEN + ceil(T / 8) + 4 + L``
 
 where ``L`` = 27 is the block's fixed pipeline latency. The requirement is ``pass_cycles < 4186 + 4k`` for 32
-queries and 4,096 candidates, which at ``k`` = ``K`` = 16 and a full ``T`` of 512 allows ``L`` up to 53, so a full
-pass takes 4,223 cycles against a limit of 4,249. Gaps in the candidate stream and cycles with ``list_ready`` low add to
+queries and 4,096 candidates, which at ``k`` = ``K`` = 20 and a full ``T`` of 640 allows ``L`` up to 49, so a full
+pass takes 4,239 cycles against a limit of 4,265. Gaps in the candidate stream and cycles with ``list_ready`` low add to
 the pass one for one, or less.
 
 Registers
@@ -263,7 +263,7 @@ the block then sends to the ``clk`` domain. Every pass uses the newest complete 
      - ``K``
      - 4:0
      - RW
-     - 16
+     - 20
      - runtime k; a write of 0 stores 1 and a write above ``K`` stores ``K``
    * - 0x008
      - ``RADIUS_LO``
@@ -293,7 +293,7 @@ the block then sends to the ``clk`` domain. Every pass uses the newest complete 
      - ``PARAM``
      - 7:0 ``K``, 15:8 lanes, 23:16 tiles
      - RO
-     - 16, 32, 16
+     - 20, 32, 16
      - build parameters
 
 Unlisted bits read 0 and ignore writes. ``STATUS`` fields:

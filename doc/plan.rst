@@ -327,5 +327,5 @@ edge that loads the first list beat into the output register. The first list bea
      - 1
      - 27
 
-At ``K`` = 16, ``k`` = 16 and 4,096 candidates a full pass (``T`` = 512) takes 4,223 cycles, 26 under the
-requirement's 4,249. The configuration beat and the two intake stages overlap the query load, so they add nothing.
+At ``K`` = 20, ``k`` = 20 and 4,096 candidates a full pass (``T`` = 640) takes 4,239 cycles, 26 under the
+requirement's 4,265. The configuration beat and the two intake stages overlap the query load, so they add nothing.

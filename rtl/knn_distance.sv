@@ -104,7 +104,8 @@ module knn_distance
     assign quarter_next[axis] = (SQUARE_W-2)'((wide * wide) >> 2);
   end
 
-  // bit 1 of a square is always zero, so it gets no register
+  // Bit 1 of a square is always zero. It is tied off rather than registered, because synthesis would
+  // remove a register that is always zero.
   always_ff @(posedge square_clock) begin
     for (int axis = 0; axis < 3; axis++) begin
       square_quarter[axis] <= quarter_next[axis];

@@ -2,7 +2,9 @@
 
 module knn_lane
   import knn_pkg::*;
-(
+#(
+  parameter int POSITION_W = TAG_W + $clog2(DRAIN_W / INDEX_W)
+) (
   input  logic                        clk,
   input  logic                        scan_en,
   input  logic                        reset,
@@ -13,7 +15,8 @@ module knn_lane
   input  logic                        mode,
   input  logic [K_W-1:0]              k,
   input  logic [DIST_W-1:0]           radius_sq,
-  input  logic [OFFSET_W-1:0]         start,
+  input  logic                        offset_load,
+  input  logic [POSITION_W-1:0]       offset,
   input  logic [KIND_W-1:0]           drain_kind,
   input  logic [TAG_W-1:0]            drain_tag,
   output logic [COUNT_W-1:0]          count,
@@ -80,9 +83,14 @@ module knn_lane
     .entry_index(entry_index)
   );
 
-  knn_drain_window u_window (
+  knn_drain_window #(.POSITION_W(POSITION_W)) u_window (
+    .clk(clk),
+    .scan_en(scan_en),
+    .reset(reset),
+    .stall(stall),
     .lane_number(lane_number),
-    .start(start),
+    .offset_load(offset_load),
+    .offset(offset),
     .count(count),
     .entry_index(entry_index),
     .drain_kind(drain_kind),

@@ -3,7 +3,7 @@
 package knn_pkg;
 
   // sizing
-  localparam int K = 16;
+  localparam int K = 20;
   localparam int LANES = 32;
   localparam int TILES = 16;
   localparam int LANES_PER_TILE = 2;

@@ -30,6 +30,7 @@ module query_tile
 );
 
   localparam int OFFSET_BEAT = 4 * OFFSET_W;
+  localparam int POSITION_W = TAG_W + $clog2(DRAIN_W / INDEX_W);
   localparam int K_FIELD = DIST_W;
   localparam int MODE_BIT = 40;
   localparam logic [KIND_W-1:0] DRAIN_KIND_BITS = KIND_COUNT | KIND_LIST;
@@ -38,22 +39,21 @@ module query_tile
   logic bcast_kind_clock;
   logic bcast_data_clock;
   logic config_clock;
-  logic start_clock;
   logic drain_clock;
 
   logic offset_beat;
-  logic [OFFSET_W-1:0]  offset_field;
+  logic [POSITION_W-1:0] offset_field;
   logic [DIST_W-1:0]    radius_sq;
   logic [K_W-1:0]       k;
   logic                 mode;
   logic drain_command;
   logic drain_busy;
 
-  logic [OFFSET_W-1:0]  lane_start [LANES_PER_TILE];
+  logic [POSITION_W-1:0] lane_offset [LANES_PER_TILE];
   logic [COUNT_W-1:0]   lane_count [LANES_PER_TILE];
   logic [DRAIN_W-1:0]   lane_window [LANES_PER_TILE];
 
-  // the layout flow replaces the flops by scan flops and stitches both chains
+  // scan chains are stitched in the layout
   assign scan_out = '0;
 
   // reset stage, ungated
@@ -98,25 +98,17 @@ module query_tile
     mode <= bcast_out_data[MODE_BIT];
   end
 
-  // start offsets; the counts are final before the offsets arrive, so the second start is registered too
+  // start offsets
+  // The counts are final before the offsets arrive, so the second lane's start is ready with the first.
+  // List positions stay below 32 times K, within the tag range, so the top bits of an offset field are unused.
   assign offset_beat = (bcast_out_kind == KIND_OFFSET) & (bcast_out_data[OFFSET_BEAT +: 2] == tile_id[3:2]);
-  assign offset_field = bcast_out_data[OFFSET_W * tile_id[1:0] +: OFFSET_W];
-
-  knn_clock_gate u_start_gate (
-    .clk(clk),
-    .enable(reset | (~stall & offset_beat)),
-    .scan_enable(scan_en),
-    .gated_clock(start_clock)
-  );
-
-  always_ff @(posedge start_clock) begin
-    lane_start[0] <= offset_field;
-    lane_start[1] <= offset_field + OFFSET_W'(lane_count[0]);
-  end
+  assign offset_field = bcast_out_data[OFFSET_W * tile_id[1:0] +: POSITION_W];
+  assign lane_offset[0] = offset_field;
+  assign lane_offset[1] = offset_field + POSITION_W'(lane_count[0]);
 
   // lanes
   for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
-    knn_lane u_lane (
+    knn_lane #(.POSITION_W(POSITION_W)) u_lane (
       .clk(clk),
       .scan_en(scan_en),
       .reset(reset),
@@ -127,7 +119,8 @@ module query_tile
       .mode(mode),
       .k(k),
       .radius_sq(radius_sq),
-      .start(lane_start[lane]),
+      .offset_load(offset_beat),
+      .offset(lane_offset[lane]),
       .drain_kind(drain_in_kind),
       .drain_tag(drain_in_tag),
       .count(lane_count[lane]),
@@ -151,7 +144,8 @@ module query_tile
     drain_out_data <= drain_in_data | lane_window[0] | lane_window[1];
   end
 
-  // kind bits that no drain command sets are tied off rather than registered
+  // No drain command sets some kind bits. They are tied off rather than registered, because synthesis
+  // would remove a register that is always zero.
   for (genvar b = 0; b < KIND_W; b++) begin : g_drain_kind
     if (DRAIN_KIND_BITS[b]) begin : g_register
       always_ff @(posedge drain_clock) begin
