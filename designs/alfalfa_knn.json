@@ -61,12 +61,24 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=knn",
+      "+test=ball",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ahb",
+      "+test=commit",
+      "+test=reset_main",
+      "+test=reset_fabric",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/knn_model.py",
-  "macros": ["query_tile"],
+  "macros": [
+    "query_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/alfalfa_knn/alfalfa_knn.mk",

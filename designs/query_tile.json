@@ -50,7 +50,17 @@
     "seconds": 40,
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=knn",
+      "+test=ball",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=ahb",
+      "+test=commit",
+      "+test=reset_main",
+      "+test=reset_fabric",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/plan.rst",

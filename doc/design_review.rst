@@ -22,7 +22,7 @@ are named by their plusargs in the testbench (``test=NAME``).
      - serious
      - The far end loops the broadcast output into the drain input, the command's tag travels back with the data,
        each tile windows on the tag it receives, and the collector delays the two-tile chains by two cycles.
-     - ``test=ball``, ``test=knn``: uneven lane counts checked beat by beat
+     - ``test=knn``, ``test=ball``, ``test=random``: uneven lane counts checked beat by beat
    * - DR-2
      - With the query skid buffer free, the next pass's first query is taken 35 cycles into the current pass, so
        that pass measures about 8,400 cycles, and candidates held valid through drain see about 130 stall cycles.
@@ -35,7 +35,8 @@ are named by their plusargs in the testbench (``test=NAME``).
        the head stays empty and the stall stays high.
      - serious
      - The stall freezes only what lies downstream of the broadcast head, never the intake or the head's loading.
-     - ``test=backpressure``: random ``cand_valid`` and ``query_valid`` gaps with a watchdog
+     - ``test=random``: random ``cand_valid`` and ``query_valid`` gaps and ``list_ready`` back-pressure, with a
+       watchdog
    * - DR-4
      - With exclusive start offsets, a ball-query pass whose lists total ``8m + 3`` entries ends on a beat with
        five zero slots, so the last query's count cannot be told.
@@ -53,14 +54,15 @@ are named by their plusargs in the testbench (``test=NAME``).
      - serious
      - Writes change working registers only. ``COMMIT`` copies a complete set, the handshake sends it from a
        holding register, and a pass takes the newest complete set at its start.
-     - ``test=commit``: commits racing a pass start, writes during a handshake
+     - ``test=commit``: commits racing a pass start at 32 offsets, writes during a handshake; ``test=random``
    * - DR-7
      - ``rst_n`` alone returns the ``clk`` copy of the configuration to its defaults while the registers still read
        the set values, and the next pass runs with the defaults.
      - serious
      - When either domain leaves reset the committed set is sent again, and ``query_ready`` stays low until the
        ``clk`` side holds a set received since its own reset.
-     - ``test=reset_main``: ``rst_n`` alone after configuration and in mid-pass, then a pass against the model
+     - ``test=reset_main``: ``rst_n`` alone in each of 24 cycles after a commit and in mid-pass, then a pass against
+       the model
    * - DR-8
      - With reset synchronizers, a write in the second ``hclk`` cycle after ``hresetn`` is lost, and ``rst_n``
        falling mid-stream accepts up to three beats in reset.
@@ -74,7 +76,8 @@ are named by their plusargs in the testbench (``test=NAME``).
        values.
      - serious
      - Every clock-gate enable includes the reset.
-     - ``test=reset_main``: reset in mid-pass, then a pass with fewer kept entries; the four-state reset simulation
+     - ``test=reset_main``: reset in mid-pass with full sorters, then a pass with fewer kept entries; the
+       project's four-state reset check
    * - DR-10
      - At 2,900 um2 of synthesized cells a 4,990 um2 outline reaches 67 to 77% after the scan swap and repair,
        against 58%.
@@ -114,7 +117,8 @@ are named by their plusargs in the testbench (``test=NAME``).
      - serious
      - The holding register is never reset and is loaded only while the handshake is idle. ``hresetn`` clears the
        request and leaves the data stable.
-     - ``test=reset_fabric``: ``hresetn`` in each cycle of a handshake
+     - ``test=reset_fabric``: ``hresetn`` at 16 offsets after a commit; ``test=reset_both``: both resets in each of
+       12 cycles of a handshake
    * - R-16
      - After ``rst_n`` alone the ``hclk`` side sends the working registers, which hold an uncommitted
        ``RADIUS_LO`` write, so the next ball-query pass uses a radius that nobody committed.
@@ -128,4 +132,4 @@ are named by their plusargs in the testbench (``test=NAME``).
      - serious
      - Every commit copies into the committed set at once, the holding register is loaded from it only when the
        handshake is idle, and a new send starts if a commit arrived meanwhile.
-     - ``test=commit``: a commit and a ``RADIUS_LO`` write during a handshake
+     - ``test=commit``: a commit and a ``RADIUS_LO`` write during a handshake, at 12 offsets

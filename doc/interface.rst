@@ -241,7 +241,8 @@ Registers
 
 The registers are on ``hclk`` at word offsets within a 4 KB window. Writes change working registers only. A write
 of 1 to ``CTRL.COMMIT`` copies the working ``MODE``, ``K``, radius and ``PASS_LEN`` into the committed set, which
-the block then sends to the ``clk`` domain. Every pass uses the newest complete committed set that had reached the
+the block then sends to the ``clk`` domain. The ``MODE`` bit of the committing write itself is written first, so
+``CTRL`` = 0x8000_0000 commits ball-query mode and 0x8000_0001 commits kNN. Every pass uses the newest complete committed set that had reached the
 ``clk`` domain when the pass began.
 
 .. list-table::

@@ -5,10 +5,22 @@ import argparse
 import math
 import os
 import random
+import re
 import sys
 
+
+def package_sorter_depth(path):
+    """The sorter depth K from the shared RTL package."""
+    with open(path) as handle:
+        match = re.search(r"localparam\s+int\s+K\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise SystemExit("no K in " + path)
+    return int(match.group(1))
+
+
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "knn_pkg.sv")
 LANES = 32
-K_MAX = 16
+K_MAX = package_sorter_depth(PACKAGE)
 MODE_BALL = 0
 MODE_KNN = 1
 RADIUS_MAX = (1 << 34) - 1
@@ -295,9 +307,11 @@ def generate(out_dir, seed):
     os.makedirs(out_dir, exist_ok=True)
     write_case(os.path.join(out_dir, "spec_examples.hex"), "examples of the interface specification",
                case_spec_examples())
-    write_case(os.path.join(out_dir, "knn.hex"), "kNN passes, seed %d" % seed, case_knn(rng))
-    write_case(os.path.join(out_dir, "ball.hex"), "ball-query passes, seed %d" % seed, case_ball(rng))
-    write_case(os.path.join(out_dir, "workload.hex"), "sustained kNN workload, seed %d" % seed,
+    write_case(os.path.join(out_dir, "knn.hex"), "kNN passes at K = %d, seed %d" % (K_MAX, seed), case_knn(rng))
+    write_case(os.path.join(out_dir, "ball.hex"), "ball-query passes at K = %d, seed %d" % (K_MAX, seed),
+               case_ball(rng))
+    write_case(os.path.join(out_dir, "workload.hex"), "sustained kNN workload at k = K = %d, seed %d"
+               % (K_MAX, seed),
                case_workload(rng, 2))
 
 

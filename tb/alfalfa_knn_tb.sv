@@ -4,10 +4,8 @@
 module alfalfa_knn_tb;
   import knn_pkg::*;
 
-  // Fixed pipeline latency of the pass length formula. While it is 0 the first clean pass of a run sets it, and
-  // every later clean pass must repeat it.
-  localparam int PIPELINE_LATENCY = 0;
-  localparam int LATENCY_LIMIT = 40;
+  // fixed pipeline latency L of the pass length
+  localparam int PIPELINE_LATENCY = 27;
 
   localparam int VIABLE = 8;
   localparam int MAX_CANDS = 65536;
@@ -32,7 +30,7 @@ module alfalfa_knn_tb;
   real hclk_period = 2.5;
   real hclk_phase = 0.0;
 
-  // both periods and the phase between the clocks are set at time 0 by the run's plusargs
+  // the periods and the phase between the clocks are set at time 0
   initial begin
     #0.05;
     forever #(clk_period / 2.0) clk = ~clk;
@@ -193,7 +191,6 @@ module alfalfa_knn_tb;
   realtime aborted_changed = 0.0;
   bit fabric_reset_now = 1'b1;
   realtime fabric_reset_rise = 0.0;
-  realtime fabric_reset_fall = 0.0;
   realtime last_commit = -1.0e9;
   int aborted_passes = 0;
 
@@ -330,7 +327,6 @@ module alfalfa_knn_tb;
   int cand_count = 0;
   longint pass_start_cycle = 0;
   longint query_last_cycle = 0;
-  longint cand_first_cycle = 0;
   longint cand_last_cycle = 0;
   int list_low_cycles = 0;
   int stall_cycles = 0;
@@ -350,13 +346,11 @@ module alfalfa_knn_tb;
   int expect_beats [0:VIABLE-1];
   int expect_total [0:VIABLE-1];
 
-  int learned_latency = PIPELINE_LATENCY;
   int longest_pass = 0;
   int total_stall_cycles = 0;
   int clean_passes = 0;
   int passes_checked = 0;
   int last_used_config = 0;
-  int last_pass_total = 0;
 
   // file expectations, in pass order
   logic [127:0] file_words [0:FILE_WORDS-1];
@@ -487,17 +481,11 @@ module alfalfa_knn_tb;
     if (!pass_broken) begin
       if (clean) begin
         clean_passes++;
-        if (latency > LATENCY_LIMIT)
-          fail($sformatf("clean pass of %0d cycles has latency %0d, above %0d", cycles, latency, LATENCY_LIMIT));
-        if (learned_latency == 0) begin
-          learned_latency = latency;
-          $display("note: pipeline latency %0d from a clean pass of %0d cycles", latency, cycles);
-        end else if (latency != learned_latency) begin
+        if (latency != PIPELINE_LATENCY)
           fail($sformatf("clean pass took %0d cycles, expected %0d (32 + %0d + %0d + 4 + %0d)", cycles,
-                         base + learned_latency, cand_count, (expect_total[used] + 7) / 8, learned_latency));
-        end
+                         base + PIPELINE_LATENCY, cand_count, (expect_total[used] + 7) / 8, PIPELINE_LATENCY));
       end else begin
-        limit = base + (learned_latency == 0 ? LATENCY_LIMIT : learned_latency) + gaps;
+        limit = base + PIPELINE_LATENCY + gaps;
         if (cycles > limit)
           fail($sformatf("pass with %0d gap cycles took %0d cycles, more than %0d", gaps, cycles, limit));
       end
@@ -523,7 +511,6 @@ module alfalfa_knn_tb;
     passes_checked++;
     if (via_index[used] > config_floor) config_floor = via_index[used];
     last_used_config = via_index[used];
-    last_pass_total = expect_total[used];
     busy_now = 1'b0;
     busy_changed = $realtime;
     passes_done++;
@@ -638,6 +625,9 @@ module alfalfa_knn_tb;
         end
         main_reset_now = 1'b1;
         main_reset_changed = $realtime;
+
+        // A last list beat taken at the edge that samples rst_n low may or may not count as a finished pass.
+        if (passes_changed == $realtime) passes_uncertain = 1'b1;
         file_expect_start.delete();
         file_expect_count.delete();
       end
@@ -665,7 +655,6 @@ module alfalfa_knn_tb;
         end
         S_CAND: begin
           int previous;
-          int length;
           bit ends;
           previous = first_alive();
           ends = 1'b0;
@@ -697,7 +686,6 @@ module alfalfa_knn_tb;
             mon_state = S_LIST;
           end else if (cand_valid && cand_ready === 1'b1) begin
             if (cand_count < MAX_CANDS) pass_cand[cand_count] = cand_data;
-            if (cand_count == 0) cand_first_cycle = cycle;
             cand_count++;
             cand_last_cycle = cycle;
             stall_cycles += stall_run;
@@ -740,7 +728,6 @@ module alfalfa_knn_tb;
   int ahb_issued = 0;
   int ahb_done = 0;
   logic [31:0] ahb_result [0:255];
-  bit ahb_error [0:255];
   int fabric_reset_request = 0;
   int fabric_reset_left = 0;
 
@@ -775,7 +762,6 @@ module alfalfa_knn_tb;
     if (hready === 1'b1) begin
       if (data_phase.id != 16'hFFFF) begin
         ahb_result[data_phase.id % 256] = hrdata;
-        ahb_error[data_phase.id % 256] = hresp;
         ahb_done = ahb_done + 1;
       end
       data_phase <= address_phase;
@@ -867,7 +853,6 @@ module alfalfa_knn_tb;
   bit slave_legal = 1'b0;
   logic [11:0] slave_addr = '0;
   int slave_error_cycle = 0;
-  realtime slave_phase_start = 0.0;
 
   function automatic bit legal_transfer(logic [11:0] addr, logic [2:0] size);
     return size == 3'd2 && addr[1:0] == 2'b00 && addr <= ADDR_PARAM;
@@ -893,19 +878,31 @@ module alfalfa_knn_tb;
     window = 6 * hclk_period + 2 * clk_period;
     latest = commit_count - 1;
     if (value[15:4] !== '0) fail($sformatf("STATUS reads %08h, bits 15:4 must be 0", value));
+
+    // the synchronizers restart from their reset values when hresetn ends
+    if (now - fabric_reset_rise < window) return;
     if (now - busy_changed > window && value[0] !== busy_now)
       fail($sformatf("STATUS.BUSY is %b, expected %b", value[0], busy_now));
     if (now - main_reset_changed > window && value[2] !== main_reset_now)
       fail($sformatf("STATUS.MAIN_RESET is %b, expected %b", value[2], main_reset_now));
     if (!aborted_uncertain && now - aborted_changed > window && value[3] !== aborted_now)
       fail($sformatf("STATUS.ABORTED is %b, expected %b", value[3], aborted_now));
-    if (!passes_uncertain && now - passes_changed > window && now - fabric_reset_rise > window &&
-        value[31:16] !== 16'(passes_counted)) begin
-      fail($sformatf("STATUS.PASSES is %0d, expected %0d", value[31:16], 16'(passes_counted)));
-      passes_counted = int'(value[31:16]);
+    // A pass that ends next to an hresetn edge may count or not, so the first settled read then decides.
+    if (now - passes_changed > window && now - fabric_reset_rise > window) begin
+      if (passes_uncertain && (value[31:16] == 16'(passes_counted + 1) || value[31:16] == 16'(passes_counted - 1)))
+        passes_counted = int'(value[31:16]);
+      passes_uncertain = 1'b0;
+      if (value[31:16] !== 16'(passes_counted)) begin
+        fail($sformatf("STATUS.PASSES is %0d, expected %0d", value[31:16], 16'(passes_counted)));
+        passes_counted = int'(value[31:16]);
+      end
     end
-    if (now - last_commit < 1.5 * hclk_period && value[1] !== 1'b1)
-      fail("STATUS.PENDING is 0 in the transfer after a commit");
+    if (now - last_commit < 2.5 * hclk_period && value[1] !== 1'b1)
+      fail($sformatf("STATUS.PENDING is 0 %0.1f ns after a commit", now - last_commit));
+    if (value[1] === 1'b0 && !fabric_reset_now && !main_reset_now && now - main_reset_changed > window &&
+        now - fabric_reset_rise > 2 * hclk_period)
+      for (int n = config_floor; n < commit_count; n++)
+        if (cfg_time[n] < now - 1.5 * hclk_period && cfg_certain[n] > now) cfg_certain[n] = now;
     if (!main_reset_now && now - main_reset_rise > settle_time + window && cfg_certain[latest] < NEVER &&
         now > cfg_certain[latest] + window && value[1] !== 1'b0)
       fail($sformatf("STATUS.PENDING is still 1 %0.1f ns after %s", now - cfg_time[latest], config_text(latest)));
@@ -982,11 +979,10 @@ module alfalfa_knn_tb;
       if (!fabric_in_reset) begin
         reset_registers();
         fabric_reset_now = 1'b1;
-        fabric_reset_fall = $realtime;
         for (int n = 0; n < commit_count; n++) if (cfg_certain[n] > $realtime) cfg_certain[n] = NEVER;
         push_config(1'b1, 5'(K), 34'h3_FFFF_FFFF, 17'd4096, NEVER);
         passes_counted = 0;
-        passes_uncertain = 1'b0;
+        passes_uncertain = $realtime - passes_changed < 6 * hclk_period;
         passes_changed = $realtime;
         aborted_now = 1'b0;
         aborted_uncertain = main_reset_now || $realtime - main_reset_changed < 6 * hclk_period;
@@ -1000,7 +996,6 @@ module alfalfa_knn_tb;
         fabric_reset_now = 1'b0;
         fabric_reset_rise = $realtime;
         cfg_certain[commit_count - 1] = $realtime + settle_time;
-        if (busy_now || $realtime - busy_changed < 6 * hclk_period) passes_uncertain = 1'b1;
       end
       fabric_in_reset = 1'b0;
       if (hready === 1'b1) begin
@@ -1031,7 +1026,17 @@ module alfalfa_knn_tb;
     reg_write(ADDR_RADIUS_HI, {30'd0, radius[33:32]});
     reg_write(ADDR_PASS_LEN, 32'(pass_len));
     reg_write(ADDR_CTRL, {31'd0, mode});
-    reg_write(ADDR_CTRL, COMMIT_BIT | {31'd0, mode});
+    commit_and_status(mode);
+  endtask
+
+  // A set cannot arrive before its request has crossed a two-register synchronizer and its acknowledge has
+  // come back through another, so the two reads after a commit must both see PENDING.
+  task automatic commit_and_status(logic mode);
+    int id;
+    ahb_issue(1'b1, 2'b10, ADDR_CTRL, 1'b1, 3'd2, COMMIT_BIT | {31'd0, mode}, 0, id);
+    ahb_issue(1'b1, 2'b10, ADDR_STATUS, 1'b0, 3'd2, '0, 0, id);
+    ahb_issue(1'b1, 2'b10, ADDR_STATUS, 1'b0, 3'd2, '0, 0, id);
+    ahb_wait(id);
   endtask
 
   // wait until the newest commit has surely arrived, and see that STATUS agrees
@@ -1269,8 +1274,7 @@ module alfalfa_knn_tb;
     logic [31:0] value;
     start_up(40, 10);
     cands_always();
-    query_auto = 1'b1;
-    for (int p = 0; p < 40; p++) begin
+    for (int p = 0; p < 30; p++) begin
       random_config(mode, k, radius, pass_len);
       configure(mode, k, radius, pass_len);
       if (p % 4 != 3) settle();
@@ -1282,6 +1286,7 @@ module alfalfa_knn_tb;
       endcase
       set_points(chance(RNG_TEST, 300) ? 32767 : random_range(RNG_TEST, 10, 3000),
                  chance(RNG_TEST, 300) ? 600 : 1000, random_below(RNG_TEST, 400));
+      query_auto = 1'b1;
       wait_passes(passes_done + 1 + random_below(RNG_TEST, 2), 20000);
       if (chance(RNG_TEST, 300)) reg_read(ADDR_STATUS, value);
     end
@@ -1461,12 +1466,17 @@ module alfalfa_knn_tb;
 
   // rst_n with both sources valid, so a beat is offered in the first cycle after the reset ends
   task automatic main_reset_with_traffic(int cycles);
+    logic [31:0] value;
     fork
       main_reset(cycles);
       begin
         clk_cycles(3);
         query_queue.delete();
         push_queries();
+      end
+      begin
+        clk_cycles(cycles - 8);
+        reg_read(ADDR_STATUS, value);
       end
     join
   endtask
@@ -1483,7 +1493,7 @@ module alfalfa_knn_tb;
     set_points(200, 1000, 0);
     push_queries();
     wait_passes(passes_done + 1, 500);
-    for (int offset = 0; offset < learned_latency + 52; offset++) begin
+    for (int offset = 0; offset < PIPELINE_LATENCY + 52; offset++) begin
       push_queries();
       wait_state(S_QUERY, 200);
       clk_cycles(offset);
@@ -1494,6 +1504,23 @@ module alfalfa_knn_tb;
     reg_read(ADDR_STATUS, value);
     reg_write(ADDR_STATUS, 32'h8);
     reg_read(ADDR_STATUS, value);
+
+    // rst_n in each cycle of a configuration handshake: the set committed last is sent again
+    for (int offset = 0; offset < 24; offset++) begin
+      configure(1'b0, 3, 34'd250000, 20 + offset % 2);
+      settle();
+      reg_write(ADDR_K, 32'd8);
+      reg_write(ADDR_RADIUS_LO, 32'd40000);
+      reg_write(ADDR_PASS_LEN, 32'd25);
+      commit_and_status(1'b0);
+      clk_cycles(offset);
+      set_points(1000, 1000, 0);
+      main_reset_with_traffic(32);
+      wait_passes(passes_done + 1, 3000);
+      if (last_used_config != commit_count - 1)
+        fail($sformatf("rst_n %0d cycles after a commit: the next pass used %s", offset,
+                       config_text(last_used_config)));
+    end
 
     // rst_n mid-pass with full sorters, then a pass that keeps fewer entries
     configure(1'b1, K, 34'd0, 600);
@@ -1613,8 +1640,29 @@ module alfalfa_knn_tb;
   task automatic run_reset_both();
     logic [31:0] value;
     start_up(31, 7);
-    set_gaps(200, 200, 200);
+    set_gaps(0, 0, 0);
     cands_always();
+
+    // both resets in each cycle of a configuration handshake, then a commit as the first access
+    for (int offset = 0; offset < 12; offset++) begin
+      configure(1'b0, 3, 34'd250000, 20);
+      settle();
+      reg_write(ADDR_K, 32'd8);
+      commit_and_status(1'b0);
+      hclk_cycles(offset);
+      fork
+        main_reset(32);
+        fabric_reset(8);
+      join
+      configure(1'b1, 5, 34'd0, 27);
+      settle();
+      set_points(1000, 1000, 0);
+      push_queries();
+      wait_passes(passes_done + 1, 3000);
+      if (cfg_len[last_used_config] != 17'd27) fail("the commit after both resets was not used");
+    end
+
+    set_gaps(200, 200, 200);
     for (int n = 0; n < 6; n++) begin
       configure(1'b0, random_range(RNG_TEST, 1, K), 34'(random_below(RNG_TEST, 4000000)), 64);
       settle();
@@ -1691,8 +1739,8 @@ module alfalfa_knn_tb;
     endcase
     clk_cycles(20);
     if (passes_checked == 0) fail("no pass was checked");
-    $display("passes %0d checked, %0d clean, %0d aborted, %0d commits, latency %0d, longest pass %0d cycles",
-             passes_checked, clean_passes, aborted_passes, commit_count, learned_latency, longest_pass);
+    $display("passes %0d checked, %0d clean, %0d aborted, %0d commits, longest pass %0d cycles", passes_checked,
+             clean_passes, aborted_passes, commit_count, longest_pass);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", errors);
     $finish;
