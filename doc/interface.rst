@@ -297,14 +297,18 @@ the block then sends to the ``clk`` domain. The ``MODE`` bit of the committing w
      - 20, 32, 16
      - build parameters
 
-Unlisted bits read 0 and ignore writes. ``STATUS`` fields:
+Unlisted bits read 0 and ignore writes. The clamps of ``K`` and ``PASS_LEN`` act on the field bits alone
+(``hwdata[4:0]`` and ``hwdata[16:0]``), so a write of 0x20 to ``K`` stores 1. A write that sets ``ABORTED`` in
+the same cycle as a new abort leaves it set. ``STATUS`` fields:
 
 * ``BUSY``: a pass is in progress in the ``clk`` domain.
 * ``PENDING``: the committed set has not yet reached the ``clk`` domain (a send is waiting or in flight).
 * ``MAIN_RESET``: the ``clk`` domain is in reset.
 * ``ABORTED``: sticky. Set when the ``clk`` domain enters reset while ``BUSY`` is set. A write with bit 3 set
   clears it.
-* ``PASSES``: passes completed since ``hresetn``, modulo 65,536.
+* ``PASSES``: passes completed since ``hresetn``, modulo 65,536. A pass that ends within 8 ``clk`` cycles before
+  the edge that samples ``rst_n`` low may or may not be counted, and may or may not set ``ABORTED``, because the
+  ``clk`` domain's reset clears its pass toggle before the ``hclk`` side has seen it. The order is free there.
 
 ``STATUS`` reads through synchronizers, so it follows the ``clk`` domain by up to four ``hclk`` cycles.
 
@@ -340,8 +344,8 @@ it is never reset, so it is stable for the whole handshake.
 * A commit during a pass changes nothing in that pass. The next pass uses it if it has arrived.
 * Writes without a commit never reach the ``clk`` domain, so a pass never sees half of a change.
 
-A send takes at most 4 ``hclk`` cycles plus 4 ``clk`` cycles. ``PENDING`` is high from the commit until it has
-arrived.
+A send arrives in the ``clk`` domain within 1 ``hclk`` cycle plus 4 ``clk`` cycles of the commit. ``PENDING`` is
+high from the commit until the acknowledge has returned, at most 5 ``hclk`` cycles.
 
 Resets
 ------

@@ -66,7 +66,8 @@ module knn_config_send
 
   assign pending = send_again || (request && !acknowledge_sync);
 
-  // The holding register never changes while a handshake is open or hresetn is low.
-  hold_stable: assert property (@(posedge hclk) (request || acknowledge_sync || !hresetn) |=> $stable(hold));
+  // The holding register never changes while a handshake is open or hresetn is low. Case equality keeps the
+  // check meaningful in four-state simulation, where the unreset register starts unknown.
+  hold_stable: assert property (@(posedge hclk) (request || acknowledge_sync || !hresetn) |=> (hold === $past(hold)));
 
 endmodule

@@ -626,8 +626,8 @@ module alfalfa_knn_tb;
         main_reset_now = 1'b1;
         main_reset_changed = $realtime;
 
-        // A last list beat taken at the edge that samples rst_n low may or may not count as a finished pass.
-        if (passes_changed == $realtime) passes_uncertain = 1'b1;
+        // A pass that ends within 8 clk cycles before the edge that samples rst_n low may or may not count.
+        if ($realtime - passes_changed <= 8 * clk_period) passes_uncertain = 1'b1;
         file_expect_start.delete();
         file_expect_count.delete();
       end
