@@ -62,12 +62,14 @@ QUERY_TILE_LEF := $(QUERY_TILE_VIEWS)/query_tile.lef
 QUERY_TILE_GDS := $(QUERY_TILE_VIEWS)/query_tile.gds
 QUERY_TILE_NETLIST := $(QUERY_TILE_VIEWS)/query_tile.v
 QUERY_TILE_DEF := $(QUERY_TILE_VIEWS)/query_tile.def
+QUERY_TILE_SPEF := $(QUERY_TILE_VIEWS)/query_tile.spef
+QUERY_TILE_SDC := $(QUERY_TILE_VIEWS)/query_tile.sdc
 QUERY_TILE_LIB_SLOW := $(QUERY_TILE_VIEWS)/query_tile_ss.lib
 QUERY_TILE_LIB_TYPICAL := $(QUERY_TILE_VIEWS)/query_tile_tt.lib
 QUERY_TILE_LIB_FAST := $(QUERY_TILE_VIEWS)/query_tile_ff.lib
 QUERY_TILE_SCAN_CHAINS := $(QT)/scan_chains.txt
 QUERY_TILE_VIEW_FILES := $(QUERY_TILE_LEF) $(QUERY_TILE_GDS) $(QUERY_TILE_NETLIST) $(QUERY_TILE_DEF) \
-    $(QUERY_TILE_LIB_SLOW) $(QUERY_TILE_LIB_TYPICAL) $(QUERY_TILE_LIB_FAST)
+    $(QUERY_TILE_SPEF) $(QUERY_TILE_SDC) $(QUERY_TILE_LIB_SLOW) $(QUERY_TILE_LIB_TYPICAL) $(QUERY_TILE_LIB_FAST)
 
 $(QT)/%: export FLOW_PLATFORM := $(KIT)
 $(QT)/%: export FLOW_BUILD := $(QT)
@@ -81,7 +83,7 @@ $(QT)/%: export FLOW_TILE_CELL_AREA := $(FLOW_TILE_CELL_AREA)
 
 .PHONY: query_tile query_tile-synth query_tile-floorplan query_tile-scan query_tile-global_place \
     query_tile-place query_tile-cts query_tile-route query_tile-final query_tile-check query_tile-equiv \
-    query_tile-early query_tile-eco ci-tile signoff-query_tile check-cases
+    query_tile-early query_tile-eco query_tile-picture ci-tile signoff-query_tile check-cases
 query_tile: $(QUERY_TILE_VIEW_FILES)
 query_tile-synth: $(QT)/synth/query_tile.v
 query_tile-floorplan: $(QT)/1_floorplan.odb
@@ -95,6 +97,7 @@ query_tile-eco: $(QT)/8_eco.odb
 query_tile-check: $(QT)/check/passed
 query_tile-equiv: $(QT)/equiv/passed
 query_tile-early: $(QT)/early/passed
+query_tile-picture: $(QT)/pictures/placed.png $(QT)/pictures/routed.png
 
 # CI: the tile through placement, held to its floorplan and scan targets, proved equal to the RTL, and
 # its constraints judged early by sign-off
@@ -168,6 +171,16 @@ $(QT)/7_final.odb $(QUERY_TILE_VIEW_FILES) &: $(QT)/7_final.stamp
 	FLOW_IN=$(QT)/7_final.odb FLOW_VIEWS=$(QUERY_TILE_VIEWS) FLOW_VIEW_CORNER=ff FLOW_VIEW_LIBS="$(FAST_LIBS)" \
 	    $(PNR_RUN) $(QT_FLOW)/timing_view.tcl $(call logged,$(QT)/view_ff.log)
 
+# pictures of the final tile, drawn by OpenROAD from its DEF: the lanes' cells, and the wires on M4 and M5
+QT_PICTURE = FLOW_PLATFORM=$(KIT) PICTURE_DEF=$(QUERY_TILE_DEF) QT_QPA_PLATFORM=offscreen openroad -gui -exit \
+    -no_splash $(QT_FLOW)/picture.tcl
+$(QT)/pictures/placed.png: $(QUERY_TILE_DEF) $(QT_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_PNG=$(abspath $@) PICTURE_LAYERS= PICTURE_RESOLUTION=0.18 $(QT_PICTURE) $(call logged,$(@D)/placed.log)
+$(QT)/pictures/routed.png: $(QUERY_TILE_DEF) $(QT_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_PNG=$(abspath $@) PICTURE_LAYERS=M4,M5 PICTURE_RESOLUTION=0.18 $(QT_PICTURE) $(call logged,$(@D)/routed.log)
+
 # ECO round on the final database: make query_tile-eco QUERY_TILE_ECO=eco/NAME.tcl
 QUERY_TILE_ECO ?=
 $(QT)/eco.stamp: $(QT)/7_final.odb $(QT_FLOW)/eco.tcl $(QT_SETUP) $(QUERY_TILE_ECO) FORCE
@@ -230,6 +243,7 @@ check-cases:
 	done
 
 -include flow/alfalfa_knn/alfalfa_knn.mk
+include checks/checks.mk
 
 clean:
 	rm -rf $(QT)

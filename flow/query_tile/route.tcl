@@ -9,7 +9,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # global route and repair on its wires
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers 0.20
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -case_ports

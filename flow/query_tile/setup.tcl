@@ -12,20 +12,22 @@ source [file dirname [info script]]/../lib/pins.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 
 # outline
-# The core is sized from the tile's cell area after clock tree synthesis and repair, taps included, at the
-# specification's 58% utilization. The area is the plan's estimate until the outline is frozen; a trial
-# layout may give its own figure in FLOW_TILE_CELL_AREA.
-set tile_cell_area 3550.0
+# The core is sized from the tile's cell area after clock tree synthesis and repair, taps included and
+# fill left out, at the specification's 58% utilization. Repair at global route still adds about 0.8% to
+# that area, so the core gets 1.2% more and the routed tile stays at or under 58%. A trial layout may give
+# its own area in FLOW_TILE_CELL_AREA.
+set tile_cell_area 2485.0
 if {[info exists ::env(FLOW_TILE_CELL_AREA)] && $::env(FLOW_TILE_CELL_AREA) ne ""} {
     set tile_cell_area $::env(FLOW_TILE_CELL_AREA)
 }
+set route_growth 1.012
 set tile_utilization 0.58
 set tile_aspect [expr {105.0 / 58.0}]
 set row_height 0.270
 set site_width 0.054
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
-set core_area [expr {$tile_cell_area / $tile_utilization}]
+set core_area [expr {$tile_cell_area * $route_growth / $tile_utilization}]
 set core_rows [expr {int(ceil(sqrt($core_area * $tile_aspect) / $row_height))}]
 set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
 set die_width [expr {$core_sites * $site_width + 2 * $core_margin_x}]
