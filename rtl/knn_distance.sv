@@ -97,11 +97,16 @@ module knn_distance
   end
 
   // squares
+  //
+  // With delta = 2h + b, a quarter of the square is h * h + b * h, which we build directly instead of
+  // shifting the full square right by two. Every product then stays below 2^30. Once synthesis has narrowed
+  // the operands of the full square to 16 bits, the simulator takes a product at or above 2^31 as negative
+  // and shifts ones into the top bits.
   for (genvar axis = 0; axis < 3; axis++) begin : g_square
-    logic [SQUARE_W-1:0] wide;
+    logic [SQUARE_W-3:0] half;
 
-    assign wide = SQUARE_W'(delta[axis]);
-    assign quarter_next[axis] = (SQUARE_W-2)'((wide * wide) >> 2);
+    assign half = (SQUARE_W-2)'(delta[axis][COORD_W-1:1]);
+    assign quarter_next[axis] = half * half + (delta[axis][0] ? half : '0);
   end
 
   // Bit 1 of a square is always zero. It is tied off rather than registered, because synthesis would

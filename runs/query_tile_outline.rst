@@ -43,5 +43,5 @@ with 1.2% of room for that growth, which is the default in the tile's settings (
      - 57.6%
 
 The frozen tile is 49.896 x 89.910 um (329 rows of 904 sites), and its abstract in the tile's views gives the
-top level that size. The routed tile came out at 57.6%, so 0.4 points stay in hand for small RTL changes
-before the outline would have to move.
+top level that size. The routed tile came out at 57.6%. A later change of the squarer in the distance pipeline
+took the tile to 2,458.1 um2 after the tree (56.7%) and 57.1% routed, and the outline stayed as it was.

@@ -8,10 +8,10 @@ fast corner are scan shift hops between neighboring flops inside the tile.
 
 ::
 
-    global_route ss: WNS 25.1 ps, TNS 0.0 ps, hold 22.7 ps, 17246 cells, 2496.4 um2, utilization 57.6%, SLVT 10.7%
-    route ss: WNS 30.9 ps, TNS 0.0 ps, hold 21.4 ps, 17246 cells, 2496.4 um2, utilization 57.6%, SLVT 10.7%
-    route_fast ff: WNS 192.6 ps, TNS 0.0 ps, hold 6.7 ps, 17246 cells, 2496.4 um2, utilization 57.6%, SLVT 10.7%
-    Endpoint: g_lane[0].u_lane.u_distance.square_quarter[0][29]$_DFF_P_
+    global_route ss: WNS 11.6 ps, TNS 0.0 ps, hold 22.7 ps, 16811 cells, 2475.0 um2, utilization 57.1%, SLVT 11.4%
+    route ss: WNS 20.9 ps, TNS 0.0 ps, hold 24.5 ps, 16811 cells, 2475.0 um2, utilization 57.1%, SLVT 11.4%
+    route_fast ff: WNS 173.0 ps, TNS 0.0 ps, hold 7.1 ps, 16811 cells, 2475.0 um2, utilization 57.1%, SLVT 11.4%
+    Endpoint: g_lane[1].u_lane.u_distance.square_quarter[0][29]$_DFF_P_
 
 Global congestion
 -----------------
@@ -32,10 +32,11 @@ that is present belongs to the run that wrote it.
 Hold margin
 -----------
 
-The fast corner's hold slack is 6.7 ps with the flow's 5 ps margin. A run with a 10 ps margin raised it to
-9.1 ps for 20 um2 of hold buffers, which put the routed tile at 58.03%, over the specification's 58%. We kept
-5 ps. The top level's flat timing must therefore watch hold at the tile's ports, where the tile alone leaves only
-a few picoseconds.
+Before the squarer change, the fast corner's hold slack was 6.7 ps with the flow's 5 ps margin. A run with a
+10 ps margin raised it to 9.1 ps for 20 um2 of hold buffers, which put the routed tile at 58.03%, over the
+specification's 58%. We kept 5 ps. The worst hold paths are scan hops between neighboring flops inside the
+tile, and flat timing with the top level must watch them, since hold inside a block can read a few picoseconds
+worse there than in the block alone.
 
 .. list-table::
    :header-rows: 1
@@ -65,25 +66,91 @@ a few picoseconds.
      - 0
      - 57.6%
 
+Squarer change
+--------------
+
+The distance pipeline's squares were first written as the full square of a 32-bit word shifted right by two.
+Yosys, which reads the RTL for the mutants, narrowed the operands to 16 bits, and the simulator then took a
+product at or above 2^31 as negative and shifted ones into the top bits. A new kNN run of the testbench
+therefore failed on that reading with no mutant inserted. Putting the RTL's own distance module back into
+Yosys's reading of the tile made that run pass, which placed the fault there. Each quarter
+square is now built from the half word, with every product below 2^30. The tile was taken again from
+synthesis at the same outline. It is 198 cells smaller, and setup at the slow corner has 10 ps less to spare
+on the new squarer, which is still the critical path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - squarer
+     - synthesis cells
+     - after the tree
+     - routed
+     - setup (ps)
+     - hold, fast (ps)
+     - overflow, DRC
+   * - full square shifted right
+     - 14,422
+     - 2,481.5 um2, 57.2%
+     - 2,496.4 um2, 57.6%
+     - +30.9
+     - +6.7
+     - 0, 0
+   * - quarter from the half word (kept)
+     - 14,224
+     - 2,458.1 um2, 56.7%
+     - 2,475.0 um2, 57.1%
+     - +20.9
+     - +7.1
+     - 0, 0
+
 Sign-off
 --------
 
-Sign-off of the kept run passed every layout and timing check in both modes (setup +34.2 ps, hold +6.2 ps,
-no router or deck marker, static drop 0.27% against the tile's 1.0%, 57.6% utilization) and recorded its
-figures. Its one miss was the mutant score of the testbench, 25 of 30 (83.3%) against at least 85%. The
-survivors sit in the sorter's empty and radius terms, the drain window's beat and count terms, and the clock
-gates' test enable.
+The first layout at this outline passed every layout and timing check of sign-off in both modes (setup
++34.2 ps, hold +6.2 ps) and missed only the mutant score of the testbench, 25 of 30 (83.3%) against at least
+85%. Once the testbench had its new runs, the mutants could not be judged at all, because of the squarer
+fault above, and the run ended OPEN with that miss in the pending list.
 
-A later run on the same layout, after the testbench gained its new runs, passed every other check, the
-record included, and ended OPEN. The mutants could then not be judged at all, because the new kNN run fails on
-the RTL as Yosys reads it for mutation, with no mutant inserted, while it passes on the RTL itself and on both
-netlists.
+The kept layout, with the new squarer, caught 30 of 30 mutants and 19 of 20 in control logic. Its first run
+recorded the figures and failed only because the pending row for the mutants no longer covered a miss. With the
+row removed, the next whole run gave SIGNOFF PASS.
 
 ::
 
-    BENCH FAIL at 2833.279 ns, clk cycle 3020: list beat 1 of 56 is 001d009300fd00e7003b001f011200a6 last 0,
-    expected 001d009300fd00c100e7003b011200a6 last 0 for config 10 (mode 1 k 13 radius_sq 0x000003039 pass_len 300)
-    SIGNOFF OPEN query_tile (not signed off): 26 passed; open: mutants
+    PASS  slack        30 of 30 items passed, 90 s
+    PASS  drc          3 of 3 items passed, 655 s
+    PASS  mutants      2 of 2 items passed, 777 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS query_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-Both stand in the pending list under the mutants check. A few lines of each check's report stand in the
-sign-off excerpt beside this record.
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (ps)
+     - hold (ps)
+     - static drop
+     - mutants, control
+     - verdict
+   * - full square shifted right, first testbench
+     - +34.2
+     - +6.2
+     - 0.27%
+     - 25 of 30, 15 of 20
+     - FAIL (mutants)
+   * - full square shifted right, new runs
+     - +34.2
+     - +6.2
+     - 0.27%
+     - not judged
+     - OPEN (mutants)
+   * - quarter from the half word (kept)
+     - +18.6
+     - +6.7
+     - 0.22%
+     - 30 of 30, 19 of 20
+     - PASS
+
+Detailed routing gave no marker, the deck found no marker beyond the stock ones, and utilization is 57.1%.
+Nothing here was checked flat with the top level. A few lines of each check's report stand in the sign-off
+excerpt beside this record.

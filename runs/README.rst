@@ -1,0 +1,210 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slacks are in ps at the slow corner for setup and at the fast
+corner for hold, as the flow's last report of the run gives them. Overflow counts the global router's gcell
+edges over their adjusted capacity, and DRC the detailed router's markers. Area is the placed standard-cell area
+with taps and without fill, and utilization is that area over the core. The records beside this file say what
+each run decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile synthesis, ``K`` = 12, 16, 20 (`Sorter depth from the first synthesis`)
+     - ``make query_tile-synth``
+     - synthesis
+     - -116, -150, -137 (ideal clocks)
+     -
+     -
+     -
+     -
+     - 1,483, 1,754, 2,045
+   * - tile trial, ``K`` = 16, outline from 2,103 um2
+     - ``make QT=build/tile_flow/u58 FLOW_TILE_CELL_AREA=2103 query_tile-eco QUERY_TILE_ECO=build/tile_flow/eco_trial.tcl``
+     - routing and ECO
+     - +33.5
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,115.3 (58.3%)
+   * - tile trial, ``K`` = 20, provisional outline from 2,450 um2 (`Query tile outline at K = 20`)
+     - ``make QT=build/tile_flow/k20 FLOW_TILE_CELL_AREA=2450 query_tile-cts``
+     - clock tree
+     - +24.0
+     - 0
+     - +20.2 (slow corner)
+     -
+     -
+     - 2,484.9 (58.8%)
+   * - tile, ``K`` = 20, frozen outline, adjustment 0.25 (`Query tile routing and sign-off at K = 20`)
+     - ``make query_tile``
+     - views
+     - +30.4
+     - 0
+     - +7.3
+     - 1
+     - 0
+     - 2,496.3 (57.6%)
+   * - tile sign-off of the run above
+     - ``signoff run signoff/query_tile.toml --out build/signoff/query_tile -j 6``
+     - sign-off
+     - +33.8
+     - 0
+     - +6.6
+     - 1
+     - 0
+     - 2,472.3 (sign-off's count, taps left out)
+   * - tile, adjustment 0.20, hold margin 10 ps (the settings edited for this run only)
+     - ``make QT=build/tile_flow/k20 query_tile-route``
+     - routing
+     - +30.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,516.5 (58.03%)
+   * - tile, ``K`` = 20, frozen outline, adjustment 0.20
+     - ``make query_tile query_tile-picture``
+     - views
+     - +30.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 2,496.4 (57.6%)
+   * - tile sign-off of the run above
+     - ``signoff run signoff/query_tile.toml --out build/signoff/query_tile -j 6 --record``
+     - sign-off
+     - +34.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,472.4 (sign-off's count, taps left out)
+   * - top trial on the ``K`` = 16 trial tile's views (`Top level on the K = 16 trial tile`)
+     - ``make AK=build/top_flow/u58run AK_TILE_LEF=... alfalfa_knn-final alfalfa_knn-early``, views from ``build/tile_flow/u58``
+     - GDS; early sign-off FAIL (26 open endpoints)
+     - +44.2
+     - 0
+     - +6.9
+     - 1
+     - 0
+     - 2,405 (top cells; 64.6% with the tiles)
+   * - top trial, tile timing views written at the top
+     - as above, ``AK=build/top_flow/u58b``, views from ``flow/alfalfa_knn/tile_views.tcl``
+     - GDS; early PARTIAL; layout and timing checks: ``port_buffers`` failed
+     - +73.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2,410
+   * - top, ``K`` = 20, first run (`Top level at K = 20: list port paths and routing`)
+     - ``make alfalfa_knn-final``
+     - GDS
+     - -21.1
+     - -491.5
+     - +7.8
+     - 4
+     - 0
+     - 2,471 (65.4% with the tiles)
+   * - top, list registers in an exclusive north strip
+     - ``make alfalfa_knn-final``
+     - GDS; plain gap 12.1 um
+     - +49.7
+     - 0
+     - +8.4
+     - not read
+     - 0
+     - 2,506
+   * - top, strip from its area, inclusive fences, neighbor ECO (`Neighbor skew on the chains`)
+     - ``make alfalfa_knn-final``
+     - GDS
+     - +54.0
+     - 0
+     - +10.3
+     - 3
+     - 0
+     - 2,497
+   * - top, rebuilt tile, layer reduction 0.10, full route after repair
+     - ``make alfalfa_knn-final alfalfa_knn-check alfalfa_knn-early``
+     - GDS; check and early PARTIAL passed
+     - +82.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,501 (65.5% with the tiles)
+   * - top CI on views of the placed tile
+     - ``make ci-top``
+     - placement, check, early PARTIAL (57 s on 4 threads)
+     - +65.0
+     - 0
+     - -8.1 (before the tree)
+     -
+     -
+     -
+   * - tile sign-off, the same layout, while the testbench's new runs were being settled
+     - ``signoff run signoff/query_tile.toml --out build/signoff/query_tile -j 6``
+     - sign-off (FAIL, bench run ``reset_main``)
+     - +34.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,472.4 (sign-off's count, taps left out)
+   * - tile sign-off, the same layout, after the testbench gained its new runs
+     - ``signoff run signoff/query_tile.toml --out build/signoff/query_tile -j 6``
+     - sign-off (OPEN, mutants)
+     - +34.2
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,472.4 (sign-off's count, taps left out)
+   * - tile, ``K`` = 20, frozen outline, squarer from the half word
+     - ``make query_tile query_tile-picture``
+     - views
+     - +20.9
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 2,475.0 (57.1%)
+   * - tile CI from a clean copy, empty ``HOME``
+     - ``make ci-tile``
+     - placement, check, equivalence, early PARTIAL (71 s on 6 threads)
+     - +38.0
+     - 0
+     - +10.0 (slow corner, before the tree)
+     -
+     -
+     - 2,373.9 (54.7%)
+   * - tile sign-off of the squarer change, figures recorded
+     - ``signoff run signoff/query_tile.toml --out build/signoff/query_tile -j 6 --record``
+     - sign-off (FAIL, only the stale pending row for the mutants)
+     - +18.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 2,451.0 (sign-off's count, taps left out)
+   * - tile sign-off of the same layout, pending row removed
+     - ``signoff run signoff/query_tile.toml --out build/signoff/query_tile -j 6``
+     - sign-off (PASS)
+     - +18.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 2,451.0 (sign-off's count, taps left out)
