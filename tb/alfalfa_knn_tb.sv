@@ -1461,6 +1461,26 @@ module alfalfa_knn_tb;
     push_queries();
     wait_passes(passes_done + 1, 3000);
     if (cfg_mode[last_used_config] != 1'b0) fail("the pass after a commit did not use it");
+
+    // The committing write carries a MODE other than the working one, and the pass uses the written MODE
+    for (int flip = 0; flip < 4; flip++) begin
+      logic mode;
+      mode = flip % 2 == 0 ? MODE_BALL : MODE_KNN;
+      reg_write(ADDR_K, 32'd5);
+      reg_write(ADDR_RADIUS_LO, 32'd20000);
+      reg_write(ADDR_RADIUS_HI, 32'd0);
+      reg_write(ADDR_PASS_LEN, 32'd60);
+      reg_write(ADDR_CTRL, {31'd0, ~mode});
+      commit_and_status(mode);
+      settle();
+      reg_read(ADDR_CTRL, value);
+      set_points(300, 1000, 0);
+      push_queries();
+      wait_passes(passes_done + 1, 3000);
+      if (last_used_config != commit_count - 1 || cfg_mode[last_used_config] != mode)
+        fail($sformatf("a commit written as CTRL %08h did not run the next pass in mode %0d", COMMIT_BIT | 32'(mode),
+                       mode));
+    end
     reg_read(ADDR_STATUS, value);
   endtask
 
