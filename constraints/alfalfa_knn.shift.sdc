@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # The tester holds scan_en high for the whole shift, which opens every clock gate.
 set_case_analysis 1 [get_ports scan_en]
 
+# tile outputs
+# The tile ties drain_out_kind[0] low, since no drain command kind sets bit 0, and its timing view gives
+# that pin no arc. The constant keeps the neighbor's drain input from standing unconstrained.
+set_case_analysis 0 [get_pins {u_tile_*/drain_out_kind[0]}]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -208,3 +208,39 @@ each run decided.
      - 0
      - 0
      - 2,451.0 (sign-off's count, taps left out)
+   * - top whole sign-off (`Top-level sign-off`)
+     - ``signoff run signoff/alfalfa_knn.toml -j 4 --record``
+     - sign-off FAIL, 22 passed; failed mutants, equiv, rtl, structure, crossings, drc, levels
+     - +84.0
+     - 0
+     - +8.8
+     - 0
+     - 558 deck markers in 2 rules
+     - 1,992.8 (sign-off's count, taps left out)
+   * - top on the tile rebuilt during sign-off, via stacks of six rows
+     - ``make alfalfa_knn-final alfalfa_knn-check alfalfa_knn-early``
+     - GDS; check and early PARTIAL passed
+     - +76.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,532 (65.5% with the tiles)
+   * - top with eight-row via stacks and M8 straps at 10 um, the layout handed on
+     - ``make alfalfa_knn-final alfalfa_knn-check alfalfa_knn-early``; ``signoff run ... --only power,ir,grid``
+     - GDS; IR FAIL 2.33% and 2.43%
+     - +86.2
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 2,524 (65.5% with the tiles)
+   * - top as above with M8 straps at 5 um
+     - ``make AK=build/alfalfa_knn/grid5 alfalfa_knn-final``
+     - routing, 121 router markers
+     - +45.7
+     - 0
+     - +9.5
+     - 0
+     - 121
+     - 2,501

@@ -1,4 +1,4 @@
-# Alfalfa-KNN top level: synthesis, floorplan, spine placement, pictures, checks
+# Alfalfa-KNN top level: synthesis to the merged GDS, pictures, checks, sign-off and CI
 
 AK := $(BUILD)/alfalfa_knn
 AK_FLOW := flow/alfalfa_knn
@@ -11,12 +11,28 @@ ALFALFA_KNN_FUNC_SDC := constraints/alfalfa_knn.func.sdc
 ALFALFA_KNN_SHIFT_SDC := constraints/alfalfa_knn.shift.sdc
 ALFALFA_KNN_SIGNOFF := signoff/alfalfa_knn.toml signoff/alfalfa_knn.limits.toml designs/alfalfa_knn.json
 
-# The top reads the tile as a hardened block, by its LEF and its slow and fast Liberty views.
+# The top reads the tile as a hardened block, by its LEF and GDS and by timing views of its final
+# database. The top writes these views itself, with scan_en free, because the top's shift mode times
+# the tile's scan outputs, which a view written under the tile's functional case analysis leaves
+# without arcs.
 AK_TILE_LEF ?= $(QUERY_TILE_LEF)
-AK_TILE_LIB_SLOW ?= $(QUERY_TILE_LIB_SLOW)
-AK_TILE_LIB_FAST ?= $(QUERY_TILE_LIB_FAST)
+AK_TILE_FINAL_VIEWS := $(BUILD)/alfalfa_knn/tile_views
+AK_TILE_TIMING ?= $(AK_TILE_FINAL_VIEWS)
+AK_TILE_LIB_SLOW ?= $(AK_TILE_TIMING)/query_tile_ss.lib
+AK_TILE_LIB_FAST ?= $(AK_TILE_TIMING)/query_tile_ff.lib
 AK_TILE_VIEWS ?= $(QUERY_TILE_VIEWS)
+AK_TILE_GDS ?= $(QUERY_TILE_GDS)
+AK_TILE_SCAN_CHAINS ?= $(QUERY_TILE_SCAN_CHAINS)
 AK_STAMP_TEXT = $(PNR_VERSION) $(KIT) $(AK_TILE_LEF) $(AK_TILE_LIB_SLOW) $(AK_TILE_LIB_FAST)
+
+# timing views of a tile database, one corner a session: $(call ak_tile_views,DATABASE,FOLDER[,extract])
+ak_tile_views = mkdir -p $(2) && for corner in ss tt ff; do \
+    TILE_DB=$(1) TILE_SDC=$(QUERY_TILE_FUNC_SDC) TILE_VIEWS_OUT=$(2) TILE_VIEW_CORNER=$$corner \
+    PLATFORM_DIR=$(KIT) TOP_THREADS=$(THREADS) $(if $(3),TILE_EXTRACT=1) \
+    $(PNR_RUN) $(AK_FLOW)/tile_views.tcl $(call logged,$(2)/$$corner.log); done
+AK_TILE_TIMING_FILES := $(foreach corner,ss tt ff,$(AK_TILE_FINAL_VIEWS)/query_tile_$(corner).lib)
+$(AK_TILE_TIMING_FILES) &: $(QT)/7_final.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FUNC_SDC)
+	$(call ak_tile_views,$(QT)/7_final.odb,$(AK_TILE_FINAL_VIEWS),extract)
 
 $(AK)/%: export PLATFORM_DIR := $(KIT)
 $(AK)/%: export TOP_RESULTS := $(AK)
@@ -27,10 +43,12 @@ $(AK)/%: export TOP_SDC := $(ALFALFA_KNN_FUNC_SDC)
 $(AK)/%: export TILE_LEF := $(AK_TILE_LEF)
 $(AK)/%: export TILE_LIB_SLOW := $(AK_TILE_LIB_SLOW)
 $(AK)/%: export TILE_LIB_FAST := $(AK_TILE_LIB_FAST)
+$(AK)/%: export TILE_GDS := $(AK_TILE_GDS)
+$(AK)/%: export TILE_SCAN_CHAINS := $(AK_TILE_SCAN_CHAINS)
 
 .PHONY: alfalfa_knn alfalfa_knn-synth alfalfa_knn-floorplan alfalfa_knn-place alfalfa_knn-pictures \
     alfalfa_knn-check alfalfa_knn-early
-alfalfa_knn: alfalfa_knn-place alfalfa_knn-check
+alfalfa_knn: alfalfa_knn-final alfalfa_knn-check
 alfalfa_knn-synth: $(AK)/synth/alfalfa_knn.v
 alfalfa_knn-floorplan: $(AK)/alfalfa_knn_floorplan.odb
 alfalfa_knn-place: $(AK)/alfalfa_knn_placed.odb
@@ -57,9 +75,9 @@ $(AK)/alfalfa_knn_floorplan.odb: $(AK)/floorplan.stamp
 
 # spine placement in its fence, repair, plain gaps
 $(AK)/place.stamp: $(AK)/alfalfa_knn_floorplan.odb $(AK_FLOW)/place.tcl $(AK_FLOW)/gaps.tcl $(AK_SCRIPTS) \
-    $(ALFALFA_KNN_FUNC_SDC) FORCE
+    flow/lib/scan.tcl flow/lib/scan_top.tcl $(AK_TILE_SCAN_CHAINS) $(ALFALFA_KNN_FUNC_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
-$(AK)/alfalfa_knn_placed.odb $(AK)/alfalfa_knn_placed.def &: $(AK)/place.stamp
+$(AK)/alfalfa_knn_placed.odb $(AK)/alfalfa_knn_placed.def $(AK)/scan_chains.txt &: $(AK)/place.stamp
 	$(PNR_RUN) $(AK_FLOW)/place.tcl $(call logged,$(AK)/place.log)
 	grep -h -E '^(spine|plain gaps)' $(AK)/place.log
 	cat $(AK)/reports/place.rpt
@@ -81,9 +99,11 @@ $(AK)/pictures/spine.png: $(AK)/alfalfa_knn_placed.def $(AK_FLOW)/picture.tcl
 	    $(AK_PICTURE) $(call logged,$(@D)/spine.log)
 
 # floorplan targets, and the widest plain gap around the spine
-$(AK)/check/passed: $(AK)/alfalfa_knn_placed.odb flow/check/floorplan.tcl flow/check/alfalfa_knn.targets
+$(AK)/check/passed: $(AK)/alfalfa_knn_placed.odb $(AK)/scan_chains.txt flow/check/floorplan.tcl \
+    flow/check/alfalfa_knn.targets
 	mkdir -p $(@D)
 	CHECK_DESIGN=$(AK)/alfalfa_knn_placed.odb CHECK_TARGETS=flow/check/alfalfa_knn.targets \
+	    CHECK_CHAINS=$(AK)/scan_chains.txt \
 	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
 	grep -E '^(PASS|FAIL)' $(@D)/check.log
 	cat $(AK)/reports/gaps.rpt
@@ -94,7 +114,79 @@ $(AK)/check/passed: $(AK)/alfalfa_knn_placed.odb flow/check/floorplan.tcl flow/c
 $(AK)/early/passed: $(AK)/alfalfa_knn_placed.def $(ALFALFA_KNN_SIGNOFF) $(ALFALFA_KNN_FUNC_SDC) \
     $(ALFALFA_KNN_SHIFT_SDC)
 	rm -f $@
-	signoff run signoff/alfalfa_knn.toml --early $< -D tile_views=$(AK_TILE_VIEWS) --out $(AK)/early \
+	signoff run signoff/alfalfa_knn.toml --early $< -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) -D top=$(AK) --out $(AK)/early \
 	    -j $(THREADS) $(call logged,$(AK)/early.log)
 	tail -n 1 $(AK)/early.log
 	touch $@
+
+# clock arrivals, one corner a session: $(call ak_clocks,DATABASE,STAGE[,extract])
+ak_clocks = $(foreach corner,ss ff,CLOCK_DB=$(1) TOP_CORNER=$(corner) CLOCK_REPORT=$(AK)/reports/clocks_$(2)_$(corner).rpt \
+    $(if $(3),CLOCK_EXTRACT=1) $(PNR_RUN) $(AK_FLOW)/clocks.tcl $(call logged,$(AK)/clocks_$(2)_$(corner).log) && \
+    cat $(AK)/reports/clocks_$(2)_$(corner).rpt &&) true
+
+.PHONY: alfalfa_knn-cts alfalfa_knn-route alfalfa_knn-final alfalfa_knn-eco alfalfa_knn-layout-picture \
+    signoff-alfalfa_knn ci-top
+alfalfa_knn-cts: $(AK)/alfalfa_knn_cts.odb
+alfalfa_knn-route: $(AK)/alfalfa_knn_route.odb
+alfalfa_knn-final: $(AK)/final/alfalfa_knn.def
+
+# clock trees and the repair behind them
+$(AK)/cts.stamp: $(AK)/alfalfa_knn_placed.odb $(AK_FLOW)/cts.tcl $(AK_FLOW)/clocks.tcl $(AK_SCRIPTS) \
+    flow/lib/report.tcl $(ALFALFA_KNN_FUNC_SDC) FORCE
+	$(call content_stamp,$(AK_STAMP_TEXT))
+$(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
+	$(PNR_RUN) $(AK_FLOW)/cts.tcl $(call logged,$(AK)/cts.log)
+	$(call ak_clocks,$@,cts)
+	head -n 1 $(AK)/reports/cts.rpt $(AK)/reports/cts_fast.rpt
+
+# global and detailed routing
+$(AK)/route.stamp: $(AK)/alfalfa_knn_cts.odb $(AK_FLOW)/route.tcl $(AK_SCRIPTS) flow/lib/report.tcl \
+    $(ALFALFA_KNN_FUNC_SDC) FORCE
+	$(call content_stamp,$(AK_STAMP_TEXT))
+$(AK)/alfalfa_knn_route.odb: $(AK)/route.stamp
+	$(PNR_RUN) $(AK_FLOW)/route.tcl $(call logged,$(AK)/route.log)
+	head -n 1 $(AK)/reports/global_route.rpt $(AK)/reports/route.rpt $(AK)/reports/route_fast.rpt
+
+# ECO round on the routed database, by default the neighbor skew on the chains; ALFALFA_KNN_ECO= (empty)
+# takes the routed database as it is
+ALFALFA_KNN_ECO ?= $(AK_FLOW)/eco_neighbors.tcl
+AK_ROUTED := $(if $(ALFALFA_KNN_ECO),$(AK)/alfalfa_knn_eco.odb,$(AK)/alfalfa_knn_route.odb)
+alfalfa_knn-eco: $(AK)/alfalfa_knn_eco.odb
+$(AK)/eco.stamp: $(AK)/alfalfa_knn_route.odb $(AK_FLOW)/eco.tcl $(AK_SCRIPTS) $(ALFALFA_KNN_ECO) FORCE
+	@test -n "$(ALFALFA_KNN_ECO)" || { echo "alfalfa_knn-eco needs ALFALFA_KNN_ECO"; exit 1; }
+	$(call content_stamp,$(AK_STAMP_TEXT))
+$(AK)/alfalfa_knn_eco.odb: $(AK)/eco.stamp
+	TOP_ECO=$(ALFALFA_KNN_ECO) $(PNR_RUN) $(AK_FLOW)/eco.tcl $(call logged,$(AK)/eco.log)
+	head -n 1 $(AK)/reports/eco.rpt $(AK)/reports/eco_fast.rpt
+
+# fill, final database, DEF and the merged GDS
+$(AK)/final.stamp: $(AK_ROUTED) $(AK_FLOW)/final.tcl $(AK_FLOW)/clocks.tcl $(AK_SCRIPTS) $(AK_TILE_GDS) FORCE
+	$(call content_stamp,$(AK_STAMP_TEXT) $(AK_TILE_GDS))
+$(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds $(AK)/final/alfalfa_knn.odb &: $(AK)/final.stamp
+	TOP_FINAL_IN=$(AK_ROUTED) $(PNR_RUN) $(AK_FLOW)/final.tcl $(call logged,$(AK)/final.log)
+	$(call ak_clocks,$(AK)/final/alfalfa_knn.odb,final,extract)
+	head -n 1 $(AK)/reports/final.rpt $(AK)/reports/final_fast.rpt
+
+# picture of the whole routed die, small enough for the README
+alfalfa_knn-layout-picture: $(AK)/pictures/layout.png
+$(AK)/pictures/layout.png: $(AK)/final/alfalfa_knn.def $(AK_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LAYERS=M3,M4,M5,M6,M7 PICTURE_AREA=$(AK_DIE) \
+	    PICTURE_RESOLUTION=0.6 $(AK_PICTURE) $(call logged,$(@D)/layout.log)
+
+# whole sign-off of the top, once the tile's own run has passed
+AK_SIGNOFF_JOBS ?= 4
+signoff-alfalfa_knn: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds
+	signoff run signoff/alfalfa_knn.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
+	    -D top=$(AK) -j $(AK_SIGNOFF_JOBS)
+
+# CI: the top through placement on views of the placed tile, held to its floorplan targets and judged
+# early by sign-off
+AK_CI ?= $(BUILD)/alfalfa_knn/ci
+AK_CI_VIEWS := $(AK_CI)/tile_views
+AK_CI_VIEW_FILES := $(foreach view,query_tile.lef query_tile_ss.lib query_tile_tt.lib query_tile_ff.lib,$(AK_CI_VIEWS)/$(view))
+$(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FUNC_SDC)
+	$(call ak_tile_views,$(QT)/4_place.odb,$(AK_CI_VIEWS))
+ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
+	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
+	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early

@@ -3,24 +3,42 @@
 set start_db $::env(TOP_RESULTS)/alfalfa_knn_floorplan.odb
 source $::env(TOP_FLOW_DIR)/setup.tcl
 source $::env(TOP_FLOW_DIR)/grid.tcl
+source $::env(TOP_FLOW_DIR)/../lib/scan_top.tcl
 
 # tie cells
 # Every tied tile pin gets its own tie cell. The ties join no region, so each is placed beside its pin.
 repair_tie_fanout
 
+# scan swap
+# The swap comes ahead of the fence, because a swapped flop is a new instance.
+set scan_flop_pattern SDFH*_ASAP7_75t_*
+scan_swap DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L scan_en
+global_connect
+
 # spine fence
 # Every cell of the top's own logic is fenced into the spine, and the channels stay free for the
-# repeaters that later steps add there.
-set spine [odb::dbRegion_create $block spine]
-$spine setRegionType EXCLUSIVE
-odb::dbBox_create $spine [microns $spine_x0] [microns $spine_y0] [microns $spine_x1] [microns $spine_y1]
+# repeaters that later steps add there. The list output's registers are fenced into a strip at the
+# north end of the spine, the nearest place to the list pins on the north edge, because their port
+# paths also cross tile (2,2) and have no time left for the length of the spine. The strip is as tall
+# as their area needs at the spine's own fill. Both fences are inclusive, so that other spine logic
+# may share the strip and fill its corners, which an exclusive strip left as plain gaps wider than a
+# channel.
 set logic_area 0.0
+set list_area 0.0
+set spine_cells {}
+set list_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed]} continue
   if {[string match TIE* [$master getName]]} continue
-  $spine addInst $inst
-  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set logic_area [expr {$logic_area + $area}]
+  if {[string match u_list_out.* [$inst getName]]} {
+    lappend list_cells $inst
+    set list_area [expr {$list_area + $area}]
+  } else {
+    lappend spine_cells $inst
+  }
 }
 
 # spine density
@@ -33,13 +51,48 @@ set density [expr {min(0.9, $spine_fill)}]
 puts [format "spine: %.0f um2 of logic in %.0f um2, fill %.3f, target density %.3f" \
   $logic_area $spine_area $spine_fill $density]
 
+set row_height 0.27
+set list_strip [expr {ceil($list_area / $spine_fill / ($spine_x1 - $spine_x0) / $row_height) * $row_height}]
+set list_y0 [expr {$spine_y1 - $list_strip}]
+puts [format "spine: list output registers %.0f um2 in the north %.2f um" $list_area $list_strip]
+set spine [odb::dbRegion_create $block spine]
+$spine setRegionType INCLUSIVE
+odb::dbBox_create $spine [microns $spine_x0] [microns $spine_y0] [microns $spine_x1] [microns $spine_y1]
+foreach inst $spine_cells { $spine addInst $inst }
+set list_region [odb::dbRegion_create $block list_output]
+$list_region setRegionType INCLUSIVE
+odb::dbBox_create $list_region [microns $spine_x0] [microns $list_y0] [microns $spine_x1] [microns $spine_y1]
+foreach inst $list_cells { $list_region addInst $inst }
+
 global_placement -density $density -overflow 0.02
+
+# scan stitching
+# The spine's clk flops are cut into sixteen shares from south to north, and share i leads into tile i,
+# so tiles in row 0 take the southern shares. The hclk flops form the last chain.
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "query_tile"} continue
+  $inst getName
+}]]
+set main_shares {}
+foreach share [share_out [spine_order $scan_flop_pattern clk] [llength $tiles]] tile $tiles {
+  lappend main_shares [list $share $tile]
+}
+stitch_top $main_shares [spine_order $scan_flop_pattern hclk] $::env(TILE_SCAN_CHAINS) scan_en \
+  AND2x2_ASAP7_75t_L BUFx2_ASAP7_75t_L $results/scan_chains.txt
+foreach inst [$block getInsts] {
+  if {[string match scan_out_* [$inst getName]]} { $spine addInst $inst }
+}
+global_connect
 detailed_placement
 
 # repair
-# Repeaters for the long nets out of the spine belong to no region, so they land in the channels.
+# The fences have served placement, and they come off so that repeaters can stand on the paths that
+# they serve, in the spine or in the channels.
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+# scan_en is left free here, so that the shift paths are repaired too and it gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

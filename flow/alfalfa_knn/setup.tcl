@@ -17,8 +17,13 @@ if {[info exists start_db]} {
 }
 
 # slow and fast corners, tile last
-define_corners ss ff
-foreach {corner kit_corner tile_library} [list ss SS $::env(TILE_LIB_SLOW) ff FF $::env(TILE_LIB_FAST)] {
+# A report of clock arrivals loads one corner alone, since with both loaded an arrival mixes them.
+set corner_views [list ss SS $::env(TILE_LIB_SLOW) ff FF $::env(TILE_LIB_FAST)]
+if {[info exists ::env(TOP_CORNER)]} {
+  set corner_views [lrange $corner_views {*}[expr {$::env(TOP_CORNER) eq "ss" ? {0 2} : {3 5}}]]
+}
+define_corners {*}[lmap {corner kit_corner tile_library} $corner_views { set corner }]
+foreach {corner kit_corner tile_library} $corner_views {
   foreach flavor {LVT SLVT} {
     foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${kit_corner}_nldm_2*.lib*]] {
       read_liberty -corner $corner $library

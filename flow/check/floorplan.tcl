@@ -262,6 +262,8 @@ proc chain_loads {net} {
             }
         } elseif {[string match [target scan_gate scan_out_gate_*] [$inst getName]]} {
             lappend found [list gate $inst]
+        } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> index]} {
+            lappend found [list block $inst $index]
         }
     }
     return $found
@@ -309,7 +311,8 @@ if {[target scan_chains] ne ""} {
     }
     set plain 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isSequential] && ![string match [target scan_flop SDFH*] [[$inst getMaster] getName]]
+        if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
+            && ![string match [target scan_flop SDFH*] [[$inst getMaster] getName]]
             && ![string match ICG* [[$inst getMaster] getName]]} { incr plain }
     }
     verdict scan/swapped [expr {$plain == 0}] "$plain flops without scan, [llength $scan_flops] scan flops"
@@ -329,7 +332,16 @@ if {[target scan_chains] ne ""} {
         while {$net ne "NULL"} {
             set loads [chain_loads $net]
             if {[llength $loads] != 1} { set problem "[llength $loads] scan loads after [llength $order] flops"; break }
-            lassign [lindex $loads 0] kind inst
+            lassign [lindex $loads 0] kind inst index
+            if {$kind eq "block"} {
+                # a hardened block's own chain, from its scan_in[k] to its scan_out[k]
+                set name "[$inst getName]/scan_in\[$index\]"
+                if {[dict exists $seen $name]} { set problem "$name on two chains"; break }
+                dict set seen $name 1
+                lappend order $name
+                set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+                continue
+            }
             if {$kind eq "gate"} {
                 set out_net [[$inst findITerm Y] getNet]
                 set ending [ports_behind $out_net]
@@ -360,8 +372,9 @@ if {[target scan_chains] ne ""} {
     }
     verdict scan/chains [expr {[llength $bterms] == [target scan_chains]}] \
         "[llength $bterms] chains, target [target scan_chains]"
-    verdict scan/coverage [expr {[dict size $seen] == [llength $scan_flops]}] \
-        "[dict size $seen] of [llength $scan_flops] scan flops on a chain"
+    set block_segments [llength [lsearch -all -glob [dict keys $seen] */scan_in*]]
+    verdict scan/coverage [expr {[dict size $seen] - $block_segments == [llength $scan_flops]}] \
+        "[expr {[dict size $seen] - $block_segments}] of [llength $scan_flops] scan flops on a chain"
     if {[llength $lengths]} {
         set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
         verdict scan/balance [expr {$spread <= [target scan_balance 1]}] "lengths $lengths"
@@ -376,6 +389,7 @@ if {[target scan_chains] ne ""} {
             set words [regexp -all -inline {\S+} $line]
             if {[lindex $words 0] eq "chain"} { incr current; lappend listed {}; continue }
             if {[llength $words] == 2} { lset listed $current end+1 [lindex $words 0] }
+            if {[lindex $words 0] eq "tile"} { lset listed $current end+1 "[lindex $words 1]/scan_in\[[lindex $words 2]\]" }
         }
         close $channel
         set plain [lmap chain $traced { lmap name $chain { string map {\\ {}} $name } }]

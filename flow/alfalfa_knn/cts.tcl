@@ -1,0 +1,43 @@
+# Alfalfa-KNN top: clock trees for clk and hclk, and timing repair behind them
+
+set start_db $::env(TOP_RESULTS)/alfalfa_knn_placed.odb
+source $::env(TOP_FLOW_DIR)/setup.tcl
+source $::env(TOP_FLOW_DIR)/grid.tcl
+source $::env(TOP_FLOW_DIR)/../lib/report.tcl
+unset_case_analysis [get_ports scan_en]
+set reports $results/reports
+file mkdir $reports
+
+# clock trees
+# The trunks run on M6 and M7 over the tiles, so the estimate uses M6. The tree builder takes each
+# tile's clock-pin-to-register latency from its Liberty as insertion delay, so the spine's registers
+# come out delayed by as much.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 20
+set ::clock_tree_built 1
+
+# Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency -include_internal_latency >> $reports/cts_skew.rpt
+report_stage cts_tree ss
+
+# repair behind the tree
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_stage cts ss
+report_stage cts_fast ff
+
+global_connect
+write_db $results/alfalfa_knn_cts.odb

@@ -1,0 +1,44 @@
+# Alfalfa-KNN top: routing on M2 to M7, over and between the tiles
+
+set start_db $::env(TOP_RESULTS)/alfalfa_knn_cts.odb
+source $::env(TOP_FLOW_DIR)/setup.tcl
+source $::env(TOP_FLOW_DIR)/../lib/report.tcl
+set reports $results/reports
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# global route and repair on its wires
+# The router writes a congestion report only where it finds congestion, so an old one is removed first.
+# At a reduction of 0.15 a few gcells along the M8 straps over the tiles, where the via stacks leave one
+# M6 track, stayed over capacity; 0.10 routes without overflow.
+file delete -force $reports/congestion.rpt
+set_global_routing_layer_adjustment M2-M7 0.10
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route_before ss
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+# The whole design is routed again after the repair, because an incremental pass over the repaired nets
+# left an edge over its adjusted capacity, and a full pass takes seconds here.
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route ss
+report_stage global_route_fast ff
+
+# detailed route
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64
+check_wiring
+global_connect
+write_db $results/alfalfa_knn_route.odb
+
+# timing on extracted wires
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage route ss
+report_stage route_fast ff
