@@ -43,7 +43,19 @@ logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 .PHONY: all signoff ci clean
 all: query_tile alfalfa_knn
 signoff: signoff-query_tile signoff-alfalfa_knn
-ci: ci-tile
+ci: ci-function ci-tile ci-top ci-checks
+	@echo "ci: 4 passed, 0 failed (function checks of both levels, tile flow, top flow, own checks)"
+
+# CI: the sign-off checks that need only the sources, on both levels, each in its own folder
+CI_SIGNOFF_JOBS ?= 12
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-checks
+ci-function: ci-function-query_tile ci-function-alfalfa_knn
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/ci/$*-function
+
+# CI: the own checks that need no layout
+ci-checks: check-reset check-reset-case
 
 # query tile
 QT ?= $(BUILD)/query_tile

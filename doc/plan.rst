@@ -329,3 +329,104 @@ edge that loads the first list beat into the output register. The first list bea
 
 At ``K`` = 20, ``k`` = 20 and 4,096 candidates a full pass (``T`` = 640) takes 4,239 cycles, 26 under the
 requirement's 4,265. The configuration beat and the two intake stages overlap the query load, so they add nothing.
+
+Floorplan
+---------
+
+The die is a grid of six columns and three rows of slots, counted from the south-west corner. Sixteen slots hold
+tiles, and slots (2,0) and (2,1) together form the spine, which holds every top-level cell and the 32 x 32 um
+keep-out in its lower part. Tiles are numbered row by row, skipping the spine, and tile ``n`` is ``u_tile_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - column 0
+     - column 1
+     - column 2
+     - column 3
+     - column 4
+     - column 5
+   * - 2
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - 1
+     - 5
+     - 6
+     - spine
+     - 7
+     - 8
+     - 9
+   * - 0
+     - 0
+     - 1
+     - spine, keep-out
+     - 2
+     - 3
+     - 4
+
+The six broadcast chains run from the spine outward. Tiles in the west chains are mirrored about the vertical
+axis, so that every tile has its upstream pins on the side that faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - tiles, from the spine outward
+     - mirrored
+   * - 0, row 0 west
+     - 1, 0
+     - yes
+   * - 1, row 1 west
+     - 6, 5
+     - yes
+   * - 2, row 2 west
+     - 12, 11, 10
+     - yes
+   * - 3, row 2 east
+     - 13, 14, 15
+     - no
+   * - 4, row 1 east
+     - 7, 8, 9
+     - no
+   * - 5, row 0 east
+     - 2, 3, 4
+     - no
+
+Sizes
+~~~~~
+
+Utilization is the placed standard-cell area after the clock tree and its repair, taps included and fill left
+out, over the tile's core. We sized the outline from a ``K`` = 20 trial tile taken through the clock tree
+(2,485 um2), with 1.2% of room for the growth that repair at global route adds, at 58%. The frozen tile is
+49.896 x 89.910 um (core 48.816 x 88.830 um, 329 rows of 904 sites). On the final RTL it places 2,458 um2 after
+the clock tree (56.7%) and routes at 57.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - from
+   * - tile
+     - 49.896 x 89.910 um
+     - 2,485 um2 x 1.012 at 58%, the plan's aspect of 105 to 58
+   * - channels between slots
+     - 11.880 um (vertical), 11.610 um (horizontal)
+     - at most 12 um, on the site and row grids
+   * - slot pitch
+     - 61.776 x 101.520 um
+     - tile plus channel
+   * - die
+     - 370.872 x 305.910 um (1.21 to 1)
+     - six and three slot pitches less one channel, plus the die margins
+   * - keep-out
+     - (138.672, 10.800) to (170.672, 42.800) um
+     - centered in the spine, 41.7% of the die width from the west edge, in the lower fifth
+
+The spine's logic fills the space around the keep-out, and no plain gap anywhere in the die is wider than
+12 um. The floorplan check and the project's gap check measure this on every layout.
