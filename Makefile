@@ -51,8 +51,9 @@ CI_SIGNOFF_JOBS ?= 12
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-checks
 ci-function: ci-function-query_tile ci-function-alfalfa_knn
-ci-function-%:
-	signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/ci/$*-function
+ci-function-query_tile ci-function-alfalfa_knn:
+	signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 
 # CI: the own checks that need no layout
 ci-checks: check-reset check-reset-case
