@@ -258,5 +258,17 @@ check-cases:
 -include flow/alfalfa_knn/alfalfa_knn.mk
 include checks/checks.mk
 
+# top-level timing views for cluster integration, one corner a session, with the tiles by their view of the
+# same corner
+ALFALFA_KNN_VIEW_FILES := $(foreach corner,ss tt ff,$(AK)/final/alfalfa_knn_$(corner).lib)
+.PHONY: alfalfa_knn-views
+alfalfa_knn-views: $(ALFALFA_KNN_VIEW_FILES)
+all: alfalfa_knn-views
+$(AK)/final/alfalfa_knn_%.lib: $(AK)/final/alfalfa_knn.def flow/alfalfa_knn/timing_view.tcl $(ALFALFA_KNN_FUNC_SDC) \
+    $(AK_TILE_FINAL_VIEWS)/query_tile_%.lib
+	PLATFORM_DIR=$(KIT) TILE_LEF=$(AK_TILE_LEF) VIEW_CORNER=$* VIEW_TILE_LIB=$(AK_TILE_FINAL_VIEWS)/query_tile_$*.lib \
+	    VIEW_DEF=$< VIEW_SDC=$(ALFALFA_KNN_FUNC_SDC) VIEW_OUT=$(@D) \
+	    $(PNR_RUN) flow/alfalfa_knn/timing_view.tcl $(call logged,$(@D)/view_$*.log)
+
 clean:
 	rm -rf $(QT)

@@ -9,7 +9,8 @@ Alfalfa-KNN interface document.
 Views
 -----
 
-``make`` builds every view from the repository. They are not committed.
+``make`` builds every view from the repository (``make alfalfa_knn-views`` for the top's Liberty). They are not
+committed. Sign-off extracts its own parasitics for each level, under ``build/signoff/NAME/parasitics/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +31,13 @@ Views
      - ``build/alfalfa_knn/final/alfalfa_knn.v``
      - ``build/query_tile/views/query_tile.v``
    * - SPEF
-     - written by sign-off, ``build/signoff/alfalfa_knn/parasitics/``
-     - ``build/signoff/query_tile/parasitics/``
+     - ``build/alfalfa_knn/final/alfalfa_knn.spef``
+     - ``build/query_tile/views/query_tile.spef``
    * - SDC
-     - ``constraints/alfalfa_knn.func.sdc``, ``constraints/alfalfa_knn.shift.sdc``
-     - ``constraints/query_tile.func.sdc``, ``constraints/query_tile.shift.sdc``
+     - ``build/alfalfa_knn/final/alfalfa_knn.sdc``, from ``constraints/alfalfa_knn.func.sdc`` and
+       ``constraints/alfalfa_knn.shift.sdc``
+     - ``build/query_tile/views/query_tile.sdc``, from ``constraints/query_tile.func.sdc`` and
+       ``constraints/query_tile.shift.sdc``
 
 Each Liberty view is written in a session that has only its own corner loaded, from the SDC without the
 driving cells, so the fast view carries fast clock-to-output delays. The flat timing reports that the project's
