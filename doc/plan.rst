@@ -430,3 +430,89 @@ the clock tree (56.7%) and routes at 57.1%.
 
 The spine's logic fills the space around the keep-out, and no plain gap anywhere in the die is wider than
 12 um. The floorplan check and the project's gap check measure this on every layout.
+
+Clock trees
+-----------
+
+``clk`` enters on the south edge beside the keep-out. The top's tree is built with each tile's clock pin taken
+at the tile's own insertion delay, which the tile's timing view gives (about 150 ps at SS), so the spine's
+registers are delayed to meet the tiles' registers rather than their pins. Each tile pin has a leaf buffer of its
+own, and a scripted ECO on the routed database weakens the earlier tile's leaf buffer of any chain pair that is
+more than 9 ps apart. Inside the tile the tree is built with its port registers balanced against the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - skew
+     - target
+     - final layout, slow corner
+   * - between neighbors on a chain
+     - 10 ps
+     - 8.3 ps
+   * - across all tile clock pins
+     - 25 ps
+     - 11.8 ps
+   * - inside a tile
+     - 40 ps
+     - 18.9 ps
+   * - every register of both levels
+     - 100 ps (requirement)
+     - 69.5 ps from the top's tree report; the flat skew check gives its own figure
+
+``hclk`` has a tree of its own from the east edge to the 210 registers of the register block, with 29 ps of
+spread. The SDCs set no maximum transition on clock paths, so no clock-slew check of our own is needed beyond
+sign-off's 60 ps at the typical corner.
+
+Scan
+----
+
+Every flop is mapped to ``DFFHQNx1`` in synthesis, swapped for ``SDFHx1`` after the floorplan and stitched by
+location after a first global placement. Clock gates take ``scan_en`` on their test enable, so every gate is
+open in shift. The tile has two chains of 1,437 and 1,436 flops. The top has 17 chains: chain ``i`` (0 to 15)
+runs through 124 or 125 of the spine's ``clk`` flops, cut by location from south to north, and then through tile
+``i``'s two chains (2,997 or 2,998 flops in all), and chain 16 holds the 210 ``hclk`` flops. No chain crosses a
+clock domain, and every synchronizer's first stage is followed on its chain by its own second stage. Each scan
+output is an AND of the chain's end with ``scan_en`` and a buffer. Because ``SDFHx1`` has only an inverting output,
+a chain may invert, and the flow writes each chain's order and polarity to its chain file. The project's scan
+check shifts a pattern through every chain of the final netlists and proves each flop's place and polarity.
+
+Verification
+------------
+
+The testbench is self-checking and top-level. Sign-off runs it in Verilator, and it runs in the four-state
+simulator too. Each run ends with BENCH PASS, has a watchdog, and checks every beat against its own model and,
+for the replayed cases, against the Python reference model's expected beats in tests/cases/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``test=workload``
+     - two back-to-back passes of 32 queries and 4,096 candidates at k = K, list_ready high; prints
+       ``FIGURE k``, ``FIGURE pass_cycles`` and ``FIGURE cand_stall_cycles``, and gives the activity for power
+   * - ``test=knn``
+     - the interface examples, ties and duplicate indices, k of 1 and K, fewer candidates than k, a small radius
+       in kNN mode, disabled queries, coordinates at -32768 and 32767, uneven lane counts
+   * - ``test=ball``
+     - totals that are not a multiple of 8, radius 0 and all ones, the largest distance against R - 1, no hits,
+       ``PASS_LEN`` 1
+   * - ``test=random`` (three seeds, one from a random start state)
+     - random configurations with random valid gaps, list back-pressure and commits during passes
+   * - ``test=ahb``
+     - reset values, ``PARAM``, read after write, back-to-back transfers, clamping, read-only writes, every ERROR
+       case, other slaves' wait states, ``BUSY`` and ``PASSES``, one pass of 65,536 candidates
+   * - ``test=commit``
+     - commits racing a pass start, several commits in one handshake, writes during a handshake, a commit that
+       changes ``MODE`` in the committing write
+   * - ``test=reset_main``
+     - ``rst_n`` in each cycle of a pass and after a commit, an access in the first cycle after it ends,
+       ``ABORTED``, an uncommitted write across ``rst_n``
+   * - ``test=reset_fabric``
+     - ``hresetn`` at each offset of a handshake, mid-traffic, with an access in the first cycle after it ends
+   * - ``test=reset_both``
+     - both resets at their minimum lengths from a random start state, in each cycle of a handshake
+
+Coverage over all runs is 100% of lines and branches at both levels, and the mutants caught are 30 of 30 and
+17 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The surviving control mutants change no
+output, as runs/ records.
