@@ -21,7 +21,7 @@ kit_libs = $(KIT_LIBS)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
 SLOW_LIBS := $(call kit_libs,SS)
 TYPICAL_LIBS := $(call kit_libs,TT)
 FAST_LIBS := $(call kit_libs,FF)
-SDC_HELPER_DIR := /opt/signoff
+SDC_PROCS_DIR := /opt/signoff
 
 include tools/tools.mk
 
@@ -121,7 +121,7 @@ $(QT)/synth.stamp: $(QUERY_TILE_RTL) $(QUERY_TILE_FUNC_SDC) $(SYNTH_SCRIPT) FORC
 	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))
 $(QT)/synth/query_tile.v: $(QT)/synth.stamp
 	rm -rf $(@D)
-	$(SYNTH_RUN) query_tile $(@D) $(QUERY_TILE_FUNC_SDC) $(SDC_HELPER_DIR) $(SLOW_LIBS) -- $(QUERY_TILE_RTL) \
+	$(SYNTH_RUN) query_tile $(@D) $(QUERY_TILE_FUNC_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) -- $(QUERY_TILE_RTL) \
 	    $(call logged,$(QT)/synth.log)
 	grep -h -E '^(cells|registers|area|worst|total|logic)' $(@D)/results.rpt
 

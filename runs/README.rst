@@ -244,3 +244,21 @@ each run decided.
      - 0
      - 121
      - 2,501
+   * - top with M8 straps in pairs on the tile centers (`Top supply grid at the tile centers`)
+     - ``make alfalfa_knn-final alfalfa_knn-check``; ``signoff run ... --only grid,power,ir``
+     - GDS; check passed; IR PASS 1.49% and 1.35% with the bumps as 16 um pads
+     - +39.0
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,499 (65.5% with the tiles)
+   * - top whole sign-off of the run above
+     - ``signoff run signoff/alfalfa_knn.toml -j 6 --record``
+     - sign-off PASS, 29 passed
+     - +73.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,991.8 (sign-off's count, taps left out)

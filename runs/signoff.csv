@@ -2,20 +2,20 @@ name,figure,value
 alfalfa_knn,bench_cand_stall_cycles,0
 alfalfa_knn,bench_k,20
 alfalfa_knn,bench_pass_cycles,4239
-alfalfa_knn,cell_area_um2,1992.77
+alfalfa_knn,cell_area_um2,1991.83
 alfalfa_knn,core_area_um2,113453
 alfalfa_knn,die_area_um2,113453
 alfalfa_knn,excepted_endpoints,248
 alfalfa_knn,exceptions,12
-alfalfa_knn,hold_slack_ns,0.008844
+alfalfa_knn,hold_slack_ns,0.008149
 alfalfa_knn,max_delays_ns,0.938
 alfalfa_knn,pass_cycle_margin,27
 alfalfa_knn,period_ns,0.938
-alfalfa_knn,power_mw,7.20536
-alfalfa_knn,setup_slack_ns,0.084
-alfalfa_knn,synth_cells,7429
+alfalfa_knn,power_mw,93.1432
+alfalfa_knn,setup_slack_ns,0.05875
+alfalfa_knn,synth_cells,7473
 alfalfa_knn,timed_endpoints,14263
-alfalfa_knn,wire_length_um,289086
+alfalfa_knn,wire_length_um,288063
 query_tile,bench_cand_stall_cycles,0
 query_tile,bench_k,20
 query_tile,bench_pass_cycles,4239

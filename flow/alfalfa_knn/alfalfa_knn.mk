@@ -61,7 +61,7 @@ $(AK)/synth.stamp: $(ALFALFA_KNN_RTL) $(ALFALFA_KNN_FUNC_SDC) $(SYNTH_SCRIPT) $(
 	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(ALFALFA_KNN_RTL))
 $(AK)/synth/alfalfa_knn.v: $(AK)/synth.stamp
 	rm -rf $(@D)
-	$(SYNTH_RUN) alfalfa_knn $(@D) $(ALFALFA_KNN_FUNC_SDC) $(SDC_HELPER_DIR) $(SLOW_LIBS) $(AK_TILE_LIB_SLOW) \
+	$(SYNTH_RUN) alfalfa_knn $(@D) $(ALFALFA_KNN_FUNC_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) $(AK_TILE_LIB_SLOW) \
 	    -- $(ALFALFA_KNN_RTL) $(call logged,$(AK)/synth.log)
 	grep -h -E '^(cells|registers|area|worst|total)' $(@D)/results.rpt
 

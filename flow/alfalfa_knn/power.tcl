@@ -7,19 +7,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # mesh and spine straps
 # The M9 straps are 1.6 um wide on a 20 um pitch, VDD centered 10 um and VSS 20 um from the origin, so
-# that bump points 40 um apart for each rail land on straps of their own net. The M8 straps below them
-# have half that pitch, because the via stacks down to M5 are held short (below), and twice as many
-# stacks keep the static drop inside its share.
+# that bump points 40 um apart for each rail land on straps of their own net.
 set mesh_width 1.6
 set mesh_pitch 20.0
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
-set m8_pitch 10.0
-set m8_spacing [expr {$m8_pitch / 2 - $mesh_width}]
+
+# The M8 straps run in VDD and VSS pairs on a tenth of the row pitch, 1.0 um apart (the LEF's spacing
+# for long wires), so that every tile row's center line lies midway in a pair. Sign-off takes a tile's
+# current at its center, and the tiles' M5 straps are only 0.12 um wide (3.9 ohm/um), so every micron
+# of M5 between that line and the nearest stack adds to the drop.
+set m8_pitch [expr {$row_pitch / 10}]
+set m8_spacing 1.0
+set tile_center [expr {[slot_y 0] + $tile_height / 2}]
+set m8_offset [expr {fmod($tile_center - $mesh_width / 2 - $m8_spacing / 2, $m8_pitch)}]
+
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $m8_pitch -offset 5.0 \
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
   -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 10.0 \
   -starts_with POWER
