@@ -78,7 +78,8 @@ Power
 -----
 
 The supply enters through bump points on the M9 straps, which sign-off takes as ``power.sources`` in the top's
-configuration: VDD and VSS each on a 40 um grid, the two rails offset by half a pitch. The static drop is
+configuration: VDD and VSS each on a 40 um grid, the two rails offset by half a pitch. Each bump is a 16 um pad
+centered on an M9 strap of its own rail, which it meets along 16 um of that strap. The static drop is
 shared between the levels, 1.0% inside the tile and 2.0% in the top, against the 3% per rail of the
 specification.
 

@@ -282,6 +282,31 @@ IR drop
 The 3% static drop per rail is shared between the levels, because their drops add: 1.0% inside the tile, from its
 M5 supply pins to its cells, and 2.0% in the top, from the M9 bumps to the tiles' M5 pins and the spine's rails.
 
+The bump pitch comes from the workload's power. At the workload a tile takes 5.38 mW and the top's own cells
+7.21 mW (typical corner), so the block takes about 16 x 5.38 + 7.2 = 93 mW, or 0.82 W/mm2 over its 0.113 mm2.
+That is half the density at which a 50 um pitch read 2.7% with one point a bump on ASAP7's thin M9, so we start
+from 40 um per rail, the two rails offset by half a pitch: 63 VDD bumps of about 1.5 mA each. Each bump is a
+16 um pad on an M9 strap of its own rail, and sign-off takes it as nine points along that strap. The M9 mesh is
+1.6 um straps on a 20 um pitch, and the M8 straps run in VDD and VSS pairs on a tenth of the row pitch, placed so
+that each tile row's center line lies midway in a pair, because the tiles' 0.12 um M5 straps between that line
+and the nearest via stack carried most of the drop (runs/, Top supply grid at the tile centers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - measured (VDD, VSS)
+   * - tile, M5 pins to cells
+     - 1.0%
+     - 0.22%
+   * - top, bumps to tile pins and spine rails
+     - 2.0%
+     - 1.49%, 1.35%
+   * - sum
+     - 3.0%
+     - 1.71%
+
 Pass latency
 ------------
 

@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Port names that match a pattern, in order of their bit index.
 proc ports_by_index {pattern} {

@@ -33,7 +33,7 @@ report_stage final_fast ff
 
 # parasitics and constraints
 # The kit has one set of extraction rules, so one SPEF serves every corner. The constraints are written
-# with the mean clock arrival resolved, so that they stand without the sign-off helper.
+# with the mean clock arrival resolved, so that they stand without the sign-off SDC procedures.
 extract_parasitics
 write_spef $views/$design.spef
 write_sdc -map_hpins $views/$design.sdc
