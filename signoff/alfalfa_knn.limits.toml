@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the top's own planned size of 14,000 cells
-cells = 28000
+# twice the top's own size of about 7,500 cells, as the first synthesis at the chosen sorter depth
+# corrected the planned 14,000
+cells = 15000
 
 [limits]
 # 3% static drop per rail, shared with the tile (1.0%)
@@ -78,3 +79,9 @@ min = 1
 [[goal]]
 figure = "bench_cand_stall_cycles"
 max = 0
+
+# the sorter depth chosen from the first synthesis, within the accepted 12 to 20
+[[goal]]
+figure = "bench_k"
+min = 20
+max = 20
