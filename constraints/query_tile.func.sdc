@@ -24,12 +24,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # broadcast and drain chains, from and to the neighbor tiles
+# A hop's sender and receiver budgets add up to the period less the setup uncertainty, plus 15 ps for the
+# channel wire and the clock difference between neighbors. The output's minimum of -10 ps makes the sender
+# cover that clock difference on the hold side.
 set chain_inputs [get_ports {bcast_in_* drain_in_*}]
-set_input_delay {*}$outside -max 300 $chain_inputs
+set_input_delay {*}$outside -max 315 $chain_inputs
 set_input_delay {*}$outside -min 0 $chain_inputs
 set chain_outputs [get_ports {bcast_out_* drain_out_*}]
-set_output_delay {*}$outside -max 600 $chain_outputs
-set_output_delay {*}$outside -min 0 $chain_outputs
+set_output_delay {*}$outside -max 610 $chain_outputs
+set_output_delay {*}$outside -min -10 $chain_outputs
 
 # stall, reset and identity from the spine
 set spine_inputs [get_ports {stall rst_n tile_id*}]
@@ -37,7 +40,7 @@ set_input_delay {*}$outside -max 450 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 
 # scan ports, which run between neighbors like the chains
-set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -max 315 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 610 [get_ports scan_out*]
+set_output_delay {*}$outside -min -10 [get_ports scan_out*]

@@ -23,9 +23,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# tester
+# tester and scan hops
+# Input and output budgets add up to the shift period, which leaves the scan hop between tiles its
+# uncertainty and the channel wire.
 set tester_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 3000 $tester_inputs
+set_input_delay {*}$outside -max 5000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
-set_output_delay {*}$outside -max 3000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min -10 [all_outputs]

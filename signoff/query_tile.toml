@@ -19,12 +19,12 @@ sdc = ["constraints/query_tile.shift.sdc"]
 [[timing.port]]
 name = ["bcast_in_*", "drain_in_*", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [0.0, 0.315]
 
 [[timing.port]]
 name = ["bcast_out_*", "drain_out_*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.01, 0.61]
 
 # stall, reset and identity from the spine
 [[timing.port]]
@@ -36,8 +36,8 @@ input_ns = [0.0, 0.45]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.0, 5.0]
+output_ns = [-0.01, 5.0]
 
 # every port, every mode
 [[timing.port]]

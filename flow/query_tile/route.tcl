@@ -15,7 +15,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

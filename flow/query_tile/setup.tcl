@@ -12,22 +12,20 @@ source [file dirname [info script]]/../lib/pins.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 
 # outline
-# The core is sized from the tile's cell area after clock tree synthesis and repair, taps included and
-# fill left out, at the specification's 58% utilization. Repair at global route still adds about 0.8% to
-# that area, so the core gets 1.2% more and the routed tile stays at or under 58%. A trial layout may give
-# its own area in FLOW_TILE_CELL_AREA.
-set tile_cell_area 2485.0
+# The core is sized from the frozen tile's cell area after clock tree synthesis and its repair, taps
+# included and fill left out, at the specification's 58% utilization. What routing adds later, hold
+# buffers included, comes on top of that. A trial layout may give its own area in FLOW_TILE_CELL_AREA.
+set tile_cell_area 2458.0
 if {[info exists ::env(FLOW_TILE_CELL_AREA)] && $::env(FLOW_TILE_CELL_AREA) ne ""} {
     set tile_cell_area $::env(FLOW_TILE_CELL_AREA)
 }
-set route_growth 1.012
 set tile_utilization 0.58
 set tile_aspect [expr {105.0 / 58.0}]
 set row_height 0.270
 set site_width 0.054
 set core_margin_x [expr {10 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
-set core_area [expr {$tile_cell_area * $route_growth / $tile_utilization}]
+set core_area [expr {$tile_cell_area / $tile_utilization}]
 set core_rows [expr {int(ceil(sqrt($core_area * $tile_aspect) / $row_height))}]
 set core_sites [expr {int(ceil($core_area / ($core_rows * $row_height) / $site_width))}]
 set die_width [expr {$core_sites * $site_width + 2 * $core_margin_x}]
@@ -58,6 +56,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
 set hold_margin 5
+# Hold inside the tile reads a few ps worse in flat timing than alone, so routing repairs hold to a wider
+# margin. Its buffers come on top of the outline's 58%.
+set route_hold_margin 12
 
 # kit views, slow and fast corners
 set slow_libraries $::env(FLOW_LIBS_SLOW)
