@@ -174,6 +174,17 @@ $(AK)/pictures/layout.png: $(AK)/final/alfalfa_knn.def $(AK_FLOW)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LAYERS=M3,M4,M5,M6,M7 PICTURE_AREA=$(AK_DIE) \
 	    PICTURE_RESOLUTION=0.6 $(AK_PICTURE) $(call logged,$(@D)/layout.log)
 
+# bump points in the top's sign-off configuration, from the floorplan's die: alfalfa_knn-bumps rewrites
+# them, and the check fails when the committed points are not those of the present floorplan
+.PHONY: alfalfa_knn-bumps alfalfa_knn-bumps-check
+alfalfa_knn-bumps: $(AK)/alfalfa_knn_floorplan.odb
+	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config signoff/alfalfa_knn.toml
+alfalfa_knn-bumps-check: $(AK)/alfalfa_knn_floorplan.odb
+	cp signoff/alfalfa_knn.toml $(AK)/bumps_check.toml
+	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config $(AK)/bumps_check.toml
+	cmp -s signoff/alfalfa_knn.toml $(AK)/bumps_check.toml || \
+	    { echo "bumps: signoff/alfalfa_knn.toml does not hold the bumps of this floorplan (make alfalfa_knn-bumps)"; exit 1; }
+
 # whole sign-off of the top, once the tile's own run has passed
 AK_SIGNOFF_JOBS ?= 4
 signoff-alfalfa_knn: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds
@@ -189,4 +200,5 @@ $(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_
 	$(call ak_tile_views,$(QT)/4_place.odb,$(AK_CI_VIEWS))
 ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
-	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early
+	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early \
+	    alfalfa_knn-bumps-check

@@ -53,6 +53,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     [microns $keepout_x0] [microns $keepout_y0] [microns $keepout_x1] [microns $keepout_y1]
 }
 
+# escape
+# The rows below the keep-out stop a halo short of the escape, and M1 to M7 are barred over it, so that
+# neither cells nor the block's wires, supply rails and straps included, enter it.
+create_blockage -region [list $escape_x0 $escape_y0 $escape_x1 $escape_y1]
+cut_rows_across [expr {$escape_x0 - $row_halo_x}] $escape_y0 [expr {$escape_x1 + $row_halo_x}] $escape_y1
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [microns $escape_x0] [microns $escape_y0] [microns $escape_x1] [microns $escape_y1]
+}
+
 # tile slots
 # Tiles are numbered row by row from the south-west corner, skipping the spine. Tiles in the west
 # chains are mirrored about the vertical axis, so that their upstream pins face the spine.
@@ -115,3 +125,4 @@ write_def $results/alfalfa_knn_floorplan.def
 puts [format "floorplan: die %.3f x %.3f um, slot pitch %.3f x %.3f um, channels %.3f x %.3f um" \
   $die_width $die_height $column_pitch $row_pitch [expr {$column_pitch - $tile_width}] [expr {$row_pitch - $tile_height}]]
 puts [format "floorplan: keep-out %.3f %.3f %.3f %.3f um" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+puts [format "floorplan: escape %.3f %.3f %.3f %.3f um" $escape_x0 $escape_y0 $escape_x1 $escape_y1]

@@ -1,7 +1,7 @@
 # Alfalfa-KNN top: widest plain gap around the spine
 
 # The spine and one channel around it are cut into squares of 0.1 um, and a square is plain when no
-# cell, tile or keep-out touches it. The widest plain gap is the side of the largest plain square, so
+# cell, tile, the keep-out or its escape touches it. The widest plain gap is the side of the largest plain square, so
 # a channel counts as its own width and a gap between spine cells as the smaller of its two sides.
 set step 0.1
 set window_x0 [expr {$spine_x0 - $channel}]
@@ -13,7 +13,7 @@ set rows_in_window [expr {int(ceil(($window_y1 - $window_y0) / $step))}]
 
 set empty_row [lrepeat $columns_in_window 0]
 set occupied [lrepeat $rows_in_window $empty_row]
-set shapes [list [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]]
+set shapes [list [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] [list $escape_x0 $escape_y0 $escape_x1 $escape_y1]]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend shapes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \

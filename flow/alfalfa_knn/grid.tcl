@@ -43,3 +43,13 @@ set keepout_y0 [expr {[slot_y 0] + $keepout_floor}]
 set keepout_x1 [expr {$keepout_x0 + $keepout_size}]
 set keepout_y1 [expr {$keepout_y0 + $keepout_size}]
 
+
+# escape from the keep-out
+# The sensor and monitor leave the keep-out through a channel to the south edge that holds no cell and
+# no wire of the block on M1 to M7. It is as wide as 24 signal wires on every other M7 track and a supply
+# pair of 1 um wires need, with room at both sides, on the x grid and centered under the keep-out.
+set escape_width [expr {14 * $x_grid}]
+set escape_x0 [expr {$keepout_x0 + round(($keepout_size - $escape_width) / 2 / $x_grid) * $x_grid}]
+set escape_x1 [expr {$escape_x0 + $escape_width}]
+set escape_y0 0.0
+set escape_y1 $keepout_y0

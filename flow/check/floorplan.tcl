@@ -131,6 +131,84 @@ foreach keepout [target keepouts] {
     verdict keepout/[join $keepout ,] [expr {$intruders == 0}] "$intruders cells inside"
 }
 
+# escapes: a channel from a keep-out to a die edge, free of cells and of every wire up to a layer
+# Each target is {x0 y0 x1 y1 top_layer}. The channel must meet its keep-out's edge and the die's edge
+# along its full width, and hold no instance, no pin and no wire or via of any net, supply included, on
+# the routing layers up to top_layer.
+foreach escape [target escapes] {
+    lassign $escape x0 y0 x1 y1 top_layer
+    set units [$block getDbUnitsPerMicron]
+    set box [odb::Rect [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+    set top_level [layer_level $top_layer]
+    set name escape/[join [lrange $escape 0 3] ,]
+    proc overlaps {shape box} {
+        expr {[$shape xMax] > [$box xMin] && [$shape xMin] < [$box xMax]
+            && [$shape yMax] > [$box yMin] && [$shape yMin] < [$box yMax]}
+    }
+
+    # It must join a keep-out to the die edge.
+    set joined 0
+    foreach keepout [target keepouts] {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$x0 < $kx0 || $x1 > $kx1} continue
+        set touches_keepout [expr {abs($y1 - $ky0) < 1e-3 || abs($y0 - $ky1) < 1e-3}]
+        set touches_edge [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+        if {$touches_keepout && $touches_edge} { set joined 1 }
+    }
+    verdict $name/joins [expr {$joined}] "from a keep-out's edge to the die's edge, [format %.3f [expr {$x1 - $x0}]] um wide"
+
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[overlaps [$inst getBBox] $box]} { incr intruders }
+    }
+    verdict $name/cells [expr {$intruders == 0}] "$intruders instances inside"
+
+    set pins 0
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach shape [$bpin getBoxes] { if {[overlaps $shape $box]} { incr pins } }
+        }
+    }
+    verdict $name/pins [expr {$pins == 0}] "$pins pin shapes inside"
+
+    set wires 0
+    set first_wire ""
+    foreach net [$block getNets] {
+        set shapes {}
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] { lappend shapes $shape }
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set walker [odb::dbWireShapeItr]
+            $walker begin $wire
+            set shape [odb::dbShape]
+            while {[$walker next $shape]} {
+                lappend shapes $shape
+                set shape [odb::dbShape]
+            }
+        }
+        foreach shape $shapes {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [expr {[catch {$shape getBlockVia} found] ? [$shape getVia] : $found}]
+                }
+                set layer [$via getBottomLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getRoutingLevel] == 0 || [$layer getRoutingLevel] > $top_level} continue
+            if {![overlaps $shape $box]} continue
+            incr wires
+            if {$first_wire eq ""} { set first_wire "[$net getName] on [$layer getName]" }
+        }
+    }
+    verdict $name/wires [expr {$wires == 0}] \
+        "$wires wire and via shapes on the layers up to $top_layer[expr {$wires ? ", first $first_wire" : ""}]"
+}
+
 # channels: the gap between neighboring macros, where no logic is meant to stand
 if {[target channel_max] ne ""} {
     set widest 0.0
