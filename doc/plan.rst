@@ -8,6 +8,15 @@ top ``alfalfa_knn`` and the partition ``query_tile``, which the top places sixte
 ``u_tile_15``. There are no memories. What is visible at the ports and registers is in the Alfalfa-KNN interface
 document; this plan is the specification of how the block is built.
 
+Size
+----
+
+The sorter depth ``K`` is 20, the largest that the architects accept. The first synthesis at that depth gave
+about 14,400 cells a tile and 7,500 in the top, about 238,000 in all, and the plan now takes these as the
+block's size, in place of the 23,000 a tile and 382,000 in all that were first estimated. No depth from 12 to 20
+comes nearer the first estimate (runs/, Sorter depth from the first synthesis), and the function is neither
+padded nor cut to meet it. Sign-off's size check holds each level to twice these figures.
+
 Clocks, resets and modes
 ------------------------
 
@@ -214,39 +223,54 @@ Tile port budgets
 
 Every chain hop runs from a register in one tile to a register in its neighbor, so the budgets split the period
 between the sending tile, the wire and the receiving tile. Delays count from the mean clock arrival at the tile's
-registers. The drain input gets the larger share inside the tile, because the window logic sits between
-``drain_in`` and the drain register, while a chain output is a register and at most a buffer.
+registers. A hop between neighbors crosses at most 12 um of channel, about 5 ps with the sender's port buffer
+driving it, and the two tiles' mean clock arrivals may differ by up to 10 ps (the neighbor skew target in Clock
+trees). So a hop's two budgets must add up to the period less the setup uncertainty plus 15 ps:
+``output + input >= 938 - 28 + 15 = 925 ps``. On the hold side each level keeps its own 8 ps of uncertainty, and
+the output's minimum of -10 ps makes the sender cover the neighbor clock difference too:
+``8 - (-10) - 0 = 18 ps >= 10 ps``.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget (max)
+     - budget (max, min)
      - left inside the tile at 938 ps with 28 ps uncertainty
      - what the outside path holds
    * - ``bcast_in_*``, ``drain_in_*``
-     - input 300 ps
-     - 610 ps
-     - clock to output in the sending tile, its output buffer and about 80 um of wire
+     - input 315 ps, 0
+     - 595 ps
+     - clock to output in the sending tile, its output buffer, the channel wire and the clock difference
    * - ``bcast_out_*``, ``drain_out_*``
-     - output 600 ps
-     - 310 ps
+     - output 610 ps, -10 ps
+     - 300 ps
      - the wire and the receiving tile's input path
    * - ``stall``
-     - input 450 ps
+     - input 450 ps, 0
      - 460 ps
      - the stall register's clock to output and up to 360 um of wire from the spine
    * - ``rst_n``, ``tile_id``
-     - input 450 ps
+     - input 450 ps, 0
      - 460 ps
      - the spine's reset pipeline register and its wire, or a tie cell
-   * - ``scan_in``, ``scan_out`` (shift)
-     - 3 ns
-     - 7 ns at 10 ns
-     - scan wiring in the spine
+   * - ``scan_in``, ``scan_out`` (func)
+     - as the chains
+     - as the chains
+     - the spine or the tile's other chain
+   * - every input, every output (shift)
+     - 5 ns each, output min -10 ps
+     - 4.925 ns at 10 ns with 75 ps uncertainty
+     - scan wiring in the spine and the channels
 
-Every minimum delay is 0, so each tile meets hold at its own pins against a neighbor whose clock arrives with the
-mean. Scan enable is held by case analysis in both modes and has no budget.
+The spine-to-tile hops (the broadcast head into each chain's first tile, ``stall`` and ``rst_n``) and the
+tile-to-spine hops (each chain's first tile's ``drain_out`` into the collector, and the scan hops) have the top
+on one side. The top times them with the tile's own timing views, so its sign-off already holds them exactly;
+the budget check also holds the top's latest arrival at every tile input, at SS and taken from the receiving
+tile's mean clock arrival, to that input's budget. Flat timing across both levels stays the final check, and its
+report gives the worst slack of each hop class, setup at SS and hold at FF. ``tile_id`` comes from tie cells and
+has no timing.
+
+Scan enable is held by case analysis in both modes and has no budget.
 
 Stall budget
 ------------
@@ -426,10 +450,10 @@ Sizes
 ~~~~~
 
 Utilization is the placed standard-cell area after the clock tree and its repair, taps included and fill left
-out, over the tile's core. We sized the outline from a ``K`` = 20 trial tile taken through the clock tree
-(2,485 um2), with 1.2% of room for the growth that repair at global route adds, at 58%. The frozen tile is
-49.896 x 89.910 um (core 48.816 x 88.830 um, 329 rows of 904 sites). On the final RTL it places 2,458 um2 after
-the clock tree (56.7%) and routes at 57.1%.
+out, over the tile's core. The outline was fixed at RTL freeze from the frozen RTL's 2,458 um2 after the tree
+at 58%: a core of 4,238 um2 at the aspect of 105 to 58, rounded up to 325 rows of 895 sites (48.330 x
+87.750 um), with core margins of ten sites and two rows. What routing adds on top of that, hold buffers
+included, is not taken out of the outline.
 
 .. list-table::
    :header-rows: 1
@@ -438,23 +462,42 @@ the clock tree (56.7%) and routes at 57.1%.
      - value
      - from
    * - tile
-     - 49.896 x 89.910 um
-     - 2,485 um2 x 1.012 at 58%, the plan's aspect of 105 to 58
+     - 49.410 x 88.830 um (4,389 um2)
+     - 2,458 um2 at 58%, the aspect of 105 to 58
    * - channels between slots
-     - 11.880 um (vertical), 11.610 um (horizontal)
+     - 11.934 um (vertical), 10.530 um (horizontal)
      - at most 12 um, on the site and row grids
    * - slot pitch
-     - 61.776 x 101.520 um
+     - 61.344 x 99.360 um
      - tile plus channel
    * - die
-     - 370.872 x 305.910 um (1.21 to 1)
+     - 368.226 x 300.510 um (1.23 to 1)
      - six and three slot pitches less one channel, plus the die margins
    * - keep-out
-     - (138.672, 10.800) to (170.672, 42.800) um
+     - (137.376, 10.800) to (169.376, 42.800) um
      - centered in the spine, 41.7% of the die width from the west edge, in the lower fifth
+   * - keep-out escape
+     - (150.336, 0) to (156.384, 10.800) um
+     - 6.048 um wide, centered under the keep-out, from its south edge to the die's
 
 The spine's logic fills the space around the keep-out, and no plain gap anywhere in the die is wider than
 12 um. The floorplan check and the project's gap check measure this on every layout.
+
+Keep-out escape
+~~~~~~~~~~~~~~~
+
+The thermal sensor and the process monitor in the keep-out need a way to the cluster that does not pass through
+the block's own routing. A channel runs from the keep-out's south edge straight down to the die's south edge and
+holds none of the block's cells and none of its wires on M1 to M7, supply rails and straps included: the rows
+stop 1.08 um short of it on both sides, and M1 to M7 are barred over it, as over the keep-out itself. We assume
+the sensor and monitor need 24 signal wires and a supply pair of 1 um wires. On M7 (64 nm pitch), with the
+signals on every other track, that is about 3.1 um plus 3 um for the pair and its spacing, so the channel is 14
+x-grid steps of 0.432 um, 6.048 um wide. The clock, reset and scan pins stay in the spine strips west and east of
+it, so no pin and no clock entry wire crosses it.
+
+Only the M8 and M9 supply mesh passes over the keep-out and its escape. It has to: each tile row's M8 pair and
+the M9 straps carry the supply across the die, and cutting them there would leave the spine's south end fed from
+one side. The sensor's wiring must therefore stay on M7 or below.
 
 Clock trees
 -----------
