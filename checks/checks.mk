@@ -7,6 +7,18 @@ CHECKS_THREADS ?= 4
 CHECKS_TILE_OUT ?= $(BUILD)/signoff/query_tile
 CHECKS_TOP_OUT ?= $(BUILD)/signoff/alfalfa_knn
 CHECKS_TILE_CTS ?= $(QT)/5_cts.odb
+
+# the views and constraints that the flat timing reads, which another rule can point at other views
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_OUT)/layout/final.v
+CHECKS_TILE_NETLIST ?= $(CHECKS_TILE_OUT)/layout/final.v
+CHECKS_TOP_SPEF_SLOW ?= $(CHECKS_TOP_OUT)/parasitics/SS.spef
+CHECKS_TOP_SPEF_FAST ?= $(CHECKS_TOP_OUT)/parasitics/FF.spef
+CHECKS_TILE_SPEF_SLOW ?= $(CHECKS_TILE_OUT)/parasitics/SS.spef
+CHECKS_TILE_SPEF_FAST ?= $(CHECKS_TILE_OUT)/parasitics/FF.spef
+CHECKS_FUNC_SDC ?= $(ALFALFA_KNN_FUNC_SDC)
+CHECKS_SHIFT_SDC ?= $(ALFALFA_KNN_SHIFT_SDC)
+CHECKS_TILE_FUNC_SDC ?= $(QUERY_TILE_FUNC_SDC)
+CHECKS_TILE_SHIFT_SDC ?= $(QUERY_TILE_SHIFT_SDC)
 CHECKS_TOP_LAYOUT ?= $(AK)/final/alfalfa_knn.odb
 CHECKS_TILE_SCAN_CHAINS ?= $(QUERY_TILE_SCAN_CHAINS)
 CHECKS_TOP_SCAN_CHAINS ?= $(AK)/scan_chains.txt
@@ -17,8 +29,8 @@ checks_libs = $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*)
 CHECKS_CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CHECKS_RTL = $(QUERY_TILE_RTL) $(filter-out $(QUERY_TILE_RTL),$(ALFALFA_KNN_RTL)) $(wildcard tb/models/*.sv)
 
-CHECK_TARGETS := check-flat-timing check-clock-skew check-slvt check-utilization check-gaps check-ir \
-    check-reset check-reset-case check-scan-tile check-scan-top check-scan-case
+CHECK_TARGETS := check-flat-timing check-clock-skew check-skew-case check-budgets check-budgets-case check-slvt \
+    check-utilization check-gaps check-floorplan check-ir check-reset check-reset-case check-scan-tile check-scan-top check-scan-case
 .PHONY: checks $(CHECK_TARGETS)
 $(CHECK_TARGETS): override THREADS := $(CHECKS_THREADS)
 $(CHECKS)/%: override THREADS := $(CHECKS_THREADS)
@@ -31,27 +43,81 @@ checks:
 verdict_of = grep -h -E '^(PASS|FAIL) ' $(1) || echo "FAIL $(2): no verdict, see $(1)"
 
 # flat timing, one session for each mode and corner
+# $(call flat_session,FOLDER,MODE,CORNER,EXTRA_SDC)
+flat_session = rm -rf $(1) && mkdir -p $(1) && CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_OUT=$(1) \
+    CHECK_THREADS=$(CHECKS_THREADS) CHECK_SDC=$(if $(filter func,$(2)),$(CHECKS_FUNC_SDC),$(CHECKS_SHIFT_SDC)) \
+    CHECK_EXTRA_SDC=$(4) CHECK_LIBS="$(call checks_libs,$(if $(filter slow,$(3)),SS,FF))" \
+    CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) CHECK_TILE_NETLIST=$(CHECKS_TILE_NETLIST) \
+    CHECK_TOP_SPEF=$(if $(filter slow,$(3)),$(CHECKS_TOP_SPEF_SLOW),$(CHECKS_TOP_SPEF_FAST)) \
+    CHECK_TILE_SPEF=$(if $(filter slow,$(3)),$(CHECKS_TILE_SPEF_SLOW),$(CHECKS_TILE_SPEF_FAST)) \
+    $(PNR_RUN) checks/flat_timing.tcl > $(1)/session.log 2>&1 || tail -n 3 $(1)/session.log
+
 CHECKS_SESSIONS := func_slow func_fast shift_slow shift_fast
 CHECKS_FLAT := $(CHECKS)/flat
+CHECKS_FLAT_FIGURES := $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_FLAT)/$(session)/figures.tsv)
 $(CHECKS_FLAT)/%/figures.tsv: FORCE
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	@CHECK_MODE=$(word 1,$(subst _, ,$*)) CHECK_CORNER=$(word 2,$(subst _, ,$*)) CHECK_OUT=$(@D) \
-	    CHECK_THREADS=$(CHECKS_THREADS) CHECK_SDC=$(if $(findstring func,$*),$(ALFALFA_KNN_FUNC_SDC),$(ALFALFA_KNN_SHIFT_SDC)) \
-	    CHECK_LIBS="$(call checks_libs,$(if $(findstring slow,$*),SS,FF))" \
-	    CHECK_TOP_NETLIST=$(CHECKS_TOP_OUT)/layout/final.v CHECK_TILE_NETLIST=$(CHECKS_TILE_OUT)/layout/final.v \
-	    CHECK_TOP_SPEF=$(CHECKS_TOP_OUT)/parasitics/$(if $(findstring slow,$*),SS,FF).spef \
-	    CHECK_TILE_SPEF=$(CHECKS_TILE_OUT)/parasitics/$(if $(findstring slow,$*),SS,FF).spef \
-	    $(PNR_RUN) checks/flat_timing.tcl > $(@D)/session.log 2>&1 || tail -n 3 $(@D)/session.log
+	@$(call flat_session,$(@D),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
-check-flat-timing: $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_FLAT)/$(session)/figures.tsv)
+# Besides its verdict the flat check shows the stall to each tile and each hop class in its own mode.
+check-flat-timing: $(CHECKS_FLAT_FIGURES)
 	@python3 checks/flat_timing.py $(CHECKS_FLAT) > $(CHECKS_FLAT)/flat_timing.rpt \
-	    && status=0 || status=$$?; grep -h '^  stall to' $(CHECKS_FLAT)/flat_timing.rpt || true; \
+	    && status=0 || status=$$?; grep -h -E '^  (stall to|class .* tiles, (func|shift): )' \
+	    $(CHECKS_FLAT)/flat_timing.rpt | grep -v 'no path in this mode' || true; \
 	    tail -n 1 $(CHECKS_FLAT)/flat_timing.rpt; exit $$status
 
-check-clock-skew: $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_FLAT)/$(session)/figures.tsv)
+check-clock-skew: $(CHECKS_FLAT_FIGURES)
 	@python3 checks/clock_skew.py $(CHECKS_FLAT) > $(CHECKS_FLAT)/clock_skew.rpt \
 	    && status=0 || status=$$?; tail -n 1 $(CHECKS_FLAT)/clock_skew.rpt; exit $$status
+
+# The skew check must fail on flat sessions whose clock paths are derated by 20% each way, which leaves the
+# mean arrivals as they are and widens only the worst case.
+CHECKS_SKEW_CASE := $(CHECKS)/skew_case
+CHECKS_SKEW_CASE_SDC := tests/cases/skew_clock_derate/clock_derate.sdc
+$(CHECKS_SKEW_CASE)/func_%/figures.tsv: FORCE
+	@$(call flat_session,$(@D),func,$*,$(CHECKS_SKEW_CASE_SDC))
+
+check-skew-case: $(CHECKS_SKEW_CASE)/func_slow/figures.tsv $(CHECKS_SKEW_CASE)/func_fast/figures.tsv
+	@report=$(CHECKS_SKEW_CASE)/clock_skew.rpt; \
+	if python3 checks/clock_skew.py $(CHECKS_SKEW_CASE) --sessions func_slow func_fast > $$report 2>&1; then \
+	    echo "FAIL skew case: the check passed clock paths derated by 20%"; exit 1; \
+	elif tail -n 1 $$report | grep -q -E 'misses: .*func_(slow|fast) clk worst case' \
+	    && ! tail -n 1 $$report | grep -q -E 'func_(slow|fast) clk [0-9.]+ ps'; then \
+	    echo "PASS skew case: failed as expected on the worst case alone, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
+	else echo "FAIL skew case: not the expected failure, see $$report"; exit 1; fi
+
+# tile port budgets, against each other and against the flat timing of the top
+# Hop allowances from the Alfalfa-KNN plan, section Tile port budgets: 5 ps of channel wire (at most 12 um)
+# and 10 ps of clock difference between neighbors for setup, and 10 ps of neighbor clock difference for hold.
+CHECKS_HOP_WIRE := 5
+CHECKS_HOP_CLOCK_SETUP := 10
+CHECKS_HOP_CLOCK_HOLD := 10
+
+# $(call run_budgets,REPORT,FUNC_SDC,SHIFT_SDC)
+run_budgets = python3 checks/port_budgets.py $(CHECKS_FLAT) --func-sdc $(2) --shift-sdc $(3) --wire $(CHECKS_HOP_WIRE) \
+    --neighbor-setup $(CHECKS_HOP_CLOCK_SETUP) --neighbor-hold $(CHECKS_HOP_CLOCK_HOLD) > $(1) 2>&1
+
+check-budgets: $(CHECKS_FLAT_FIGURES)
+	@$(call run_budgets,$(CHECKS_FLAT)/port_budgets.rpt,$(CHECKS_TILE_FUNC_SDC),$(CHECKS_TILE_SHIFT_SDC)) \
+	    && status=0 || status=$$?; grep -h -E '^  (PASS|FAIL) ' $(CHECKS_FLAT)/port_budgets.rpt || true; \
+	    tail -n 1 $(CHECKS_FLAT)/port_budgets.rpt; exit $$status
+
+# The budget check must fail on tile constraints whose chain budgets leave a hop too little, and on a budget
+# line that it cannot read. Every line of the case's expected file must be in the report.
+CHECKS_BUDGETS_CASE := $(CHECKS)/budgets_case
+CHECKS_BUDGETS_CASE_IN := tests/cases/budgets_short
+CHECKS_BUDGETS_CASE_FUNC := $(CHECKS_BUDGETS_CASE_IN)/query_tile.func.sdc
+CHECKS_BUDGETS_CASE_SHIFT := $(CHECKS_BUDGETS_CASE_IN)/query_tile.shift.sdc
+check-budgets-case: $(CHECKS_FLAT_FIGURES)
+	@rm -rf $(CHECKS_BUDGETS_CASE)
+	@mkdir -p $(CHECKS_BUDGETS_CASE)
+	@report=$(CHECKS_BUDGETS_CASE)/port_budgets.rpt; \
+	if $(call run_budgets,$$report,$(CHECKS_BUDGETS_CASE_FUNC),$(CHECKS_BUDGETS_CASE_SHIFT)); then \
+	    echo "FAIL budgets case: the check passed budgets that do not add up"; exit 1; fi; \
+	missing=$$(while IFS= read -r line; do grep -q -F -- "$$line" $$report || echo "$$line"; done \
+	    < $(CHECKS_BUDGETS_CASE_IN)/expected); \
+	if [ -z "$$missing" ]; then \
+	    echo "PASS budgets case: failed as expected, every line of $(CHECKS_BUDGETS_CASE_IN)/expected found"; \
+	else echo "FAIL budgets case: not the expected failure, no '$$(echo "$$missing" | head -n 1)' in $$report"; exit 1; fi
 
 # SLVT share of the final layouts
 check-slvt:
@@ -74,36 +140,25 @@ check-gaps:
 	    > $(CHECKS)/gaps/gaps.log 2>&1 && status=0 || status=$$?; \
 	    $(call verdict_of,$(CHECKS)/gaps/gaps.log,plain gaps); exit $$status
 
+# floorplan targets on the final top, where the escape must also be free of signal wires
+check-floorplan:
+	@rm -rf $(CHECKS)/floorplan
+	@mkdir -p $(CHECKS)/floorplan
+	@CHECK_DESIGN=$(CHECKS_TOP_LAYOUT) CHECK_TARGETS=flow/check/alfalfa_knn.targets \
+	    $(PNR_RUN) flow/check/floorplan.tcl > $(CHECKS)/floorplan/check.log 2>&1 && status=0 || status=$$?; \
+	    passed=$$(grep -c '^PASS ' $(CHECKS)/floorplan/check.log || true); \
+	    failed=$$(grep -c '^FAIL ' $(CHECKS)/floorplan/check.log || true); \
+	    if [ $$status -eq 0 ] && [ $$failed -eq 0 ] && [ $$passed -gt 0 ]; then \
+	        echo "PASS final floorplan: $$passed targets held, $$(grep -h '^PASS escape/.*/wires' $(CHECKS)/floorplan/check.log | cut -d' ' -f3-)"; \
+	    else echo "FAIL final floorplan: $$failed targets missed, status $$status (see $(CHECKS)/floorplan/check.log)"; exit 1; fi
+
 # static IR drop of both levels, from their sign-off reports
 check-ir:
 	@mkdir -p $(CHECKS)
 	@python3 checks/ir_drop_sum.py --tile $(CHECKS_TILE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
 	    --limit 3.0 > $(CHECKS)/ir.rpt 2>&1 && status=0 || status=$$?; tail -n 1 $(CHECKS)/ir.rpt; exit $$status
 
-# four-state reset simulation of the RTL
-# $(call run_reset,FOLDER,FILES)
-run_reset = $(SIM_RUN) $(2) checks/reset_x_tb.sv --top reset_x_tb --seed 1 > $(1)/reset.log 2>&1
-reset_line = { grep -h '^four-state reset:' $(1)/reset.log || echo "four-state reset: no result"; \
-    grep -h -m 1 -A 1 '^ERROR' $(1)/reset.log || true; echo "(see $(1)/reset.log)"; } | tr -s ' \n' ' '
-
-check-reset:
-	@rm -rf $(CHECKS)/reset
-	@mkdir -p $(CHECKS)/reset
-	@if $(call run_reset,$(CHECKS)/reset,$(CHECKS_RTL)); then echo "PASS $$($(call reset_line,$(CHECKS)/reset))"; \
-	    else echo "FAIL $$($(call reset_line,$(CHECKS)/reset))"; exit 1; fi
-
-# The reset check must fail on the RTL with list_last's reset taken out.
-CHECKS_RESET_CASE := $(CHECKS)/reset_case
-check-reset-case:
-	@rm -rf $(CHECKS_RESET_CASE)
-	@mkdir -p $(CHECKS_RESET_CASE)
-	@cp -r rtl tb $(CHECKS_RESET_CASE)/
-	@patch -s -p1 -d $(CHECKS_RESET_CASE) < tests/cases/reset_x_list_last.patch
-	@if $(call run_reset,$(CHECKS_RESET_CASE),$(addprefix $(CHECKS_RESET_CASE)/,$(CHECKS_RTL))); then \
-	    echo "FAIL reset case: the check passed the RTL without list_last's reset"; exit 1; \
-	elif grep -q 'list_last x' $(CHECKS_RESET_CASE)/reset.log; then \
-	    echo "PASS reset case: failed as expected, $$($(call reset_line,$(CHECKS_RESET_CASE)))"; \
-	else echo "FAIL reset case: not the expected failure, see $(CHECKS_RESET_CASE)/reset.log"; exit 1; fi
+include checks/reset.mk
 
 # scan shift through every chain of the final netlists, with cell models made from the kit's
 $(CHECKS_CELL_MODELS): checks/cell_models.py
@@ -147,7 +202,7 @@ check-scan-case: $(CHECKS_CELL_MODELS)
 
 # Within make signoff the checks read what the sign-off runs have just written.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-checks $(CHECK_TARGETS) $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_FLAT)/$(session)/figures.tsv): \
-    | signoff-query_tile signoff-alfalfa_knn
+checks $(CHECK_TARGETS) $(CHECKS_FLAT_FIGURES) $(CHECKS_SKEW_CASE)/func_slow/figures.tsv \
+    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile signoff-alfalfa_knn
 endif
 signoff: checks

@@ -7,6 +7,7 @@ from collections import defaultdict
 from pathlib import Path
 
 SESSIONS = ["func_slow", "func_fast", "shift_slow", "shift_fast"]
+WORST_CASE_SESSIONS = ["func_slow", "func_fast"]
 
 
 def main():
@@ -15,10 +16,12 @@ def main():
     parser.add_argument("--limit", type=float, default=100.0)
     parser.add_argument("--tiles-target", type=float, default=25.0)
     parser.add_argument("--neighbors-target", type=float, default=10.0)
+    parser.add_argument("--sessions", nargs="+", default=SESSIONS)
     options = parser.parse_args()
 
     misses = []
     worst = None
+    worst_case = None
     worst_tiles = None
     worst_neighbors = None
     neighbors = set()
@@ -33,7 +36,7 @@ def main():
     if not neighbors:
         misses.append("no chain neighbors known (no func fast session)")
 
-    for session in SESSIONS:
+    for session in options.sessions:
         figures = options.folder / session / "figures.tsv"
         if figures.is_file():
             for line in figures.read_text().splitlines():
@@ -45,11 +48,13 @@ def main():
             misses.append(f"no clock arrivals for {session} ({path})")
             continue
         registers = defaultdict(list)
+        bounds = defaultdict(list)
         tiles = defaultdict(dict)
         for line in path.read_text().splitlines():
-            kind, name, clock, time = line.split("\t")
+            kind, name, clock, time, early, late = line.split("\t")
             if kind == "register":
                 registers[clock].append((float(time), name))
+                bounds[clock].append((float(early), float(late), name))
             else:
                 tiles[clock][name] = float(time)
         if not registers:
@@ -65,6 +70,19 @@ def main():
                 worst = (skew, session, clock)
             if skew > options.limit:
                 misses.append(f"{session} {clock} {skew:.1f} ps")
+
+        # latest late arrival against the earliest early one, with the derates in
+        if session in WORST_CASE_SESSIONS:
+            for clock, arrivals in sorted(bounds.items()):
+                early, _, first = min(arrivals)
+                _, late, last = max(arrivals, key=lambda entry: entry[1])
+                spread = late - early
+                print(f"  {session} {clock}: worst case {spread:.1f} ps from early {early:.1f} ps ({first}) "
+                      f"to late {late:.1f} ps ({last})")
+                if worst_case is None or spread > worst_case[0]:
+                    worst_case = (spread, session, clock)
+                if spread > options.limit:
+                    misses.append(f"{session} {clock} worst case {spread:.1f} ps")
 
         # tile clock pins, and neighbors on a chain
         for clock, pins in sorted(tiles.items()):
@@ -83,6 +101,12 @@ def main():
     parts = []
     if worst:
         parts.append(f"worst {worst[0]:.1f} ps ({worst[2]}, {worst[1].replace('_', ' ')}; limit {options.limit:g} ps)")
+    if worst_case:
+        spread, session, clock = worst_case
+        parts.append(f"worst case {spread:.1f} ps ({clock}, {session.replace('_', ' ')}, "
+                     f"latest late less earliest early; limit {options.limit:g} ps)")
+    elif any(session in WORST_CASE_SESSIONS for session in options.sessions):
+        misses.append("no early and late arrivals")
     if worst_tiles:
         parts.append(f"tile clock pins {worst_tiles[0]:.1f} ps (target {options.tiles_target:g} ps)")
     if worst_neighbors:
@@ -97,4 +121,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL clock skew: cannot read its inputs ({error!r})")
+        sys.exit(1)

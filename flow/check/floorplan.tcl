@@ -22,6 +22,20 @@ proc layer_level {name} {
     $layer getRoutingLevel
 }
 
+# the wire and via shapes of a net's routing, none for an unrouted net
+proc wire_shapes {wire} {
+    if {$wire eq "NULL"} { return {} }
+    set shapes {}
+    set walker [odb::dbWireShapeItr]
+    $walker begin $wire
+    set shape [odb::dbShape]
+    while {[$walker next $shape]} {
+        lappend shapes $shape
+        set shape [odb::dbShape]
+    }
+    return $shapes
+}
+
 proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # targets and settings
@@ -179,16 +193,7 @@ foreach escape [target escapes] {
         foreach swire [$net getSWires] {
             foreach shape [$swire getWires] { lappend shapes $shape }
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            set walker [odb::dbWireShapeItr]
-            $walker begin $wire
-            set shape [odb::dbShape]
-            while {[$walker next $shape]} {
-                lappend shapes $shape
-                set shape [odb::dbShape]
-            }
-        }
+        lappend shapes {*}[wire_shapes [$net getWire]]
         foreach shape $shapes {
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
@@ -311,9 +316,7 @@ if {[target top_layer] ne ""} {
     set above 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
+        foreach shape [wire_shapes [$net getWire]] {
             if {[$shape isVia]} continue
             if {[[$shape getTechLayer] getRoutingLevel] > $limit} { incr above; break }
         }
