@@ -223,7 +223,10 @@ Tile port budgets
 
 Every chain hop runs from a register in one tile to a register in its neighbor, so the budgets split the period
 between the sending tile, the wire and the receiving tile. Delays count from the mean clock arrival at the tile's
-registers. A hop between neighbors crosses at most 12 um of channel, about 5 ps with the sender's port buffer
+registers. The broadcast input goes straight into a register at the tile's west edge, while the drain input
+passes the window logic first, so the broadcast hop leaves the sender the larger share and the drain hop the
+receiver. The spine's broadcast head needs that share to reach the first tile of every chain, up to 150 um away
+in row 2. A hop between neighbors crosses at most 12 um of channel, about 5 ps with the sender's port buffer
 driving it, and the two tiles' mean clock arrivals may differ by up to 10 ps (the neighbor skew target in Clock
 trees). So a hop's two budgets must add up to the period less the setup uncertainty plus 15 ps:
 ``output + input >= 938 - 28 + 15 = 925 ps``. On the hold side each level keeps its own 8 ps of uncertainty, and
@@ -237,14 +240,23 @@ the output's minimum of -10 ps makes the sender cover the neighbor clock differe
      - budget (max, min)
      - left inside the tile at 938 ps with 28 ps uncertainty
      - what the outside path holds
-   * - ``bcast_in_*``, ``drain_in_*``
+   * - ``bcast_in_*``
+     - input 400 ps, 0
+     - 510 ps
+     - the spine's broadcast head and up to 150 um of wire to a chain's first tile, or a neighbor's output
+       register, its buffer, the channel wire and the clock difference
+   * - ``bcast_out_*``
+     - output 525 ps, -10 ps
+     - 385 ps
+     - the wire and the next tile's input register
+   * - ``drain_in_*``
      - input 315 ps, 0
      - 595 ps
-     - clock to output in the sending tile, its output buffer, the channel wire and the clock difference
-   * - ``bcast_out_*``, ``drain_out_*``
+     - the neighbor's output register, its buffer, the channel wire and the clock difference
+   * - ``drain_out_*``
      - output 610 ps, -10 ps
      - 300 ps
-     - the wire and the receiving tile's input path
+     - the wire and the neighbor's window logic ahead of its drain register, or the spine's collector
    * - ``stall``
      - input 450 ps, 0
      - 460 ps
@@ -254,8 +266,8 @@ the output's minimum of -10 ps makes the sender cover the neighbor clock differe
      - 460 ps
      - the spine's reset pipeline register and its wire, or a tie cell
    * - ``scan_in``, ``scan_out`` (func)
-     - as the chains
-     - as the chains
+     - as the broadcast chain
+     - as the broadcast chain
      - the spine or the tile's other chain
    * - every input, every output (shift)
      - 5 ns each, output min -10 ps
@@ -543,6 +555,83 @@ clock domain, and every synchronizer's first stage is followed on its chain by i
 output is an AND of the chain's end with ``scan_en`` and a buffer. Because ``SDFHx1`` has only an inverting output,
 a chain may invert, and the flow writes each chain's order and polarity to its chain file. The project's scan
 check shifts a pattern through every chain of the final netlists and proves each flop's place and polarity.
+
+Project timing checks
+---------------------
+
+The project's own timing checks read both levels' final netlists and parasitics and time the whole design
+flat, one session for each mode and corner, with the 5% OCV on cells and wires. Setup is taken at SS and hold
+at FF.
+
+Every tile pin is put in a hop class from the netlist. Its source, or its loads, are traced through the top's
+buffers and inverters to another tile, to the same tile, to a spine cell, to a tie cell or to a top port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - from
+     - to
+     - mode
+   * - broadcast tile to tile
+     - ``bcast_out`` of a tile
+     - ``bcast_in`` of the next tile outward
+     - func
+   * - broadcast spine to tile
+     - the broadcast head
+     - ``bcast_in`` of each chain's first tile
+     - func
+   * - drain tile to tile
+     - ``drain_out`` of a tile
+     - ``drain_in`` of the tile nearer the spine
+     - func
+   * - drain loop-back
+     - ``bcast_out`` of a chain's last tile
+     - its own ``drain_in``
+     - func
+   * - drain tile to spine
+     - ``drain_out`` of each chain's first tile
+     - the drain collector
+     - func
+   * - stall, rst_n
+     - the ``stall`` register, the reset pipeline
+     - every tile
+     - func
+   * - scan spine to tile
+     - the spine's part of chain ``i``
+     - ``scan_in[0]`` of tile ``i``
+     - shift
+   * - scan loop-back
+     - ``scan_out[0]`` of a tile
+     - its own ``scan_in[1]``
+     - shift
+   * - scan tile to spine
+     - ``scan_out[1]`` of tile ``i``
+     - the scan output gate of chain ``i``
+     - shift
+
+The flat timing check gives, for each class, the worst setup and hold slack with the path's start and end
+points and the number of tiles reached. A class that finds no path in its own mode fails. Each ``tile_id`` pin
+must be driven by a tie cell, and the tied value must be the tile's number. The worst path of every class is
+kept in full for each session, for the hand-off package.
+
+The budget check reads the budgets from both tile SDCs and fails on a budget line that it cannot read. It
+holds three rules:
+
+* Between tiles, and at the loop-backs, the sender's output budget and the receiver's input budget must cover
+  the hop in both modes, with the allowances given under Tile port budgets.
+* From the spine into a tile, the latest arrival at SS at the tile's first cells, counted from the receiving
+  tile's mean register clock arrival, must lie within the input budget, and the flat hold slack must be
+  positive.
+* From a tile into the spine, the flat setup and hold slack must be positive.
+
+The last two rules are judged in the class's own mode and shown in the other, because a scan input in func
+mode carries nothing that is captured.
+
+The skew check gives two figures over every register clock pin of both levels. The first is the spread of the
+mean of each register's early and late arrival. The second, the worst case, is the latest late arrival less the
+earliest early one at SS and at FF, with the derates in and no credit for the common part of the tree. Both
+must stay within 100 ps.
 
 Verification
 ------------

@@ -15,9 +15,14 @@ sdc = ["constraints/query_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/query_tile.shift.sdc"]
 
-# broadcast and drain chains, and scan, between neighbor tiles
+# broadcast and drain chains and scan, between the spine and the tiles and between neighbors
 [[timing.port]]
-name = ["bcast_in_*", "drain_in_*", "scan_in*"]
+name = ["bcast_in_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["drain_in_*"]
 modes = ["func"]
 input_ns = [0.0, 0.315]
 
@@ -28,7 +33,12 @@ output_ns = [-0.01, 0.61]
 
 # stall, reset and identity from the spine
 [[timing.port]]
-name = ["stall", "rst_n", "tile_id*"]
+name = ["stall"]
+modes = ["func"]
+input_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["rst_n", "tile_id*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 
@@ -57,3 +67,4 @@ reason = "scan chains are stitched after global placement"
 what = "constant_output"
 names = ["drain_out_kind[0]"]
 reason = "no drain command kind sets bit 0"
+
