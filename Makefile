@@ -40,9 +40,15 @@ endef
 # Runs a step with its log in LOG, and shows the log's end if the step fails.
 logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
-.PHONY: all signoff ci clean
+.PHONY: all signoff release ci clean
 all: query_tile alfalfa_knn
 signoff: signoff-query_tile signoff-alfalfa_knn
+
+# SIGNOFF_FLAGS goes to every whole sign-off run, for example --record after a change that moves the
+# figures. A release is the whole sign-off of both levels under the release bars.
+SIGNOFF_FLAGS ?=
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 ci: ci-function ci-tile ci-top ci-checks
 	@echo "ci: 4 passed, 0 failed (function checks of both levels, tile flow, top flow, own checks)"
 
@@ -239,8 +245,8 @@ $(QT)/early/passed: $(QT)/early.stamp
 	touch $(@D)/passed
 
 # full sign-off of the tile
-signoff-query_tile: $(QUERY_TILE_VIEW_FILES)
-	signoff run signoff/query_tile.toml -j $(THREADS)
+signoff-query_tile: $(QUERY_TILE_VIEW_FILES) handoff-query_tile-views
+	signoff run signoff/query_tile.toml -D handoff=$(HANDOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The floorplan check must fail on each of its bad cases, with the failure that the case expects.
 FLOOR_CASES := $(sort $(patsubst %/targets,%,$(wildcard tests/cases/floorplan_*/targets)))
@@ -269,6 +275,8 @@ $(AK)/final/alfalfa_knn_%.lib: $(AK)/final/alfalfa_knn.def flow/alfalfa_knn/timi
 	PLATFORM_DIR=$(KIT) TILE_LEF=$(AK_TILE_LEF) VIEW_CORNER=$* VIEW_TILE_LIB=$(AK_TILE_FINAL_VIEWS)/query_tile_$*.lib \
 	    VIEW_DEF=$< VIEW_SDC=$(ALFALFA_KNN_FUNC_SDC) VIEW_OUT=$(@D) \
 	    $(PNR_RUN) flow/alfalfa_knn/timing_view.tcl $(call logged,$(@D)/view_$*.log)
+
+include flow/handoff/handoff.mk
 
 clean:
 	rm -rf $(QT)

@@ -1,16 +1,20 @@
 Alfalfa-KNN integration notes
 =============================
 
-The cluster places one Alfalfa-KNN block per compute cluster. The block is a single hard macro, ``alfalfa_knn``,
-that already contains its sixteen query tiles. This page says what cluster integration receives, how the block
-is placed and fed, and what it expects from its neighbors. The ports, registers and protocols are in the
-Alfalfa-KNN interface document.
+Alfalfa-KNN is one hard macro, ``alfalfa_knn``, that already holds its sixteen query tiles (``query_tile``,
+``u_tile_0`` to ``u_tile_15``) around the spine logic of the top level. A cluster places one block. It is built on
+ASAP7, runs its datapath on ``clk`` at 938 ps and its AHB-Lite registers on ``hclk`` at 2.5 ns, and has two
+sign-off modes, ``func`` and ``shift``. The ports, registers and protocols are specified in the Alfalfa-KNN
+interface document. This page gives what integration receives and what the cluster must provide.
 
-Views
------
+Figures that follow a layout run carry the label of that run (H1, S1, S2), and Runs behind the figures at the end
+says which run each label stands for.
 
-``make`` builds every view from the repository (``make alfalfa_knn-views`` for the top's Liberty). They are not
-committed. Sign-off extracts its own parasitics for each level, under ``build/signoff/NAME/parasitics/``.
+Hand-off package
+----------------
+
+``make handoff`` builds both levels from the checkout and writes the package to ``build/handoff`` (or to the
+folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and ``query_tile/``:
 
 .. list-table::
    :header-rows: 1
@@ -18,84 +22,390 @@ committed. Sign-off extracts its own parasitics for each level, under ``build/si
    * - view
      - top level
      - tile
-   * - GDS
-     - ``build/alfalfa_knn/final/alfalfa_knn.gds`` (tile GDS merged)
-     - ``build/query_tile/views/query_tile.gds``
-   * - LEF
-     - ``build/alfalfa_knn/final/alfalfa_knn.lef``
-     - ``build/query_tile/views/query_tile.lef``
-   * - Liberty, per corner
-     - ``build/alfalfa_knn/final/alfalfa_knn_{ss,tt,ff}.lib``
-     - ``build/query_tile/views/query_tile_{ss,tt,ff}.lib``
-   * - netlist
-     - ``build/alfalfa_knn/final/alfalfa_knn.v``
-     - ``build/query_tile/views/query_tile.v``
-   * - SPEF
-     - ``build/alfalfa_knn/final/alfalfa_knn.spef``
-     - ``build/query_tile/views/query_tile.spef``
-   * - SDC
-     - ``build/alfalfa_knn/final/alfalfa_knn.sdc``, from ``constraints/alfalfa_knn.func.sdc`` and
-       ``constraints/alfalfa_knn.shift.sdc``
-     - ``build/query_tile/views/query_tile.sdc``, from ``constraints/query_tile.func.sdc`` and
-       ``constraints/query_tile.shift.sdc``
+   * - layout
+     - ``alfalfa_knn.gds``, with the tiles' GDS merged in
+     - ``query_tile.gds``
+   * - abstract
+     - ``alfalfa_knn.lef``
+     - ``query_tile.lef``
+   * - timing views
+     - ``alfalfa_knn_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``query_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - final netlist, scan stitched
+     - ``alfalfa_knn.v`` (instantiates ``query_tile``)
+     - ``query_tile.v``
+   * - parasitics
+     - ``alfalfa_knn.spef``
+     - ``query_tile.spef``
+   * - constraints
+     - ``alfalfa_knn.func.sdc``, ``alfalfa_knn.shift.sdc``
+     - ``query_tile.func.sdc``, ``query_tile.shift.sdc``
+   * - scan chains
+     - ``alfalfa_knn.scan.tsv``, ``alfalfa_knn.scan_order.tsv``
+     - ``query_tile.scan.tsv``, ``query_tile.scan_order.tsv``
+   * - pin table
+     - ``alfalfa_knn.pins.rst``
+     - ``query_tile.pins.rst``
 
-Each Liberty view is written in a session that has only its own corner loaded, from the SDC without the
-driving cells, so the fast view carries fast clock-to-output delays. The flat timing reports that the project's
-checks write (``make checks``) read both levels' netlists with each tile copy's parasitics.
+``timing/`` holds the flat timing of both levels (``flat_timing.rpt``, ``clock_skew.rpt`` and, for each mode and
+corner, ``flat/MODE_CORNER/`` with the worst paths, the stall paths and the worst path of each hop class), and
+the clock insertion at each corner (``clock_ss.tsv``, ``clock_tt.tsv``, ``clock_ff.tsv``). ``manifest.tsv`` lists
+every file with its size and SHA-256, and the commit that the package was built from, with any uncommitted
+change.
+
+Each timing view is written in a session that has only its own corner loaded, because with several corners
+loaded the fast view takes the slow corner's clock-to-output and hides hold misses. The tile's views are the ones
+that the top is signed off with, written with ``scan_en`` free so that they hold the arcs of both modes. The
+constraints stand alone. They were written after the clock tree, with every port budget counted from a named
+register clock pin (the one nearest the mean clock arrival at SS and FF), so they source no file of the
+sign-off installation, and their driving cells name no library, so they serve every corner. Their header gives
+the source SDC, the database, the corners and the commit.
+
+The text views of both levels (abstracts, timing views, constraints and the top's pin table) are also committed
+under ``views/``. ``make views`` copies them there from a package, and sign-off compares the committed copies
+with the ones just built. The GDS, netlists and SPEF are built, not committed.
 
 Placement and pins
 ------------------
 
-The block is 370.872 x 305.910 um. It routes signals on M1 to M7, and M8 and M9 carry only its supply mesh.
+The block is 368.226 x 300.510 um (H1). It routes signals on M1 to M7, and M8 and M9 carry only its supply mesh.
+The pins on the west and east edges are on M6, and those on the north and south edges on M7.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - layer
      - pins
-   * - west, at the height of tile row 1
+     - span (um, H1)
+   * - west
+     - M6
      - ``cand_*``, ``query_*``
-   * - north, over column 2
+     - y 105.872 to 194.576, most of them from 161 to 176
+   * - north
+     - M7
      - ``list_*``
-   * - east, at the height of tile row 1
+     - x 161.424 to 178.064
+   * - east
+     - M6
      - AHB-Lite, ``hclk``, ``hresetn``
-   * - south, around column 2
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - y 105.872 to 170.640
+   * - south, west of the keep-out
+     - M7
+     - ``scan_in[16:0]``, ``clk``, ``scan_en``, ``rst_n``
+     - x 128.784 to 137.360
+   * - south, east of the keep-out
+     - M7
+     - ``scan_out[16:0]``
+     - x 176.016 to 178.064
 
-The point buffer should sit against the west edge, because the candidate and query inputs have 420 ps of
-budget outside the block. The gather unit may sit across the cluster, since the list outputs and ``list_ready``
-have 470 ps.
+The point buffer should sit against the west edge, because the candidate and query inputs have 420 ps of budget
+outside the block. The gather unit may sit across the cluster, since the list outputs and ``list_ready`` have
+470 ps. The pin placer orders the pins within each edge, so bus bits are not in index order. The table below is
+generated from the abstract and gives every signal pin.
 
-Keep-out
---------
+.. include:: ../views/alfalfa_knn/alfalfa_knn.pins.rst
 
-A 32 x 32 um area at (138.672, 10.800) to (170.672, 42.800) um holds no cell and no wire of the block on M1 to
-M7. It is reserved for the die's thermal sensor and process monitor, which cluster integration places there.
-The block's M8 and M9 supply straps pass over it, so the sensor's own wiring must stay on M7 or below. Spine logic
-surrounds it on three sides, so the sensor sees the temperature of the block's busiest logic.
+Keep-out and its escape
+-----------------------
 
-Power
------
+The keep-out is the 32 x 32 um square from (137.376, 10.800) to (169.376, 42.800) um (H1). It holds no cell and
+no wire of the block on M1 to M7, and it is reserved for the die's thermal sensor and process monitor, which
+cluster integration places. The sensor's wiring leaves it through an escape channel from the keep-out's south
+edge to the die's south edge, (150.336, 0.000) to (156.384, 10.800) um, 6.048 um wide. The channel holds no cell
+of the block and none of its wires on M1 to M7, supply rails and straps included, and the floorplan check
+measures both areas on every layout. The block's M8 and M9 straps pass over the keep-out and the escape, so the
+sensor's own wiring must stay on M7 or below. Spine logic surrounds the keep-out on three sides, so the sensor
+sees the temperature of the block's busiest logic.
 
-The supply enters through bump points on the M9 straps, which sign-off takes as ``power.sources`` in the top's
-configuration: VDD and VSS each on a 40 um grid, the two rails offset by half a pitch. Each bump is a 16 um pad
-centered on an M9 strap of its own rail, which it meets along 16 um of that strap. The static drop is
-shared between the levels, 1.0% inside the tile and 2.0% in the top, against the 3% per rail of the
-specification.
+Clocks
+------
 
-Clocks and resets
------------------
+``clk`` enters on the south edge just west of the keep-out (M7, x = 137.104 um), and ``hclk`` on the east edge
+(M6, y = 170.640 um) (H1). The two are asynchronous. The block builds one balanced tree from the ``clk`` pin to
+every register of both levels, tile registers included, and a tree of its own from the ``hclk`` pin to the 210
+registers of the register block.
 
-``clk`` enters on the south edge and ``hclk`` on the east edge, and both are asynchronous to each other. The
-block balances its own tree from the ``clk`` pin to every register of both levels, so the integration sees one
-insertion delay at each clock pin. Both resets are synchronous and must meet their input budgets (``rst_n``
-420 ps on ``clk``, ``hresetn`` 1.1 ns on ``hclk``) and their minimum lengths (32 ``clk`` and 8 ``hclk``
-cycles). No false path may be set on either reset.
+.. list-table:: Insertion delay from the pin, both levels flat (H1)
+   :header-rows: 1
+
+   * - clock, corner
+     - mean over every register
+     - mean over the spine's registers
+     - spread of the registers' means
+     - earliest to latest with 5% OCV
+   * - ``clk``, SS
+     - 361.8 ps
+     - 372.8 ps
+     - 23.6 ps
+     - 323.4 to 402.5 ps
+   * - ``clk``, TT
+     - 271.5 ps
+     - 276.3 ps
+     - 18.3 ps
+     - 243.2 to 302.4 ps
+   * - ``clk``, FF
+     - 220.6 ps
+     - 221.9 ps
+     - 16.4 ps
+     - 197.5 to 245.8 ps
+   * - ``hclk``, SS
+     - 175.5 ps
+     - 175.5 ps
+     - 1.9 ps
+     - 161.5 to 189.9 ps
+   * - ``hclk``, TT
+     - 134.1 ps
+     - 134.1 ps
+     - 2.2 ps
+     - 123.5 to 145.2 ps
+   * - ``hclk``, FF
+     - 110.9 ps
+     - 110.9 ps
+     - 2.4 ps
+     - 102.1 to 120.2 ps
+
+All stream and AHB-Lite port registers are in the spine, and the port budgets count from the mean arrival at
+the spine's registers, which the constraints name as a reference pin. The cluster's tree must therefore deliver
+``clk`` to the block's pin earlier than to its own registers on the block's interfaces by the block's insertion
+delay, about 373 ps at SS and 222 ps at FF, and likewise ``hclk`` by about 176 ps and 111 ps. The timing views
+carry the block's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a tree
+builder that reads them balances the pin by itself. Any difference that remains between the cluster's interface
+registers and the block's mean arrival comes out of the port budgets for setup. For hold, every minimum budget is
+0, so a cluster register clocked earlier than the block's mean arrival must make up the difference in its own
+path. The block is closed with 28 ps of setup and 8 ps of hold uncertainty on ``clk``
+(75 ps and 8 ps on ``hclk``), and the jitter of the cluster's clocks must stay within them.
+
+Resets
+------
+
+Both resets are active low and synchronous at the pins. The block has no reset synchronizer, so each reset must
+come from a register of its own clock in the cluster, meet its port budget, and be timed like data. No false path
+may be set on either reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - budget outside (func, max and min)
+     - minimum length
+     - alone, it
+   * - ``rst_n``
+     - ``clk``
+     - 420 ps, 0
+     - 32 ``clk`` cycles
+     - clears every ``clk`` register, abandons a pass in progress (``STATUS.ABORTED`` is set) and keeps every
+       stream port from accepting until the ``clk`` side has received the committed configuration again
+   * - ``hresetn``
+     - ``hclk``
+     - 1.1 ns, 0
+     - 8 ``hclk`` cycles
+     - returns the registers to their reset values, with ``hreadyout`` high and ``hresp`` low throughout, while
+       the ``clk`` side finishes its pass and then takes the reset configuration
+
+Inside the block ``rst_n`` runs through a reset pipeline, so the tiles' registers enter and leave reset three
+``clk`` cycles after the pin. ``query_ready`` rises within 8 ``hclk`` plus 8 ``clk`` cycles after ``rst_n``
+rises, and the first edge that samples ``hresetn`` high can take an AHB-Lite address phase.
+
+Port budgets
+------------
+
+The budgets are the time allowed outside the block, counted from the mean clock arrival at the spine's
+registers. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output carries 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func (max, min)
+     - shift (max, min)
+   * - ``cand_valid``, ``cand_data``, ``query_valid``, ``query_data``, ``rst_n``
+     - ``clk``
+     - input 420 ps, 0
+     - input 3 ns, 0
+   * - ``list_ready``
+     - ``clk``
+     - input 470 ps, 0
+     - input 3 ns, 0
+   * - ``cand_ready``, ``query_ready``, ``list_valid``, ``list_data``, ``list_last``
+     - ``clk``
+     - output 470 ps, 0
+     - output 3 ns, 0
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - ``hclk``
+     - input 1.1 ns, 0
+     - input 3 ns, 0
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - ``hclk``
+     - output 1.1 ns, 0
+     - output 3 ns, 0
+   * - ``scan_in[15:0]``
+     - ``clk``
+     - input 420 ps, 0
+     - input 3 ns, 0
+   * - ``scan_in[16]``
+     - ``hclk``
+     - input 1.1 ns, 0
+     - input 3 ns, 0
+   * - ``scan_out[15:0]``, ``scan_out[16]``
+     - ``clk``, ``hclk``
+     - held at 0
+     - output 3 ns, 0
+   * - ``scan_en``
+     -
+     - held at 0
+     - held at 1
+
+In ``func`` both clocks run at their own periods, and in ``shift`` both run at 10 ns with 75 ps of setup
+uncertainty. Inside the block every path between ``clk`` and ``hclk`` goes through the configuration handshake
+or a status synchronizer, and is bounded to 938 ps with no hold relation, so the cluster must not relate the two
+clocks.
 
 Scan
 ----
 
-The block has 17 chains: chain ``i`` (0 to 15) runs through a share of the spine's ``clk`` registers and then
-through tile ``i``'s two chains, and chain 16 holds the ``hclk`` registers. The chain lengths and their
-polarities are in the flow's chain file (``build/alfalfa_knn/scan_chains.txt``). Shift runs at 10 ns on both
-clocks with ``scan_en`` high, which opens every clock gate. ``scan_out`` is low whenever ``scan_en`` is low.
+The block has 17 chains and shifts at 100 MHz (10 ns on both clocks). Chain ``i`` (0 to 15) runs from
+``scan_in[i]`` through 124 or 125 of the spine's ``clk`` registers and then through both chains of tile ``i``
+(1,437 and 1,436 registers) to ``scan_out[i]``. Chain 16 holds the 210 ``hclk`` registers. No chain crosses
+between the clocks.
+
+.. list-table:: Chains (H1)
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length
+     - scan_out gives scan_in
+   * - 0 to 15, except 3 and 11
+     - ``clk``
+     - 2,997
+     - inverted
+   * - 3 and 11
+     - ``clk``
+     - 2,998
+     - as entered
+   * - 16
+     - ``hclk``
+     - 210
+     - as entered
+
+The scan flop ``SDFHx1`` has only an inverting output, so the registers along a chain alternate in polarity.
+``alfalfa_knn.scan.tsv`` lists each chain's ports, length and inversion, and ``alfalfa_knn.scan_order.tsv`` lists
+every register of every chain in shift order, tile registers by their full path, with whether it holds the value
+that entered at ``scan_in`` inverted.
+
+``scan_en`` high selects the scan input of every scan flop and holds every clock gate open, and ``scan_en`` low
+forces every ``scan_out`` to 0. It is a static pin. Sign-off holds it by case analysis, 0 in ``func`` and 1 in
+``shift``, so its own transitions are never timed and no capture cycle is timed at speed. The tester should
+change ``scan_en`` only with the clocks stopped, and the cluster must hold it low in functional operation.
+
+Power
+-----
+
+Sign-off feeds the block through bumps on its M9 straps, and the cluster's bumps should follow the same pattern.
+Each rail has 63 bumps on a 40 um pitch: VDD at x = 10 + 40i and y = 20 + 40j um, VSS at x = 40 + 40i and
+y = 40 + 40j um, for i = 0 to 8 and j = 0 to 6, measured from the block's lower left corner. Each bump is a 16 um
+pad centered on an M9 strap of its own rail, which it meets along 16 um of that strap, and sign-off takes it as
+nine points 1.8 um apart along the strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at the workload, TT (0.70 V)
+     - 93.1 mW in all, of which 86.1 mW in the sixteen tiles and 7.05 mW in the top's own cells
+     - S2
+   * - current at the workload, TT
+     - 133 mA, about 2.1 mA for each VDD bump
+     - S2
+   * - power of one tile at the workload
+     - 5.23 mW
+     - S1
+   * - static IR drop, tile (share 1.0%)
+     - 0.24%
+     - S1
+   * - static IR drop, top (share 2.0%)
+     - 1.49% on the worse rail
+     - S2
+
+The 3% static drop of each rail is shared between the levels, 1.0% inside the tile and 2.0% in the top, because
+their drops add. The workload is the testbench's sustained run, two back-to-back passes of 32 queries and 4,096
+candidates.
+
+Timing the cluster
+------------------
+
+The block is closed at both levels, and its own paths need not be timed again. The cluster must time flat, with
+propagated clocks, 5% OCV, setup at SS and hold at FF:
+
+* every path across the block's boundary in both modes, with the block's clock tree taken from its timing views
+  or from its netlists and SPEF, and the cluster's real arrival at its interface registers;
+* both resets as data on their own clocks;
+* the scan inputs and outputs at 10 ns in ``shift``;
+* the clock distribution to both pins, balanced against the insertion delays above.
+
+The block's own flat timing, on the package's netlists and SPEF with every tile copy annotated, is in
+``timing/`` (H1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack (H1)
+   * - setup, ``func``, SS
+     - +23.0 ps
+   * - hold, ``func``, FF
+     - +8.7 ps
+   * - setup, ``shift``, SS
+     - +775.8 ps
+   * - hold, ``shift``, FF
+     - +8.7 ps
+   * - stall register to every clock-gate enable of every tile (58 a tile), SS
+     - +106.8 ps (``u_tile_15``)
+   * - hold of a hop between neighboring tiles, FF
+     - +62.0 ps (``u_tile_11`` to ``u_tile_12``, drain)
+   * - hold of a hop from a tile into the spine, FF
+     - +41.7 ps (``u_tile_6`` drain into the collector)
+   * - skew over every ``clk`` register, SS
+     - 23.6 ps (limit 100 ps)
+
+Known weaknesses
+----------------
+
+* Hold margins are thin: +8.6 ps at FF in the tile's sign-off (S1) and +8.7 ps in flat timing (H1).
+* A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
+  as the interface document says.
+* Three control mutants survive at the top and one in the tile. They are believed to change no output, but the
+  mutation tool's proof timed out, so that is not proven.
+* The register block's handshake has no formal proof, and clock-crossing hazards are tested only in zero-delay
+  simulation. The four-state reset check applies both resets together, not each alone.
+* The supply mesh on M8 and M9 passes over the keep-out, so the sensor's own wiring must stay on M7 or below.
+* The abstract obstructs the whole outline on M1 to M9, the keep-out and its escape included, so a placer or
+  router that reads only the LEF will not use them. The sensor must be placed and routed there with that
+  obstruction cut over the two rectangles on M1 to M7.
+* The abstract gives VDD and VSS as the cell rails on M1 and M2 and as stubs of the M8 straps at the west and
+  east edges. The M9 straps, where the bumps land, are not pins in it, so the bump pattern above must be taken
+  from this page.
+* ``scan_en`` is never timed as a switching signal, and no capture mode is signed off.
+* The package's SPEF is the layout flow's extraction. Sign-off extracts its own, with via resistances of its
+  own, so the flat figures on the package can differ from sign-off's by a few picoseconds.
+
+Runs behind the figures
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - label
+     - run
+   * - H1
+     - ``make handoff`` on the tile and top layouts built from source commit ``2d5b2c9`` with uncommitted
+       changes: tile 49.41 x 88.83 um, die 368.226 x 300.510 um with the keep-out's escape
+   * - S1
+     - the tile's sign-off run on that tile layout (every check passed except mutants, which ended in an error)
+   * - S2
+     - the top's last whole sign-off run, on the layout before the escape (die 370.872 x 305.910 um)

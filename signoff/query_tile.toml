@@ -2,6 +2,10 @@
 include = "signoff/query_tile.limits.toml"
 design = "designs/query_tile.json"
 
+# where make handoff writes the package, which -D can point elsewhere
+[vars]
+handoff = "build/handoff"
+
 [files]
 synth = "build/query_tile/synth/query_tile.v"
 def = "build/query_tile/views/query_tile.def"
@@ -68,3 +72,15 @@ what = "constant_output"
 names = ["drain_out_kind[0]"]
 reason = "no drain command kind sets bit 0"
 
+# hand-off views, committed for cluster integration and written afresh by make handoff
+[[rebuilt]]
+committed = "views/query_tile/*.lef"
+built = "$handoff/query_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/query_tile/*.lib"
+built = "$handoff/query_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/query_tile/*.sdc"
+built = "$handoff/query_tile/*.sdc"

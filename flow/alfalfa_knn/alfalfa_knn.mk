@@ -162,7 +162,7 @@ $(AK)/alfalfa_knn_eco.odb: $(AK)/eco.stamp
 # fill, final database, DEF and the merged GDS
 $(AK)/final.stamp: $(AK_ROUTED) $(AK_FLOW)/final.tcl $(AK_FLOW)/clocks.tcl $(AK_SCRIPTS) $(AK_TILE_GDS) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT) $(AK_TILE_GDS))
-$(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds $(AK)/final/alfalfa_knn.odb &: $(AK)/final.stamp
+$(addprefix $(AK)/final/alfalfa_knn.,def gds odb v spef sdc lef) &: $(AK)/final.stamp
 	TOP_FINAL_IN=$(AK_ROUTED) $(PNR_RUN) $(AK_FLOW)/final.tcl $(call logged,$(AK)/final.log)
 	$(call ak_clocks,$(AK)/final/alfalfa_knn.odb,final,extract)
 	head -n 1 $(AK)/reports/final.rpt $(AK)/reports/final_fast.rpt
@@ -187,9 +187,15 @@ alfalfa_knn-bumps-check: $(AK)/alfalfa_knn_floorplan.odb
 
 # whole sign-off of the top, once the tile's own run has passed
 AK_SIGNOFF_JOBS ?= 4
-signoff-alfalfa_knn: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds
+signoff-alfalfa_knn: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds handoff-alfalfa_knn-views
 	signoff run signoff/alfalfa_knn.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
-	    -D top=$(AK) -j $(AK_SIGNOFF_JOBS)
+	    -D top=$(AK) -D handoff=$(HANDOFF) -j $(AK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Within make signoff the top's run waits for the tile's, since it checks that the tile has passed a
+# whole run on the GDS that it places.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-alfalfa_knn: | signoff-query_tile
+endif
 
 # CI: the top through placement on views of the placed tile, held to its floorplan targets and judged
 # early by sign-off
