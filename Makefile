@@ -62,7 +62,7 @@ ci-function-query_tile ci-function-alfalfa_knn:
 	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 
 # CI: the own checks that need no layout
-ci-checks: check-reset check-reset-case
+ci-checks: check-reset check-reset-case formal
 
 # query tile
 QT ?= $(BUILD)/query_tile
@@ -263,6 +263,7 @@ check-cases:
 
 -include flow/alfalfa_knn/alfalfa_knn.mk
 include checks/checks.mk
+include formal/formal.mk
 
 # top-level timing views for cluster integration, one corner a session, with the tiles by their view of the
 # same corner

@@ -56,6 +56,9 @@
       "tb/alfalfa_knn_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "KNN_SYNC_MODEL": "1"
+    },
     "data": [
       "tests/cases"
     ],
@@ -64,14 +67,15 @@
       "+test=workload",
       "+test=knn",
       "+test=ball",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ahb",
-      "+test=commit",
-      "+test=reset_main",
-      "+test=reset_fabric",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_main +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_fabric +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=crossing +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=crossing +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=crossing +seed=3 +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -44,6 +44,9 @@
       "tb/alfalfa_knn_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "KNN_SYNC_MODEL": "1"
+    },
     "data": [
       "tests/cases"
     ],
@@ -53,14 +56,15 @@
       "+test=workload",
       "+test=knn",
       "+test=ball",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=random +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=ahb",
-      "+test=commit",
-      "+test=reset_main",
-      "+test=reset_fabric",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_main +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_fabric +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=crossing +seed=4 +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=crossing +seed=5 +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=crossing +seed=6 +verilator+rand+reset+2 +verilator+seed+16"
     ]
   },
   "spec": "doc/plan.rst",

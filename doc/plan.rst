@@ -654,22 +654,33 @@ for the replayed cases, against the Python reference model's expected beats in t
    * - ``test=ball``
      - totals that are not a multiple of 8, radius 0 and all ones, the largest distance against R - 1, no hits,
        ``PASS_LEN`` 1
-   * - ``test=random`` (three seeds, one from a random start state)
+   * - ``test=random`` (three seeds, each from a random start state)
      - random configurations with random valid gaps, list back-pressure and commits during passes
    * - ``test=ahb``
      - reset values, ``PARAM``, read after write, back-to-back transfers, clamping, read-only writes, every ERROR
        case, other slaves' wait states, ``BUSY`` and ``PASSES``, one pass of 65,536 candidates
-   * - ``test=commit``
-     - commits racing a pass start, several commits in one handshake, writes during a handshake, a commit that
-       changes ``MODE`` in the committing write
    * - ``test=reset_main``
      - ``rst_n`` in each cycle of a pass and after a commit, an access in the first cycle after it ends,
        ``ABORTED``, an uncommitted write across ``rst_n``
    * - ``test=reset_fabric``
      - ``hresetn`` at each offset of a handshake, mid-traffic, with an access in the first cycle after it ends
-   * - ``test=reset_both``
-     - both resets at their minimum lengths from a random start state, in each cycle of a handshake
+   * - ``test=crossing`` (three seeds, each from a random start state)
+     - both resets, and each alone, at their minimum lengths, with an access in the first cycle after each, in
+       each cycle of a handshake; then the commit races: commits racing a pass start, several commits in one
+       handshake, writes during a handshake, a commit that changes ``MODE`` in the committing write
+
+``test=commit`` and ``test=reset_both`` run the two halves of ``test=crossing`` on their own. Every run uses the
+synchronizer wrapper's simulation model (``KNN_SYNC_MODEL``), in which each change at a synchronizer's input is
+taken one cycle late at random, as a two-register synchronizer does when its input changes near the capturing
+edge. The draws come from the run's random-initialization seed.
+
+The configuration handshake's no-tear rule is proved in ``formal/`` (``make formal``, which CI runs): the
+holding set is stable from request to acknowledge, and the ``clk`` side captures only after a synchronized
+request. Both clocks run on one global clock, ``hclk`` at 2 to 3 times the period of ``clk`` at any phase, with
+both resets at their minimum lengths. The proof is unbounded (abc pdr), with a bounded check to 300 steps and
+covers of a capture after a request cut by either reset. It fails on the committed case in which the holding
+register loads at every commit.
 
 Coverage over all runs is 100% of lines and branches at both levels, and the mutants caught are 30 of 30 and
-17 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The surviving control mutants change no
-output, as runs/ records.
+17 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The four surviving control mutants change
+no output, which the proofs in ``formal/`` show under the context facts that runs/ states (Verification closure).

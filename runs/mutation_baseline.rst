@@ -39,6 +39,7 @@ through layout again on the new squarer, and its whole sign-off passed.
 The surviving control mutants change only signals that no output reads: the ball-mode term of the last
 sorter entry's comparison, which matters only when the lane is already full, two drain-stage clock-gate
 enables that open the gate more often while the captured data stays zero, and the reset term of one sorter
-entry's clock-gate enable, which every pass's configuration clear covers in two-state simulation (the
-four-state reset check covers it from X). This is reasoning, not a proof: the mutation tool's own proof timed
-out on the large design.
+entry's clock-gate enable, which every pass's configuration clear covers. This was reasoning, not a proof:
+the mutation tool's own proof timed out on the large design. The four-state reset check does not cover the
+last one, since no output reads the entry before the clear. All four are now proved equivalent
+(Verification closure).

@@ -7,6 +7,10 @@ module alfalfa_knn_tb;
   // fixed pipeline latency L of the pass length
   localparam int PIPELINE_LATENCY = 27;
 
+  // minimum reset lengths, in sampling edges of each reset's own clock
+  localparam int MAIN_RESET_MIN = 32;
+  localparam int FABRIC_RESET_MIN = 8;
+
   localparam int VIABLE = 8;
   localparam int MAX_CANDS = 65536;
   localparam int MAX_BEATS = (LANES * K + 7) / 8 + 4;
@@ -1388,8 +1392,12 @@ module alfalfa_knn_tb;
   endtask
 
   task automatic run_commit();
-    logic [31:0] value;
     start_up(40, 10);
+    commit_races();
+  endtask
+
+  task automatic commit_races();
+    logic [31:0] value;
     set_gaps(0, 0, 0);
     cands_always();
 
@@ -1657,9 +1665,23 @@ module alfalfa_knn_tb;
     reg_read(ADDR_STATUS, value);
   endtask
 
+  // Both resets are already low at time 0, so releasing them one edge short holds them for exactly their
+  // minimum lengths. A write waits for the first hclk cycle after hresetn.
   task automatic run_reset_both();
     logic [31:0] value;
-    start_up(31, 7);
+    int id;
+    cand_gated = 1'b1;
+    fork
+      main_reset(MAIN_RESET_MIN - 1);
+      fabric_reset(FABRIC_RESET_MIN - 1);
+      begin
+        while (fabric_reset_left == 0) @(posedge hclk);
+        ahb_issue(1'b1, 2'b10, ADDR_K, 1'b1, 3'd2, 32'd7, 0, id);
+        ahb_issue(1'b1, 2'b10, ADDR_K, 1'b0, 3'd2, '0, 0, id);
+      end
+    join
+    ahb_wait(id);
+    wait_state(S_IDLE, 2000);
     set_gaps(0, 0, 0);
     cands_always();
 
@@ -1671,8 +1693,8 @@ module alfalfa_knn_tb;
       commit_and_status(1'b0);
       hclk_cycles(offset);
       fork
-        main_reset(32);
-        fabric_reset(8);
+        main_reset(MAIN_RESET_MIN);
+        fabric_reset(FABRIC_RESET_MIN);
       join
       configure(1'b1, 5, 34'd0, 27);
       settle();
@@ -1690,10 +1712,10 @@ module alfalfa_knn_tb;
       push_queries();
       clk_cycles(random_range(RNG_TEST, 0, 200));
       fork
-        main_reset_with_traffic(32);
+        main_reset_with_traffic(MAIN_RESET_MIN);
         begin
           clk_cycles(random_below(RNG_TEST, 4));
-          fabric_reset(8);
+          fabric_reset(FABRIC_RESET_MIN);
         end
       join
       reg_read(ADDR_STATUS, value);
@@ -1708,7 +1730,66 @@ module alfalfa_knn_tb;
       reg_read(ADDR_STATUS, value);
     end
     drain_traffic();
+    query_queue.delete();
+    reset_alone_minimum();
   endtask
+
+  // Each reset alone at exactly its minimum length while the other domain carries traffic. rst_n meets
+  // passes and handshakes at random points with queries waiting for its first cycle. hresetn meets a pass
+  // and queued register writes, and a commit waits for its first cycle.
+  task automatic reset_alone_minimum();
+    logic [31:0] value;
+    int id;
+    int passes_before;
+    set_gaps(0, 0, 0);
+    cands_always();
+    for (int n = 0; n < 6; n++) begin
+      configure(n % 2, random_range(RNG_TEST, 1, K), 34'(random_below(RNG_TEST, 3000000)),
+                random_range(RNG_TEST, 20, 90));
+      if (n % 2 == 0) settle();
+      set_points(2000, 1000, 100);
+      push_queries();
+      clk_cycles(random_below(RNG_TEST, 150));
+      main_reset_with_traffic(MAIN_RESET_MIN);
+      wait_passes(passes_done + 1, 3000);
+      if (last_used_config != commit_count - 1)
+        fail($sformatf("the pass after rst_n used %s, not the newest commit", config_text(last_used_config)));
+    end
+
+    for (int n = 0; n < 6; n++) begin
+      configure(1'b1, random_range(RNG_TEST, 1, K), 34'd0, 60);
+      settle();
+      set_points(2000, 1000, 100);
+      passes_before = passes_done;
+      push_queries();
+      for (int m = 0; m < 6; m++)
+        ahb_issue(1'b1, 2'b10, 12'(4 * random_below(RNG_TEST, 5) + 4), random_word(RNG_TEST) % 2, 3'd2,
+                  random_word(RNG_TEST), 0, id);
+      hclk_cycles(random_below(RNG_TEST, 30));
+      fabric_reset_request = FABRIC_RESET_MIN;
+      while (fabric_reset_left == 0) @(posedge hclk);
+      ahb_issue(1'b1, 2'b10, ADDR_PASS_LEN, 1'b1, 3'd2, 32'd50, 0, id);
+      ahb_issue(1'b1, 2'b10, ADDR_CTRL, 1'b1, 3'd2, COMMIT_BIT, 0, id);
+      ahb_issue(1'b1, 2'b10, ADDR_PASS_LEN, 1'b0, 3'd2, '0, 0, id);
+      while (fabric_reset_left > 0) @(posedge hclk);
+      ahb_wait(id);
+      wait_passes(passes_before + 1, 3000);
+      if (cfg_len[last_used_config] != 17'd60) fail("hresetn changed the pass in progress");
+      settle();
+      push_queries();
+      wait_passes(passes_done + 1, 3000);
+      if (cfg_len[last_used_config] != 17'd50 || cfg_mode[last_used_config] != MODE_BALL)
+        fail("the commit in the first cycle after hresetn did not reach the next pass");
+      reg_read(ADDR_STATUS, value);
+    end
+  endtask
+
+  // the handshake tests in one run, for several seeds of the synchronizer model
+  task automatic run_crossing();
+    run_reset_both();
+    commit_races();
+  endtask
+
   realtime watchdog_ns = 100000.0;
 
   initial begin
@@ -1733,7 +1814,9 @@ module alfalfa_knn_tb;
     case (test_name)
       "workload": watchdog_ns = 12000.0 * clk_period;
       "ahb": watchdog_ns = 100000.0 * clk_period;
-      "reset_fabric", "reset_both": watchdog_ns = 60000.0 * clk_period;
+      "reset_fabric": watchdog_ns = 60000.0 * clk_period;
+      "reset_both": watchdog_ns = 70000.0 * clk_period;
+      "crossing": watchdog_ns = 100000.0 * clk_period;
       default: watchdog_ns = 80000.0 * clk_period;
     endcase
     fork
@@ -1755,6 +1838,7 @@ module alfalfa_knn_tb;
       "reset_main": run_reset_main();
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
+      "crossing": run_crossing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clk_cycles(20);
