@@ -2,7 +2,8 @@ Alfalfa-KNN design review
 =========================
 
 The plan was reviewed before design work started, by reading it against the requirements and working concrete
-cases through it. A second review of the plan added the cases R-14 to R-17. Each row gives the failing case, its
+cases through it. A second review of the plan added the cases R-14 to R-17, and a review of the first
+signed-off layouts the cases R-18 to R-25. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
 
@@ -133,3 +134,64 @@ are named by their plusargs in the testbench (``test=NAME``).
      - Every commit copies into the committed set at once, the holding register is loaded from it only when the
        handshake is idle, and a new send starts if a commit arrived meanwhile.
      - ``test=commit``: a commit and a ``RADIUS_LO`` write during a handshake, at 12 offsets
+   * - R-18
+     - The tile's outline was sized from a trial tile before the squarer was recoded, so the frozen RTL placed at
+       56.7% after the tree in 49.896 x 89.910 um, not at the specification's 58%.
+     - minor
+     - The outline is sized from the frozen RTL's 2,458 um2 after the tree at 58%: 49.410 x 88.830 um. Routing's
+       additions, hold buffers included, come on top. The die shrinks to 368.226 x 300.510 um.
+     - sign-off goal ``die_area_um2``, the utilization check
+   * - R-19
+     - The keep-out is enclosed by spine cells and by M1 to M7 wires on all four sides, so the sensor and monitor
+       inside it can reach the cluster only through the block's own routing.
+     - serious
+     - A 6.048 um escape runs from the keep-out's south edge to the die's, with no cells and no wires of the
+       block on M1 to M7. The integration notes say what is reserved and what passes over it.
+     - floorplan check ``escape/*`` on every placed and final top, bad case ``floorplan_escape``
+   * - R-20
+     - The tile's chain budgets don't close across a hop: the sender may drive an output 938 - 600 - 28 =
+       310 ps after its clock, while the receiver assumes that its input arrives by 300 ps, before any wire.
+       Each level closes alone and only flat timing holds the hop. The spine's broadcast head reached the
+       chains' first tiles about 370 ps after their clocks, against a 315 ps input budget.
+     - serious
+     - Each hop's budgets add up to the period less the uncertainty plus 15 ps of wire and neighbor clock
+       difference: broadcast 525 ps out and 400 ps in, drain 610 ps out and 315 ps in, output minimum -10 ps,
+       shift 5 ns each.
+     - budget check (bad case ``budgets_short``), flat timing by hop class
+   * - R-21
+     - The flat skew check averages each register's early and late arrivals, which hides the spread that OCV
+       adds.
+     - minor
+     - The check also gives the latest late arrival less the earliest early one over every register clock pin
+       of both levels, at SS and FF with the derates in, and fails over 100 ps.
+     - skew check (bad case ``skew_clock_derate``)
+   * - R-22
+     - Four control mutants survive every run: the ball-mode term of entry 19's comparison (top 95), the LIST
+       terms of a tile's drain busy and drain command enables (top 105 and 106), and the reset term of entry
+       15's clock-gate enable (tile 105). The mutation tool's own proof timed out.
+     - minor
+     - None in the design: no test can catch them, because none changes an output. Each is proved equivalent by
+       k-induction, under stated facts of its context.
+     - ``make formal`` (``ball_tail``, ``entry_reset``, ``drain_busy``, ``drain_command``, ``window_idle``), bad
+       case ``drain_far_command``
+   * - R-23
+     - Every synchronizer resolves in exactly two cycles in simulation, so a crossing that works only with that
+       latency, or that tears when one bit is a cycle late, passes the bench.
+     - moderate
+     - The synchronizer wrapper has a simulation model that takes each input change one cycle late at random,
+       from the run's seed, and every bench run uses it.
+     - ``test=crossing``, ``test=random``, ``test=reset_main``, ``test=reset_fabric``, several seeds each
+   * - R-24
+     - The four-state reset check releases both resets together only, and the bench never applies a reset alone
+       at its minimum length from a random start state.
+     - moderate
+     - The four-state check runs three variants from X: both resets, ``rst_n`` alone during register traffic and
+       ``hresetn`` alone with the streams offered. The bench applies each reset alone and both together at their
+       minimum lengths from random start states, with an access in the first cycle after each.
+     - ``make check-reset check-reset-case``, ``test=crossing`` (three seeds a level)
+   * - R-25
+     - The configuration handshake's no-tear rule had no proof.
+     - moderate
+     - An unbounded proof with a bounded check to 300 steps, both clocks at any phase and ratio of 2 to 3, both
+       resets at their minimum lengths.
+     - ``make formal-handshake``, bad case ``handshake_hold_on_commit``

@@ -262,3 +262,75 @@ each run decided.
      - 0
      - 0
      - 1,991.8 (sign-off's count, taps left out)
+   * - tile at 49.410 x 88.830 um from 2,458 um2 at 58%, chain budgets 315 and 610 ps (`Closure at 58% with the keep-out's escape`)
+     - ``make query_tile``
+     - views
+     - +37.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 2,479.9 (58.5%; 58.1% after the tree)
+   * - tile sign-off of the run above
+     - ``signoff run signoff/query_tile.toml -j 8``
+     - sign-off FAIL on record only, 27 passed
+     - +43.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 2,456.2 (sign-off's count, taps left out)
+   * - tile, hold repaired to 12 ps at routing
+     - ``make query_tile``
+     - views
+     - +37.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,508.2 (59.1%)
+   * - top on that tile, with the escape
+     - ``make alfalfa_knn alfalfa_knn-views``
+     - GDS; check passed, widest plain gap 10.5 um
+     - +40.2
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,036 (65.7% with the tiles)
+   * - top trial sign-off of the run above, while the testbench was being extended
+     - ``make signoff-alfalfa_knn AK_SIGNOFF_JOBS=6``
+     - sign-off FAIL: design (a system task in the synchronizer model), levels, record; 27 passed
+     - +38.1
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 2,029 (sign-off's count, taps left out)
+   * - own checks on the two runs above
+     - ``make checks``
+     - budget check FAIL: loop-back 85 ps short, stall 454.6 ps against 450 ps
+     - +19.8 (flat)
+     - 0
+     - +8.6 (flat)
+     -
+     -
+     -
+   * - tile and top with the budgets split by chain
+     - ``make query_tile alfalfa_knn alfalfa_knn-views handoff``; ``make check-budgets`` on the package
+     - GDS, package; flat and budget checks passed
+     - +22.0 (flat), tile +21.7, top +63.3
+     - 0
+     - +9.1 (flat)
+     - 0
+     - 0
+     - tile 2,525.1 (59.5%; 58.3% after the tree)
+   * - verification closure: synchronizer model, reset variants, the handshake and mutant proofs (`Verification closure: surviving mutants, synchronizer model, resets and the handshake proof`)
+     - ``signoff run ... --only design,bench,coverage,mutants``; ``make check-reset check-reset-case formal``
+     - function checks PASS on both levels; proofs PASS, each bad case fails
+     -
+     -
+     -
+     -
+     -
+     -
