@@ -334,3 +334,12 @@ each run decided.
      -
      -
      -
+   * - ``make signoff`` from a fresh clone of ``33c6fdb`` with an empty build folder, figures recorded (`Closure at 58% with the keep-out's escape`)
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8``, 54 min 49 s
+     - SIGNOFF PASS at both levels (tile 28 checks, top 30), every own check passed
+     - tile +27.0, top +63.2, flat +27.9
+     - 0
+     - tile +8.9, top +9.0, flat +8.9
+     - 0
+     - 0
+     - tile 2,501.4, top 1,987 (sign-off's counts, taps left out)

@@ -103,3 +103,60 @@ task in the synchronizer's first simulation model, the levels check because the 
 failed on a half-edited testbench, and the record. Its layout, timing, DRC and IR checks passed; without the
 tile's own run the top's power and IR left out the tiles (7.06 mW). Whole sign-off of the final layouts is
 recorded in runs/signoff.csv and in the table beside this file.
+
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of ``33c6fdb`` with an empty build folder, on 8
+threads, in 54 min 49 s: both flows, the hand-off text views, the tile's sign-off (14 minutes), the top's (38
+minutes, DRC 37 of them) and the project's checks. Both levels ended with SIGNOFF PASS, and every own check
+passed.
+
+::
+
+    SIGNOFF PASS query_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS alfalfa_knn: 30 passed; not applicable: frozen, antenna, faults, record
+    PASS flat timing: func hold 8.9 ps, func setup 27.9 ps, shift hold 8.9 ps, shift setup 779.9 ps, worst stall
+    140.6 ps (u_tile_15), worst chain-hop hold 58.9 ps (u_tile_3 to u_tile_2, drain_in), 10 hop classes ...
+    PASS clock skew: worst 25.8 ps (clk, func slow; limit 100 ps), worst case 86.8 ps (clk, func slow, latest
+    late less earliest early; limit 100 ps), tile clock pins 11.0 ps (target 25 ps), chain neighbors 8.9 ps ...
+    PASS port budgets: least tile-to-tile cover +0 ps (drain loop-back, func), least spine-to-tile spare +20.4 ps
+    (rst_n spine to tile, func), least tile-to-spine slack 39.1 ps (drain tile to spine, func hold)
+    PASS tile utilization: 58.30% (2472.4 um2 of 16826 cells, 813 of them taps, in a core of 4241.0 um2), over
+    the 58% target, limit 58.5%
+    PASS IR drop sum: 1.628% (tile 0.216%, top 1.412%), limit 3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - previous sign-off (``2e48169``)
+     - this run (``33c6fdb``)
+   * - tile outline
+     - 49.896 x 89.910 um, 56.7% after the tree
+     - 49.410 x 88.830 um, 58.3% after the tree
+   * - die
+     - 370.872 x 305.910 um
+     - 368.226 x 300.510 um
+   * - tile setup, hold (sign-off)
+     - +18.6 ps, +6.7 ps
+     - +27.0 ps, +8.9 ps
+   * - top setup, hold (sign-off)
+     - +73.7 ps, +8.1 ps
+     - +63.2 ps, +9.0 ps
+   * - flat setup, hold
+     - +14.8 ps, +6.7 ps
+     - +27.9 ps, +8.9 ps
+   * - skew, mean arrivals and worst case
+     - 27.4 ps, not measured
+     - 25.8 ps, 86.8 ps
+   * - IR sum
+     - 1.71%
+     - 1.63%
+   * - power at the workload (TT)
+     - 93.1 mW
+     - 89.05 mW
+
+The tile's utilization after the tree is 58.3% against the specification's 58%: the outline is the one that
+58% gives on the frozen RTL's 2,458 um2, and synthesis under the final budgets maps 14 um2 more, which we did
+not take out of the layout. The utilization check's limit of 58.5% allows for that.

@@ -187,8 +187,9 @@ Before and after
 Not run or not covered
 ----------------------
 
-* Gate-level simulation and whole sign-off runs were not run on the new bench. The tile's bench check noted
-  41 s of runs, measured while the machine was fully loaded.
+* When this work was done, gate-level simulation and whole sign-off had not run on the new bench. Both have
+  since run in the whole sign-off from a fresh clone of ``33c6fdb`` (Closure at 58% with the keep-out's escape):
+  gatesim passed 24 of 24 items at each level, and bench, coverage and mutants passed as above.
 * The facts that the mutant proofs take from their context are not proved at the top level.
 * In the ``hresetn`` alone variant of the four-state check, the ``clk`` domain cannot be in a pass, because no
   configuration reaches it before its first ``hresetn``.
