@@ -135,40 +135,40 @@ registers of the register block.
      - spread of the registers' means
      - earliest to latest with 5% OCV
    * - ``clk``, SS
-     - 361.8 ps
-     - 372.8 ps
-     - 23.6 ps
-     - 323.4 to 402.5 ps
+     - 390.0 ps
+     - 391.5 ps
+     - 23.8 ps
+     - 349.4 to 433.3 ps
    * - ``clk``, TT
-     - 271.5 ps
-     - 276.3 ps
-     - 18.3 ps
-     - 243.2 to 302.4 ps
+     - 292.5 ps
+     - 293.2 ps
+     - 19.0 ps
+     - 262.4 to 324.9 ps
    * - ``clk``, FF
-     - 220.6 ps
-     - 221.9 ps
-     - 16.4 ps
-     - 197.5 to 245.8 ps
+     - 237.4 ps
+     - 237.5 ps
+     - 16.8 ps
+     - 213.2 to 263.7 ps
    * - ``hclk``, SS
-     - 175.5 ps
-     - 175.5 ps
-     - 1.9 ps
-     - 161.5 to 189.9 ps
+     - 164.7 ps
+     - 164.7 ps
+     - 2.5 ps
+     - 151.0 to 178.6 ps
    * - ``hclk``, TT
-     - 134.1 ps
-     - 134.1 ps
+     - 126.1 ps
+     - 126.1 ps
      - 2.2 ps
-     - 123.5 to 145.2 ps
+     - 115.5 to 136.4 ps
    * - ``hclk``, FF
-     - 110.9 ps
-     - 110.9 ps
-     - 2.4 ps
-     - 102.1 to 120.2 ps
+     - 103.9 ps
+     - 103.9 ps
+     - 2.7 ps
+     - 94.9 to 112.5 ps
 
 All stream and AHB-Lite port registers are in the spine, and the port budgets count from the mean arrival at
 the spine's registers, which the constraints name as a reference pin. The cluster's tree must therefore deliver
 ``clk`` to the block's pin earlier than to its own registers on the block's interfaces by the block's insertion
-delay, about 373 ps at SS and 222 ps at FF, and likewise ``hclk`` by about 176 ps and 111 ps. The timing views
+delay, about 392 ps at SS and 238 ps at FF, and likewise ``hclk`` by about 165 ps and 104 ps. The timing views
 carry the block's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a tree
 builder that reads them balances the pin by itself. Any difference that remains between the cluster's interface
 registers and the block's mean arrival comes out of the port budgets for setup. For hold, every minimum budget is
@@ -317,19 +317,19 @@ nine points 1.8 um apart along the strap.
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - 93.1 mW in all, of which 86.1 mW in the sixteen tiles and 7.05 mW in the top's own cells
+     - 89.05 mW in all, the sixteen tiles included
      - S2
    * - current at the workload, TT
-     - 133 mA, about 2.1 mA for each VDD bump
+     - 127 mA at 0.70 V, about 2.0 mA for each VDD bump
      - S2
    * - power of one tile at the workload
-     - 5.23 mW
+     - 5.14 mW
      - S1
    * - static IR drop, tile (share 1.0%)
-     - 0.24%
+     - 0.22%
      - S1
    * - static IR drop, top (share 2.0%)
-     - 1.49% on the worse rail
+     - 1.41% on VDD, 1.28% on VSS
      - S2
 
 The 3% static drop of each rail is shared between the levels, 1.0% inside the tile and 2.0% in the top, because
@@ -357,42 +357,42 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
    * - check
      - worst slack (H1)
    * - setup, ``func``, SS
-     - +23.0 ps
+     - +22.0 ps
    * - hold, ``func``, FF
-     - +8.7 ps
+     - +9.1 ps
    * - setup, ``shift``, SS
-     - +775.8 ps
+     - +777.9 ps
    * - hold, ``shift``, FF
-     - +8.7 ps
+     - +9.1 ps
    * - stall register to every clock-gate enable of every tile (58 a tile), SS
-     - +106.8 ps (``u_tile_15``)
+     - +142.7 ps (``u_tile_15``)
    * - hold of a hop between neighboring tiles, FF
-     - +62.0 ps (``u_tile_11`` to ``u_tile_12``, drain)
+     - +64.5 ps (``u_tile_3`` to ``u_tile_2``, drain)
    * - hold of a hop from a tile into the spine, FF
-     - +41.7 ps (``u_tile_6`` drain into the collector)
+     - +44.2 ps (``u_tile_6`` drain into the collector)
    * - skew over every ``clk`` register, SS
-     - 23.6 ps (limit 100 ps)
+     - 23.8 ps in mean arrivals, 83.9 ps worst case (latest late less earliest early, 5% OCV)
+
+The sign-off run's own flat timing, on sign-off's extraction, gave +27.9 ps of setup and +8.9 ps of hold (S2).
 
 Known weaknesses
 ----------------
 
-* Hold margins are thin: +8.6 ps at FF in the tile's sign-off (S1) and +8.7 ps in flat timing (H1).
+* Hold margins are thin: +8.9 ps at FF in the tile's sign-off (S1) and in flat timing (S2).
+* The worst-case skew, which takes no credit for the common part of the tree, is 83.9 ps to 86.8 ps at SS, near
+  the 100 ps limit.
 * A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
   as the interface document says.
-* Three control mutants survive at the top and one in the tile. They are believed to change no output, but the
-  mutation tool's proof timed out, so that is not proven.
-* The register block's handshake has no formal proof, and clock-crossing hazards are tested only in zero-delay
-  simulation. The four-state reset check applies both resets together, not each alone.
-* The supply mesh on M8 and M9 passes over the keep-out, so the sensor's own wiring must stay on M7 or below.
-* The abstract obstructs the whole outline on M1 to M9, the keep-out and its escape included, so a placer or
-  router that reads only the LEF will not use them. The sensor must be placed and routed there with that
-  obstruction cut over the two rectangles on M1 to M7.
-* The abstract gives VDD and VSS as the cell rails on M1 and M2 and as stubs of the M8 straps at the west and
-  east edges. The M9 straps, where the bumps land, are not pins in it, so the bump pattern above must be taken
-  from this page.
+* Four control mutants survive the testbench. Each is proved to change no output, under facts of its context
+  that are stated rather than proved at the top level.
+* The handshake proof covers clock ratios of 2 to 3, and late synchronizer resolution is simulated, not proved.
+* The supply mesh on M8 and M9 passes over the keep-out and its escape, so the sensor's own wiring must stay on
+  M7 or below.
+* The abstract obstructs the whole outline on every layer except the keep-out and its escape on M1 to M7. It
+  gives every M9 strap as a supply pin shape, besides the cell rails and the M8 stubs at the edges.
 * ``scan_en`` is never timed as a switching signal, and no capture mode is signed off.
 * The package's SPEF is the layout flow's extraction. Sign-off extracts its own, with via resistances of its
-  own, so the flat figures on the package can differ from sign-off's by a few picoseconds.
+  own, so the flat figures on the package differ from sign-off's by a few picoseconds.
 
 Runs behind the figures
 -----------------------
@@ -403,9 +403,9 @@ Runs behind the figures
    * - label
      - run
    * - H1
-     - ``make handoff`` on the tile and top layouts built from source commit ``2d5b2c9`` with uncommitted
-       changes: tile 49.41 x 88.83 um, die 368.226 x 300.510 um with the keep-out's escape
+     - ``make handoff`` in a fresh clone of commit ``33c6fdb``, after its whole sign-off: tile 49.41 x 88.83 um,
+       die 368.226 x 300.510 um with the keep-out's escape
    * - S1
-     - the tile's sign-off run on that tile layout (every check passed except mutants, which ended in an error)
+     - the tile's whole sign-off in ``make signoff`` from that fresh clone, SIGNOFF PASS
    * - S2
-     - the top's last whole sign-off run, on the layout before the escape (die 370.872 x 305.910 um)
+     - the top's whole sign-off and the project's checks in the same run, SIGNOFF PASS

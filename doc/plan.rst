@@ -525,19 +525,19 @@ more than 9 ps apart. Inside the tile the tree is built with its port registers 
 
    * - skew
      - target
-     - final layout, slow corner
+     - final layout, slow corner (flat skew check of the whole sign-off of 33c6fdb)
    * - between neighbors on a chain
      - 10 ps
-     - 8.3 ps
+     - 8.9 ps
    * - across all tile clock pins
      - 25 ps
-     - 11.8 ps
+     - 11.0 ps
    * - inside a tile
      - 40 ps
-     - 18.9 ps
+     - within the 23.8 ps spread of mean arrivals over every tile register (hand-off package)
    * - every register of both levels
      - 100 ps (requirement)
-     - 69.5 ps from the top's tree report; the flat skew check gives its own figure
+     - 25.8 ps in mean arrivals, 86.8 ps worst case (latest late less earliest early, with OCV)
 
 ``hclk`` has a tree of its own from the east edge to the 210 registers of the register block, with 29 ps of
 spread. The SDCs set no maximum transition on clock paths, so no clock-slew check of our own is needed beyond
