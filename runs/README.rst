@@ -343,3 +343,13 @@ each run decided.
      - 0
      - 0
      - tile 2,501.4, top 1,987 (sign-off's counts, taps left out)
+   * - release 1.0: ``make release`` from a fresh clone of ``2265a32`` with an empty build folder
+     - ``make release THREADS=8 AK_SIGNOFF_JOBS=8``, 54 min 15 s
+     - SIGNOFF PASS under the release bars at both levels (tile 29 checks, top 31, record within 2%), every own
+       check passed
+     - tile +27.0, top +63.2, flat +27.9
+     - 0
+     - tile +8.9, top +9.0, flat +8.9
+     - 0
+     - 0
+     - tile 2,501.4, top 1,987 (sign-off's counts, taps left out)
