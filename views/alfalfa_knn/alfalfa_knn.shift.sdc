@@ -5,7 +5,7 @@
 # source: constraints/alfalfa_knn.shift.sdc
 # database: build/alfalfa_knn/final/alfalfa_knn.odb, parasitics build/alfalfa_knn/final/alfalfa_knn.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: 6d2708361817b1b8dce1ebc87ce3cece0d48af5e, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: c612e0fb983445fe2112ba5ab451899e48aba9c8, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
