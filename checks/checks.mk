@@ -30,7 +30,8 @@ CHECKS_CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CHECKS_RTL = $(QUERY_TILE_RTL) $(filter-out $(QUERY_TILE_RTL),$(ALFALFA_KNN_RTL)) $(wildcard tb/models/*.sv)
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-skew-case check-budgets check-budgets-case check-slvt \
-    check-utilization check-gaps check-floorplan check-ir check-reset check-reset-case check-scan-tile check-scan-top check-scan-case
+    check-utilization check-gaps check-floorplan check-ir check-power check-power-case check-reset check-reset-case \
+    check-scan-tile check-scan-top check-scan-case
 .PHONY: checks $(CHECK_TARGETS)
 $(CHECK_TARGETS): override THREADS := $(CHECKS_THREADS)
 $(CHECKS)/%: override THREADS := $(CHECKS_THREADS)
@@ -157,6 +158,47 @@ check-ir:
 	@mkdir -p $(CHECKS)
 	@python3 checks/ir_drop_sum.py --tile $(CHECKS_TILE_OUT)/report.json --top $(CHECKS_TOP_OUT)/report.json \
 	    --limit 3.0 > $(CHECKS)/ir.rpt 2>&1 && status=0 || status=$$?; tail -n 1 $(CHECKS)/ir.rpt; exit $$status
+
+# power of each level by unit and class, from the sign-off power reports
+# The top reads the tile's ports from its netlist, since the tiles are macros there. A folder of an earlier
+# run's tables in CHECKS_POWER_BASE adds the change per unit and class to each report.
+CHECKS_POWER := $(CHECKS)/power
+CHECKS_POWER_LIMIT := 5
+CHECKS_POWER_BASE ?=
+
+# $(call run_power,LEVEL,OUT,REPORT,EXTRA)
+run_power = python3 checks/power_breakdown.py --level $(1) --instances $(2)/power/instances.tsv \
+    --netlist $(2)/layout/final.v --report $(2)/report.json --liberty $(call checks_libs,TT) \
+    --limit $(CHECKS_POWER_LIMIT) $(4) > $(3) 2>&1
+
+# $(call power_options,NAME)
+power_options = --table $(CHECKS_POWER)/$(1).tsv $(if $(CHECKS_POWER_BASE),--compare $(CHECKS_POWER_BASE)/$(1).tsv)
+
+check-power:
+	@mkdir -p $(CHECKS_POWER)
+	@status=0; \
+	$(call run_power,tile,$(CHECKS_TILE_OUT),$(CHECKS_POWER)/query_tile.rpt,$(call power_options,query_tile)) \
+	    || status=1; $(call verdict_of,$(CHECKS_POWER)/query_tile.rpt,power breakdown query_tile); \
+	$(call run_power,top,$(CHECKS_TOP_OUT),$(CHECKS_POWER)/alfalfa_knn.rpt,$(call power_options,alfalfa_knn) \
+	    --macro-netlist $(CHECKS_TILE_OUT)/layout/final.v) \
+	    || status=1; $(call verdict_of,$(CHECKS_POWER)/alfalfa_knn.rpt,power breakdown alfalfa_knn); \
+	exit $$status
+
+# The power check must fail on a small tile whose hottest gate drives nothing and whose spare gate has a name
+# that no rule knows. Every line of the case's expected file must be in the report.
+CHECKS_POWER_CASE := $(CHECKS)/power_case
+CHECKS_POWER_CASE_IN := tests/cases/power_breakdown_unknown
+check-power-case:
+	@rm -rf $(CHECKS_POWER_CASE)
+	@mkdir -p $(CHECKS_POWER_CASE)
+	@report=$(CHECKS_POWER_CASE)/power.rpt; \
+	if $(call run_power,tile,$(CHECKS_POWER_CASE_IN),$$report); then \
+	    echo "FAIL power case: the check passed a tile whose hottest gate drives nothing"; exit 1; fi; \
+	missing=$$(while IFS= read -r line; do grep -q -F -- "$$line" $$report || echo "$$line"; done \
+	    < $(CHECKS_POWER_CASE_IN)/expected); \
+	if [ -z "$$missing" ]; then \
+	    echo "PASS power case: failed as expected, every line of $(CHECKS_POWER_CASE_IN)/expected found"; \
+	else echo "FAIL power case: not the expected failure, no '$$(echo "$$missing" | head -n 1)' in $$report"; exit 1; fi
 
 include checks/reset.mk
 
