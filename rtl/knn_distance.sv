@@ -3,7 +3,9 @@
 // Three registered stages turn a candidate into its exact squared distance to the
 // lane's query: absolute coordinate differences, the three squares, and their sum.
 // The candidate index and a valid bit travel with the data. Each stage has its own
-// clock gate, so the data registers only toggle behind a valid candidate.
+// clock gate, so the data registers only toggle behind a valid candidate. The sum
+// stage also stays closed for a candidate that the sorter can no longer take, so the
+// sorter's comparators see a new distance only when it may enter the list.
 
 module knn_distance
   import knn_pkg::*;
@@ -15,12 +17,17 @@ module knn_distance
   input  logic                   cand_valid,
   input  logic [BCAST_W-1:0]     cand_data,
   input  logic [3*COORD_W-1:0]   query,
+  input  logic                   admit_any,
+  input  logic                   admit_none,
+  input  logic [DIST_W-1:0]      admit_limit,
   output logic                   distance_valid,
   output logic [DIST_W-1:0]      distance,
   output logic [INDEX_W-1:0]     distance_index
 );
 
   localparam int SQUARE_W = 2 * COORD_W;
+  localparam int COARSE_LSB = 18;
+  localparam int COARSE_W = DIST_W - COARSE_LSB;
 
   logic valid_clock;
   logic delta_clock;
@@ -38,6 +45,9 @@ module knn_distance
   logic                square_odd [3];
   logic [SQUARE_W-1:0] square [3];
   logic [INDEX_W-1:0]  square_index;
+  logic [COARSE_W-1:0] coarse_sum;
+  logic                beyond_limit;
+  logic                admit;
 
   // clock gates
   knn_clock_gate u_valid_gate (
@@ -63,7 +73,7 @@ module knn_distance
 
   knn_clock_gate #(.DRIVE(2)) u_sum_gate (
     .clk(clk),
-    .enable(reset | (~stall & square_valid)),
+    .enable(reset | (~stall & square_valid & admit)),
     .scan_enable(scan_en),
     .gated_clock(sum_clock)
   );
@@ -72,7 +82,7 @@ module knn_distance
   always_ff @(posedge valid_clock) begin
     delta_valid <= ~reset & cand_valid;
     square_valid <= ~reset & delta_valid;
-    distance_valid <= ~reset & square_valid;
+    distance_valid <= ~reset & square_valid & admit;
   end
 
   // absolute differences, both directions in parallel
@@ -122,6 +132,15 @@ module knn_distance
   for (genvar axis = 0; axis < 3; axis++) begin : g_square_word
     assign square[axis] = {square_quarter[axis], 1'b0, square_odd[axis]};
   end
+
+  // admission
+  // The sum of the squares' top bits never exceeds the top bits of their sum, so a coarse sum above the
+  // limit's top bits proves the distance beyond the limit. The limit can only fall while the candidate
+  // moves on, so a candidate rejected here would also be rejected by the sorter.
+  assign coarse_sum = COARSE_W'(square[0][SQUARE_W-1:COARSE_LSB]) + COARSE_W'(square[1][SQUARE_W-1:COARSE_LSB])
+      + COARSE_W'(square[2][SQUARE_W-1:COARSE_LSB]);
+  assign beyond_limit = coarse_sum > admit_limit[DIST_W-1:COARSE_LSB];
+  assign admit = admit_any | (~admit_none & ~beyond_limit);
 
   // sum
   always_ff @(posedge sum_clock) begin

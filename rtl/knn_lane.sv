@@ -37,6 +37,9 @@ module knn_lane
   logic [DIST_W-1:0]        distance;
   logic [INDEX_W-1:0]       distance_index;
   logic [K-1:0][INDEX_W-1:0] entry_index;
+  logic                     admit_any;
+  logic                     admit_none;
+  logic [DIST_W-1:0]        admit_limit;
 
   assign config_beat = bcast_kind == KIND_CONFIG;
   assign query_beat = (bcast_kind == KIND_QUERY) & (bcast_data[LANE_FIELD +: $clog2(LANES)] == lane_number);
@@ -62,6 +65,9 @@ module knn_lane
     .cand_valid((bcast_kind == KIND_CAND) & query_enable),
     .cand_data(bcast_data),
     .query(query),
+    .admit_any(admit_any),
+    .admit_none(admit_none),
+    .admit_limit(admit_limit),
     .distance_valid(distance_valid),
     .distance(distance),
     .distance_index(distance_index)
@@ -80,7 +86,10 @@ module knn_lane
     .new_distance(distance),
     .new_index(distance_index),
     .count(count),
-    .entry_index(entry_index)
+    .entry_index(entry_index),
+    .admit_any(admit_any),
+    .admit_none(admit_none),
+    .admit_limit(admit_limit)
   );
 
   knn_drain_window #(.POSITION_W(POSITION_W)) u_window (

@@ -5,6 +5,8 @@
 // behind it takes the new candidate and every later entry takes its predecessor, all
 // in one cycle. In ball-query mode every valid entry stays ahead, which appends in
 // arrival order. Each entry has its own clock gate and opens only when it changes.
+// The admission outputs tell the distance pipeline which candidates the list can
+// still take, so that it holds back the others one stage earlier.
 
 module knn_sorter
   import knn_pkg::*;
@@ -21,7 +23,10 @@ module knn_sorter
   input  logic [DIST_W-1:0]             new_distance,
   input  logic [INDEX_W-1:0]            new_index,
   output logic [COUNT_W-1:0]            count,
-  output logic [K-1:0][INDEX_W-1:0]     entry_index
+  output logic [K-1:0][INDEX_W-1:0]     entry_index,
+  output logic                          admit_any,
+  output logic                          admit_none,
+  output logic [DIST_W-1:0]             admit_limit
 );
 
   logic [K-1:0][DIST_W-1:0] entry_distance;
@@ -38,6 +43,14 @@ module knn_sorter
   assign below_k = count < k;
   assign in_radius = new_distance <= radius_sq;
   assign insert = new_valid & ((mode == MODE_KNN) | (in_radius & below_k));
+
+  // admission
+  // A candidate further than the limit can never enter: the radius in ball-query mode, and the last
+  // entry of a full list in kNN mode. A clear or reset empties the list, so every candidate behind it
+  // is admitted.
+  assign admit_any = empty | ((mode == MODE_KNN) & ~entry_valid[K-1]);
+  assign admit_none = (mode == MODE_BALL) & ~below_k;
+  assign admit_limit = (mode == MODE_BALL) ? radius_sq : entry_distance[K-1];
 
   // thermometer code
   for (genvar e = 0; e < K; e++) begin : g_compare
