@@ -24,6 +24,8 @@ CLOCK_TREE = ("clock tree", None)
 TILE_RULES = (
     ("g_lane[N].u_lane.u_distance.*, .query*, .u_query_gate.*",
      r"g_lane\[(?P<lane>\d+)\]\.u_lane\.(u_distance\.|query\[|query_enable\$|u_query_gate\.)", "lane distance"),
+    ("index_delta*, index_square*, u_index_*: the index pipeline that both lanes share",
+     r"(index_delta|index_square)[\[$_]|u_index_", "lane distance"),
     ("g_lane[N].u_lane.u_sorter.*", r"g_lane\[(?P<lane>\d+)\]\.u_lane\.u_sorter\.", "sorter"),
     ("g_lane[N].u_lane.u_window.*", r"g_lane\[(?P<lane>\d+)\]\.u_lane\.u_window\.", "drain window"),
     ("bcast_out_*, u_bcast_*", r"bcast_out_|u_bcast_", "broadcast chain"),

@@ -2,7 +2,8 @@
 //
 // Three registered stages turn a candidate into its exact squared distance to the
 // lane's query: absolute coordinate differences, the three squares, and their sum.
-// The candidate index and a valid bit travel with the data. Each stage has its own
+// A valid bit travels with the data, and the sum stage takes the candidate index from
+// the index pipeline that the tile shares between its lanes. Each stage has its own
 // clock gate, so the data registers only toggle behind a valid candidate. The sum
 // stage also stays closed for a candidate that the sorter can no longer take, so the
 // sorter's comparators see a new distance only when it may enter the list.
@@ -15,11 +16,12 @@ module knn_distance
   input  logic                   reset,
   input  logic                   stall,
   input  logic                   cand_valid,
-  input  logic [BCAST_W-1:0]     cand_data,
+  input  logic [3*COORD_W-1:0]   cand_data,
   input  logic [3*COORD_W-1:0]   query,
   input  logic                   admit_any,
   input  logic                   admit_none,
   input  logic [DIST_W-1:0]      admit_limit,
+  input  logic [INDEX_W-1:0]     square_index,
   output logic                   distance_valid,
   output logic [DIST_W-1:0]      distance,
   output logic [INDEX_W-1:0]     distance_index
@@ -39,12 +41,10 @@ module knn_distance
 
   logic [COORD_W-1:0]  delta_next [3];
   logic [COORD_W-1:0]  delta [3];
-  logic [INDEX_W-1:0]  delta_index;
   logic [SQUARE_W-3:0] quarter_next [3];
   logic [SQUARE_W-3:0] square_quarter [3];
   logic                square_odd [3];
   logic [SQUARE_W-1:0] square [3];
-  logic [INDEX_W-1:0]  square_index;
   logic [COARSE_W-1:0] coarse_sum;
   logic                beyond_limit;
   logic                admit;
@@ -103,7 +103,6 @@ module knn_distance
     for (int axis = 0; axis < 3; axis++) begin
       delta[axis] <= delta_next[axis];
     end
-    delta_index <= cand_data[3*COORD_W +: INDEX_W];
   end
 
   // squares
@@ -126,7 +125,6 @@ module knn_distance
       square_quarter[axis] <= quarter_next[axis];
       square_odd[axis] <= delta[axis][0];
     end
-    square_index <= delta_index;
   end
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_square_word

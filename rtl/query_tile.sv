@@ -33,6 +33,7 @@ module query_tile
   localparam int POSITION_W = TAG_W + $clog2(DRAIN_W / INDEX_W);
   localparam int K_FIELD = DIST_W;
   localparam int MODE_BIT = 40;
+  localparam int INDEX_FIELD = 3 * COORD_W;
   localparam logic [KIND_W-1:0] DRAIN_KIND_BITS = KIND_COUNT | KIND_LIST;
 
   logic reset;
@@ -40,6 +41,8 @@ module query_tile
   logic bcast_data_clock;
   logic config_clock;
   logic drain_clock;
+  logic index_delta_clock;
+  logic index_square_clock;
 
   logic offset_beat;
   logic [POSITION_W-1:0] offset_field;
@@ -48,6 +51,9 @@ module query_tile
   logic                 mode;
   logic drain_command;
   logic drain_busy;
+  logic                 index_delta_valid;
+  logic [INDEX_W-1:0]   index_delta;
+  logic [INDEX_W-1:0]   index_square;
 
   logic [POSITION_W-1:0] lane_offset [LANES_PER_TILE];
   logic [COUNT_W-1:0]   lane_count [LANES_PER_TILE];
@@ -78,6 +84,7 @@ module query_tile
 
   always_ff @(posedge bcast_kind_clock) begin
     bcast_out_kind <= reset ? KIND_IDLE : bcast_in_kind;
+    index_delta_valid <= ~reset & (bcast_out_kind == KIND_CAND);
   end
 
   always_ff @(posedge bcast_data_clock) begin
@@ -106,6 +113,31 @@ module query_tile
   assign lane_offset[0] = offset_field;
   assign lane_offset[1] = offset_field + POSITION_W'(lane_count[0]);
 
+  // candidate index
+  // Both lanes take each candidate in the same cycle, so one pipeline carries its index to their sum
+  // stages. It loads on every candidate beat, also where a lane holds no query.
+  knn_clock_gate u_index_delta_gate (
+    .clk(clk),
+    .enable(reset | (~stall & (bcast_out_kind == KIND_CAND))),
+    .scan_enable(scan_en),
+    .gated_clock(index_delta_clock)
+  );
+
+  knn_clock_gate u_index_square_gate (
+    .clk(clk),
+    .enable(reset | (~stall & index_delta_valid)),
+    .scan_enable(scan_en),
+    .gated_clock(index_square_clock)
+  );
+
+  always_ff @(posedge index_delta_clock) begin
+    index_delta <= bcast_out_data[INDEX_FIELD +: INDEX_W];
+  end
+
+  always_ff @(posedge index_square_clock) begin
+    index_square <= index_delta;
+  end
+
   // lanes
   for (genvar lane = 0; lane < LANES_PER_TILE; lane++) begin : g_lane
     knn_lane #(.POSITION_W(POSITION_W)) u_lane (
@@ -116,6 +148,7 @@ module query_tile
       .lane_number({tile_id, 1'(lane)}),
       .bcast_kind(bcast_out_kind),
       .bcast_data(bcast_out_data),
+      .square_index(index_square),
       .mode(mode),
       .k(k),
       .radius_sq(radius_sq),
