@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
-THREADS ?= 6
+THREADS ?= 8
 BUILD := build
 
 # kit

@@ -72,6 +72,12 @@ what = "constant_output"
 names = ["drain_out_kind[0]"]
 reason = "no drain command kind sets bit 0"
 
+# Release 1.1 power goal at the workload: sixteen tiles at 4.55 mW and the top's own logic keep the block
+# under 80.0 mW, 10% below release 1.0's 89.05 mW
+[[goal]]
+figure = "power_mw"
+max = 4.55
+
 # hand-off views, committed for cluster integration and written afresh by make handoff
 [[rebuilt]]
 committed = "views/query_tile/*.lef"
