@@ -67,7 +67,7 @@ $(AK)/synth/alfalfa_knn.v: $(AK)/synth.stamp
 
 # slot grid, keep-out, tiles, rows, taps, pins and supply mesh
 $(AK)/floorplan.stamp: $(AK)/synth/alfalfa_knn.v $(AK_FLOW)/floorplan.tcl $(AK_FLOW)/power.tcl $(AK_SCRIPTS) \
-    $(ALFALFA_KNN_FUNC_SDC) $(AK_TILE_LEF) FORCE
+    $(AK_FLOW)/pin_plan.tsv $(ALFALFA_KNN_FUNC_SDC) $(AK_TILE_LEF) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_floorplan.odb: $(AK)/floorplan.stamp
 	$(PNR_RUN) $(AK_FLOW)/floorplan.tcl $(call logged,$(AK)/floorplan.log)
@@ -174,6 +174,17 @@ $(AK)/pictures/layout.png: $(AK)/final/alfalfa_knn.def $(AK_FLOW)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LAYERS=M3,M4,M5,M6,M7 PICTURE_AREA=$(AK_DIE) \
 	    PICTURE_RESOLUTION=0.6 $(AK_PICTURE) $(call logged,$(@D)/layout.log)
 
+# pin plan of the top, read off the abstract in views/ as released: alfalfa_knn-pins rewrites it, and the
+# check fails where the plan and that abstract part
+.PHONY: alfalfa_knn-pins alfalfa_knn-pins-check
+alfalfa_knn-pins:
+	python3 $(AK_FLOW)/pin_plan.py --lef views/alfalfa_knn/alfalfa_knn.lef --out $(AK_FLOW)/pin_plan.tsv
+alfalfa_knn-pins-check:
+	@mkdir -p $(AK)
+	@python3 $(AK_FLOW)/pin_plan.py --lef views/alfalfa_knn/alfalfa_knn.lef --out $(AK)/pin_plan_check.tsv
+	@cmp -s $(AK_FLOW)/pin_plan.tsv $(AK)/pin_plan_check.tsv || \
+	    { echo "pins: $(AK_FLOW)/pin_plan.tsv does not hold the pins of views/alfalfa_knn/alfalfa_knn.lef"; exit 1; }
+
 # bump points in the top's sign-off configuration, from the floorplan's die: alfalfa_knn-bumps rewrites
 # them, and the check fails when the committed points are not those of the present floorplan
 .PHONY: alfalfa_knn-bumps alfalfa_knn-bumps-check
@@ -207,4 +218,4 @@ $(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_
 ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
 	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early \
-	    alfalfa_knn-bumps-check
+	    alfalfa_knn-bumps-check alfalfa_knn-pins-check

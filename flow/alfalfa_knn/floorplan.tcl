@@ -97,25 +97,30 @@ set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
-# pins by edge
-set row1_y0 [slot_y 1]
-set row1_y1 [expr {$row1_y0 + $tile_height}]
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] { lappend names [get_name $port] }
-  }
-  return $names
+# pins
+# Every signal pin stands where release 1.0 placed it, so that the cluster's floorplan on that abstract holds:
+# the candidate and query streams on the west edge at the height of row 1, the lists on the north edge over
+# the spine, AHB-Lite on the east edge at row 1, and clock, reset and scan on the south edge beside the
+# keep-out. The plan is read off the released abstract by pin_plan.py.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set plan [open $::env(TOP_FLOW_DIR)/pin_plan.tsv]
+set planned 0
+foreach line [split [read $plan] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign [split $line \t] name layer x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { error "floorplan: the pin plan names $name, which the netlist does not have" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $bpin setPlacementStatus PLACED
+  incr planned
 }
-set_io_pin_constraint -pin_names [port_names {cand_* query_*}] -region left:$row1_y0-$row1_y1
-set_io_pin_constraint -pin_names [port_names {list_*}] -region top:$spine_x0-$spine_x1
-set ahb_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}
-set_io_pin_constraint -pin_names [port_names $ahb_ports] -region right:$row1_y0-$row1_y1
-# The south pins sit in the two strips of spine beside the keep-out, so that the reset, clock entry and
-# scan logic behind them fills the strips down to the die edge.
-set_io_pin_constraint -pin_names [port_names {clk rst_n scan_en scan_in*}] -region bottom:$spine_x0-$keepout_x0
-set_io_pin_constraint -pin_names [port_names {scan_out*}] -region bottom:$keepout_x1-$spine_x1
-place_pins -hor_layers M6 -ver_layers M7 -corner_avoidance 2
+close $plan
+set signal_ports [llength [get_ports -quiet *]]
+if {$planned != $signal_ports} { error "floorplan: the pin plan places $planned of $signal_ports ports" }
 
 # supply grid
 source $::env(TOP_FLOW_DIR)/power.tcl
