@@ -62,7 +62,7 @@ ci-function-query_tile ci-function-alfalfa_knn:
 	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 
 # CI: the own checks that need no layout
-ci-checks: check-reset check-reset-case formal
+ci-checks: check-reset check-reset-case check-power-case formal
 
 # query tile
 QT ?= $(BUILD)/query_tile

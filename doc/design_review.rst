@@ -3,7 +3,8 @@ Alfalfa-KNN design review
 
 The plan was reviewed before design work started, by reading it against the requirements and working concrete
 cases through it. A second review of the plan added the cases R-14 to R-17, and a review of the first
-signed-off layouts the cases R-18 to R-25. Each row gives the failing case, its
+signed-off layouts the cases R-18 to R-25, and a review of the power changes of release 1.1 the cases R-26 to
+R-28. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
 
@@ -195,3 +196,29 @@ are named by their plusargs in the testbench (``test=NAME``).
      - An unbounded proof with a bounded check to 300 steps, both clocks at any phase and ratio of 2 to 3, both
        resets at their minimum lengths.
      - ``make formal-handshake``, bad case ``handshake_hold_on_commit``
+   * - R-26
+     - A candidate is judged for admission while the one ahead of it enters the list in the same cycle, so the
+       limit it was judged against is stale; a CONFIG beat's clear in that cycle empties the list, and a
+       candidate judged full would be lost.
+     - serious
+     - A stale limit can only be higher, and a full list or count can only stay full, so a candidate held back
+       would also be dropped by the sorter. A clear or reset admits every candidate, and the sorter makes its
+       own full comparison on every admitted one.
+     - ``test=knn``, ``test=ball``, ``test=random``, ``test=workload``, lists checked against the model; mutants
+   * - R-27
+     - The coarse sum of the squares' top bits rounds each square down, so it could read below a distance that
+       is beyond the limit, or above one that is within it.
+     - serious
+     - Each square is rounded down, so the coarse sum never exceeds the distance's top bits, and only a coarse
+       sum strictly above the limit's top bits holds a candidate back. Candidates near the limit are admitted
+       and left to the sorter.
+     - ``test=ball`` (distances around the 32-bit boundary of the radius), ``test=knn`` (equal distances),
+       ``test=random``
+   * - R-28
+     - One index pipeline serves both lanes, so a lane with no query, or one that holds back a candidate, could
+       take the index of another candidate.
+     - moderate
+     - The shared pipeline loads on every CAND beat, a superset of each lane's loads, and moves on in the same
+       cycles as each lane's valid bits, so a lane's sum stage always finds the index of its own candidate.
+     - ``test=knn`` and ``test=ball`` (passes with disabled queries), ``test=workload``; equivalence of the
+       netlist with the RTL

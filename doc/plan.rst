@@ -183,6 +183,29 @@ holds, so all tiles and the spine stay in step.
    * - last OFFSET in the broadcast register to the first LIST on ``drain_in``
      - at least ``OFFSET_GAP`` cycles (``knn_pkg``)
 
+Candidate admission
+~~~~~~~~~~~~~~~~~~~
+
+Once a lane's list is full, most candidates of a pass cannot enter it: in kNN mode a random pass of 4,096
+candidates at ``k`` = 20 changes the list about k ln(4096/k), or some 110 times. The distance pipeline
+therefore asks the sorter, one stage ahead, whether the candidate may enter at all, and holds back those
+that cannot. The sorter gives an admission limit (the radius squared in ball-query mode, the last entry's
+distance in a full kNN list), a flag that every candidate is admitted (after a clear or reset, and while a kNN
+list is not full) and a flag that none is (a full ball-query list). In the square stage the lane adds the top
+16 bits of the three squares (bits 33:18 of the distance) and compares that coarse sum with the limit's top
+bits. A coarse sum above them proves the distance beyond the limit, and the sum stage then keeps its clock
+gate closed and passes an invalid beat to the sorter, whose comparators and entry multiplexers see no new
+value.
+
+The sorter still makes its own full comparison on every admitted candidate, so admission only removes
+candidates that the sorter would also have dropped. The limit it is judged against is one cycle old: the
+candidate ahead of it may enter in the same cycle. That can only lower the limit, fill a kNN list or raise a
+ball-query count, all of which would drop the held-back candidate as well, so the lists are the same as without
+admission. A clear in that cycle empties the list, which is why a clear or reset admits everything.
+
+Both lanes of a tile take each candidate in the same cycle, so the candidate index travels through the delta
+and square stages once for the tile, loaded on every CAND beat, and each lane's sum stage takes it from there.
+
 Register block interface
 ------------------------
 

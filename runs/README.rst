@@ -353,3 +353,48 @@ each run decided.
      - 0
      - 0
      - tile 2,501.4, top 1,987 (sign-off's counts, taps left out)
+   * - tile, candidate admission (`Power recovery at the workload (release 1.1)`)
+     - ``make query_tile THREADS=8`` at ``a06c96f``, then ``signoff run signoff/query_tile.toml --only power``
+     - views; power 3.388 mW (1.0: 5.136)
+     - +47.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,550.5 (2,487.8 after the tree, 58.7%)
+   * - tile trial, clock tree of BUFx4 and BUFx6f only (not taken)
+     - ``make QT=build/qt_cts`` with the buffer list edited for the run, power as above
+     - views; power 3.454 mW
+     - +32.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,566.0 (2,505.3 after the tree, 59.1%)
+   * - tile trial, sink clusters of 30 within 25 um (not taken)
+     - ``make QT=build/qt_cl`` with the tree's options edited for the run
+     - views
+     - +36.4
+     - 0
+     - +9.4
+     - 1
+     - 0
+     - 2,552.6 (2,498.2 after the tree, 58.9%)
+   * - tile, one index pipeline for both lanes
+     - ``make query_tile THREADS=8`` at ``9915753``, power as above
+     - views; power 3.330 mW
+     - +37.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 2,539.1 (2,480.7 after the tree, 58.49%)
+   * - release 1.1 recording run, both levels and the own checks
+     - ``make signoff SIGNOFF_FLAGS=--record`` at ``840efb5``, 8 layout threads, top sign-off at 4 jobs
+     - SIGNOFF PASS at both levels (tile 28 checks, top 30), every own check passed; block 60.45 mW
+     - tile +41.3, top +69.9, flat +39.2
+     - 0
+     - tile +10.5, top +9.1, flat +9.1
+     - 0
+     - 0
+     - tile 2,515.4, top 1,953.4 (sign-off's counts, taps left out)
