@@ -5,7 +5,7 @@
 # source: constraints/alfalfa_knn.func.sdc
 # database: build/alfalfa_knn/final/alfalfa_knn.odb, parasitics build/alfalfa_knn/final/alfalfa_knn.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: e30a98830db78d8864ebfe623f84bb5ac39e18f5, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: 8ab4ea2737b25bee08276bd8b45416a496faef6b, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
