@@ -4,7 +4,7 @@ Alfalfa-KNN design review
 The plan was reviewed before design work started, by reading it against the requirements and working concrete
 cases through it. A second review of the plan added the cases R-14 to R-17, and a review of the first
 signed-off layouts the cases R-18 to R-25, and a review of the power changes of release 1.1 the cases R-26 to
-R-28. Each row gives the failing case, its
+R-29. Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
 
@@ -222,3 +222,11 @@ are named by their plusargs in the testbench (``test=NAME``).
        cycles as each lane's valid bits, so a lane's sum stage always finds the index of its own candidate.
      - ``test=knn`` and ``test=ball`` (passes with disabled queries), ``test=workload``; equivalence of the
        netlist with the RTL
+   * - R-29
+     - The control mutant that holds the admission's beyond-the-limit term at 0 (top 90) survives every run. With
+       it every candidate is admitted, which costs power and changes no output, and the mutation tool's own proof
+       did not finish.
+     - minor
+     - None in the design: no test can catch it. Unlike the survivors of R-22 it has no proof of equivalence
+       yet; the reasoning of R-26 stands in for one.
+     - open

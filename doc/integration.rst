@@ -135,40 +135,40 @@ registers of the register block.
      - spread of the registers' means
      - earliest to latest with 5% OCV
    * - ``clk``, SS
-     - 390.0 ps
-     - 391.5 ps
-     - 23.8 ps
-     - 349.4 to 433.3 ps
+     - 344.4 ps
+     - 349.0 ps
+     - 17.7 ps
+     - 309.4 to 381.8 ps
    * - ``clk``, TT
-     - 292.5 ps
-     - 293.2 ps
-     - 19.0 ps
-     - 262.4 to 324.9 ps
+     - 257.8 ps
+     - 258.4 ps
+     - 12.6 ps
+     - 232.7 to 284.8 ps
    * - ``clk``, FF
-     - 237.4 ps
-     - 237.5 ps
-     - 16.8 ps
-     - 213.2 to 263.7 ps
+     - 208.9 ps
+     - 206.6 ps
+     - 12.3 ps
+     - 188.3 to 231.3 ps
    * - ``hclk``, SS
-     - 164.7 ps
-     - 164.7 ps
-     - 2.5 ps
-     - 151.0 to 178.6 ps
+     - 172.4 ps
+     - 172.4 ps
+     - 2.6 ps
+     - 158.4 to 186.7 ps
    * - ``hclk``, TT
-     - 126.1 ps
-     - 126.1 ps
-     - 2.2 ps
-     - 115.5 to 136.4 ps
+     - 132.0 ps
+     - 132.0 ps
+     - 2.3 ps
+     - 121.4 to 142.9 ps
    * - ``hclk``, FF
-     - 103.9 ps
-     - 103.9 ps
-     - 2.7 ps
-     - 94.9 to 112.5 ps
+     - 108.6 ps
+     - 108.6 ps
+     - 2.4 ps
+     - 99.9 to 117.7 ps
 
 All stream and AHB-Lite port registers are in the spine, and the port budgets count from the mean arrival at
 the spine's registers, which the constraints name as a reference pin. The cluster's tree must therefore deliver
 ``clk`` to the block's pin earlier than to its own registers on the block's interfaces by the block's insertion
-delay, about 392 ps at SS and 238 ps at FF, and likewise ``hclk`` by about 165 ps and 104 ps. The timing views
+delay, about 349 ps at SS and 207 ps at FF, and likewise ``hclk`` by about 172 ps and 109 ps. The timing views
 carry the block's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a tree
 builder that reads them balances the pin by itself. Any difference that remains between the cluster's interface
 registers and the block's mean arrival comes out of the port budgets for setup. For hold, every minimum budget is
@@ -268,7 +268,7 @@ Scan
 
 The block has 17 chains and shifts at 100 MHz (10 ns on both clocks). Chain ``i`` (0 to 15) runs from
 ``scan_in[i]`` through 124 or 125 of the spine's ``clk`` registers and then through both chains of tile ``i``
-(1,437 and 1,436 registers) to ``scan_out[i]``. Chain 16 holds the 210 ``hclk`` registers. No chain crosses
+(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 210 ``hclk`` registers. No chain crosses
 between the clocks.
 
 .. list-table:: Chains (H1)
@@ -280,12 +280,12 @@ between the clocks.
      - scan_out gives scan_in
    * - 0 to 15, except 3 and 11
      - ``clk``
-     - 2,997
-     - inverted
+     - 2,966
+     - as entered
    * - 3 and 11
      - ``clk``
-     - 2,998
-     - as entered
+     - 2,967
+     - inverted
    * - 16
      - ``hclk``
      - 210
@@ -317,19 +317,19 @@ nine points 1.8 um apart along the strap.
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - 89.05 mW in all, the sixteen tiles included
+     - 60.45 mW in all, the sixteen tiles included (release 1.0: 89.05 mW)
      - S2
    * - current at the workload, TT
-     - 127 mA at 0.70 V, about 2.0 mA for each VDD bump
+     - 86 mA at 0.70 V, about 1.4 mA for each VDD bump (release 1.0: 127 mA, 2.0 mA)
      - S2
    * - power of one tile at the workload
-     - 5.14 mW
+     - 3.33 mW (release 1.0: 5.14 mW)
      - S1
    * - static IR drop, tile (share 1.0%)
-     - 0.22%
+     - 0.25% on VDD, 0.30% on VSS (release 1.0: 0.22%)
      - S1
    * - static IR drop, top (share 2.0%)
-     - 1.41% on VDD, 1.28% on VSS
+     - 0.92% on VDD, 0.83% on VSS (release 1.0: 1.41%, 1.28%)
      - S2
 
 The 3% static drop of each rail is shared between the levels, 1.0% inside the tile and 2.0% in the top, because
@@ -357,34 +357,35 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
    * - check
      - worst slack (H1)
    * - setup, ``func``, SS
-     - +22.0 ps
+     - +37.3 ps
    * - hold, ``func``, FF
-     - +9.1 ps
+     - +8.9 ps
    * - setup, ``shift``, SS
-     - +777.9 ps
+     - +761.0 ps
    * - hold, ``shift``, FF
-     - +9.1 ps
-   * - stall register to every clock-gate enable of every tile (58 a tile), SS
-     - +142.7 ps (``u_tile_15``)
+     - +8.9 ps
+   * - stall register to every clock-gate enable of every tile (60 a tile), SS
+     - +121.2 ps (``u_tile_14``)
    * - hold of a hop between neighboring tiles, FF
-     - +64.5 ps (``u_tile_3`` to ``u_tile_2``, drain)
+     - +62.5 ps (``u_tile_3`` to ``u_tile_2``, drain)
    * - hold of a hop from a tile into the spine, FF
-     - +44.2 ps (``u_tile_6`` drain into the collector)
+     - +31.4 ps (``u_tile_1`` drain into the collector)
    * - skew over every ``clk`` register, SS
-     - 23.8 ps in mean arrivals, 83.9 ps worst case (latest late less earliest early, 5% OCV)
+     - 17.7 ps in mean arrivals, 72.4 ps worst case (latest late less earliest early, 5% OCV)
 
-The sign-off run's own flat timing, on sign-off's extraction, gave +27.9 ps of setup and +8.9 ps of hold (S2).
+The sign-off run's own flat timing, on sign-off's extraction, gave +39.2 ps of setup and +9.1 ps of hold (S2).
 
 Known weaknesses
 ----------------
 
-* Hold margins are thin: +8.9 ps at FF in the tile's sign-off (S1) and in flat timing (S2).
-* The worst-case skew, which takes no credit for the common part of the tree, is 83.9 ps to 86.8 ps at SS, near
-  the 100 ps limit.
+* Hold margins are thin: +10.5 ps at FF in the tile's sign-off (S1) and +9.1 ps in flat timing (S2).
+* The worst-case skew, which takes no credit for the common part of the tree, is 72.4 ps to 75.3 ps at SS, below
+  the 100 ps limit by less than a third.
 * A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
   as the interface document says.
-* Four control mutants survive the testbench. Each is proved to change no output, under facts of its context
-  that are stated rather than proved at the top level.
+* Five control mutants survive the testbench. Four are proved to change no output, under facts of its context
+  that are stated rather than proved at the top level; the fifth admits every candidate to the sorter, which
+  costs power only, and has no proof.
 * The handshake proof covers clock ratios of 2 to 3, and late synchronizer resolution is simulated, not proved.
 * The supply mesh on M8 and M9 passes over the keep-out and its escape, so the sensor's own wiring must stay on
   M7 or below.
@@ -403,9 +404,9 @@ Runs behind the figures
    * - label
      - run
    * - H1
-     - ``make handoff`` in a fresh clone of commit ``33c6fdb``, after its whole sign-off: tile 49.41 x 88.83 um,
-       die 368.226 x 300.510 um with the keep-out's escape
+     - ``make handoff`` on the release 1.1 layouts of commit ``840efb5``, after their whole sign-off: tile 49.41 x
+       88.83 um, die 368.226 x 300.510 um with the keep-out's escape, the same abstracts and pins as release 1.0
    * - S1
-     - the tile's whole sign-off in ``make signoff`` from that fresh clone, SIGNOFF PASS
+     - the tile's whole sign-off in ``make signoff SIGNOFF_FLAGS=--record`` on commit ``840efb5``, SIGNOFF PASS
    * - S2
      - the top's whole sign-off and the project's checks in the same run, SIGNOFF PASS
