@@ -246,6 +246,15 @@ views and drive the chain heads with larger registers and gates in place of buff
 held or improved but for those that the README names: the stall's worst flat slack, the least tile-to-spine
 slack, the tile's own IR drop and the tile's utilization after the tree. The IR sum fell from 1.63% to 1.22%.
 
+DRC window draws
+----------------
+
+One sign-off run checks 230 of the top's 1,147 DRC windows. The top's DRC of the 1.1 layout also ran with two
+more draws (``signoff run signoff/alfalfa_knn.toml --only drc --seed 2`` and ``--seed 3``, each with its own
+``--out``; runs/drc_draws_1.1.txt). All three draws passed with no marker beyond the rules that stock blocks break.
+Told apart by the center of their cell shapes, the draws share 104 to 106 windows pairwise and cover 453 distinct
+windows together, 39% of the die's.
+
 What limits further savings
 ---------------------------
 
