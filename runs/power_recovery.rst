@@ -259,7 +259,7 @@ What limits further savings
 ---------------------------
 
 The lane distance unit is now 60% of the tile (2.00 of 3.33 mW): three squarers, their adders and some 200
-pipeline registers a lane that must compute every candidate's exact distance, which the function asks for. Its registers toggle
-with random data on every candidate. The clock tree is the next 17%, and the two trials above found no cheaper
-tree that the stock builder makes. Glitch power is not in sign-off's figure, which comes from a simulation
-without cell delays, and no saving is claimed from it.
+pipeline registers a lane that must compute every candidate's exact distance, which the function asks for. Its
+registers toggle with random data on every candidate. The clock tree is the next 17%, and the two trials above
+found no cheaper tree that the stock builder makes. Glitch power is not in sign-off's figure, which comes from a
+simulation without cell delays, and no saving is claimed from it.
