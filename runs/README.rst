@@ -398,3 +398,12 @@ each run decided.
      - 0
      - 0
      - tile 2,515.4, top 1,953.4 (sign-off's counts, taps left out)
+   * - release 1.1: ``make release`` from a fresh clone of ``5db0586`` with an empty build folder
+     - ``make release THREADS=8 AK_SIGNOFF_JOBS=8``, 57 min 52 s
+     - SIGNOFF PASS under the release bars at both levels (tile 29 checks, top 31, record within 2%, power goals met), every own check passed
+     - tile +41.3, top +69.9, flat +39.2
+     - 0
+     - tile +10.5, top +9.1, flat +9.1
+     - 0
+     - 0
+     - tile 2,515.4, top 1,953.4 (sign-off's counts, taps left out)
