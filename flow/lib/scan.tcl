@@ -51,6 +51,7 @@ proc scan_order {scan_pattern chains} {
     set north {}
     foreach inst [$block getInsts] {
         if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         lassign [$inst getLocation] x y
         set flop [list [expr {($y - [$core yMin]) / $row_height}] $x [$inst getName]]
         if {[lindex $flop 0] < $middle_row} { lappend south $flop } else { lappend north $flop }

@@ -23,6 +23,7 @@ proc spine_order {scan_pattern clock} {
     set flops {}
     foreach inst [$block getInsts] {
         if {![string match $scan_pattern [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         if {[clock_port_of $inst] ne $clock} continue
         lassign [$inst getLocation] x y
         lappend flops [list [expr {$y / $row_height}] $x [$inst getName]]

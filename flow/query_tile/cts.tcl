@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_max_skew
 set ::clock_tree_built 1
+spare_clock_flops
 
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
 read_sdc $func_sdc

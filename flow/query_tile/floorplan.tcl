@@ -45,4 +45,17 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 # supply grid
 source [file dirname [info script]]/pdn.tcl
 
+# spare islands
+# They are fixed before global placement, so that the placer works around them.
+set core [[ord::get_db_block] getCoreArea]
+foreach island [spare_grid "" [spare_microns [$core xMin]] [spare_microns [$core yMin]] \
+        [spare_microns [$core xMax]] [spare_microns [$core yMax]] $spare_columns $spare_rows] {
+    lassign $island name x y
+    set cells $spare_cells
+    if {[string match r${spare_clock_gate_row}c* $name]} { lappend cells $spare_clock_gate }
+    spare_island $name $x $y $cells
+}
+global_connect
+spare_report $reports/spares.rpt
+
 write_db $::env(FLOW_OUT)

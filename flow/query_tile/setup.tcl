@@ -10,6 +10,7 @@ set_thread_count $::env(FLOW_THREADS)
 source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/pins.tcl
 source [file dirname [info script]]/../lib/scan.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 # outline
 # The core is sized from the frozen tile's cell area after clock tree synthesis and its repair, taps
@@ -47,6 +48,20 @@ set dont_use {
     DFFHQx4_* DFFHQNx2_* DFFHQNx3_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
 }
 set scan_chains 2
+
+# spare islands
+# Fifteen islands on a grid of three columns by five rows leave every point of the core within 12 um of
+# one. Their mix follows the tile's own logic, and the middle row also holds a clock gate.
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_columns 3
+set spare_rows 5
+set spare_cells {
+    SDFHx1_ASAP7_75t_L@clk INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+    NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
+    AO22x1_ASAP7_75t_L
+}
+set spare_clock_gate ICGx1_ASAP7_75t_L
+set spare_clock_gate_row 2
 
 # placement
 set place_density 0.62
