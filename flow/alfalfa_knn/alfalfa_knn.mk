@@ -75,7 +75,7 @@ $(AK)/alfalfa_knn_floorplan.odb: $(AK)/floorplan.stamp
 
 # spine placement in its fence, repair, plain gaps
 $(AK)/place.stamp: $(AK)/alfalfa_knn_floorplan.odb $(AK_FLOW)/place.tcl $(AK_FLOW)/gaps.tcl $(AK_SCRIPTS) \
-    flow/lib/scan.tcl flow/lib/scan_top.tcl $(AK_TILE_SCAN_CHAINS) $(ALFALFA_KNN_FUNC_SDC) FORCE
+    flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/spares.tcl $(AK_TILE_SCAN_CHAINS) $(ALFALFA_KNN_FUNC_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_placed.odb $(AK)/alfalfa_knn_placed.def $(AK)/scan_chains.txt &: $(AK)/place.stamp
 	$(PNR_RUN) $(AK_FLOW)/place.tcl $(call logged,$(AK)/place.log)
@@ -132,7 +132,7 @@ alfalfa_knn-final: $(AK)/final/alfalfa_knn.def
 
 # clock trees and the repair behind them
 $(AK)/cts.stamp: $(AK)/alfalfa_knn_placed.odb $(AK_FLOW)/cts.tcl $(AK_FLOW)/clocks.tcl $(AK_SCRIPTS) \
-    flow/lib/report.tcl $(ALFALFA_KNN_FUNC_SDC) FORCE
+    flow/lib/report.tcl flow/lib/spares.tcl $(ALFALFA_KNN_FUNC_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 	$(PNR_RUN) $(AK_FLOW)/cts.tcl $(call logged,$(AK)/cts.log)

@@ -4,6 +4,7 @@ set start_db $::env(TOP_RESULTS)/alfalfa_knn_placed.odb
 source $::env(TOP_FLOW_DIR)/setup.tcl
 source $::env(TOP_FLOW_DIR)/grid.tcl
 source $::env(TOP_FLOW_DIR)/../lib/report.tcl
+source $::env(TOP_FLOW_DIR)/../lib/spares.tcl
 unset_case_analysis [get_ports scan_en]
 set reports $results/reports
 file mkdir $reports
@@ -18,6 +19,7 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -max_skew 20
 set ::clock_tree_built 1
+spare_clock_flops
 
 # Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
 read_sdc $::env(TOP_SDC)

@@ -4,6 +4,7 @@ set start_db $::env(TOP_RESULTS)/alfalfa_knn_floorplan.odb
 source $::env(TOP_FLOW_DIR)/setup.tcl
 source $::env(TOP_FLOW_DIR)/grid.tcl
 source $::env(TOP_FLOW_DIR)/../lib/scan_top.tcl
+source $::env(TOP_FLOW_DIR)/../lib/spares.tcl
 
 # tie cells
 # Every tied tile pin gets its own tie cell. The ties join no region, so each is placed beside its pin.
@@ -14,6 +15,52 @@ repair_tie_fanout
 set scan_flop_pattern SDFH*_ASAP7_75t_*
 scan_swap DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L scan_en
 global_connect
+
+# spare islands
+# The spine's logic is spread over the whole spine by its fence, so its islands stand on a grid of two
+# columns by three rows above the keep-out and in the two strips beside it. The two southern islands of
+# the east column also hold an hclk flop, beside the AHB-Lite registers, which enter from the east edge and
+# are placed in the middle of the spine's east half. Each far end of a chain, where the
+# top turns the drain command round through tie cells and wires, gets a small island of gates without
+# a flop, beside the loop-back pins, since no clock tree of the top reaches the die's edge. Islands are fixed before global
+# placement, so that the placer works around them.
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_gates {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
+set spare_west [list SDFHx1_ASAP7_75t_L@clk {*}$spare_gates AOI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L]
+set spare_east [list SDFHx1_ASAP7_75t_L@clk {*}$spare_gates OAI22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L]
+set spare_islands [spare_grid spine $spine_x0 $keepout_y1 $spine_x1 $spine_y1 2 3]
+lappend spare_islands [list keepoutw [expr {($spine_x0 + $keepout_x0) / 2}] [expr {($keepout_y0 + $keepout_y1) / 2}]]
+lappend spare_islands [list keepoute [expr {($keepout_x1 + $spine_x1) / 2}] [expr {($keepout_y0 + $keepout_y1) / 2}]]
+foreach island $spare_islands {
+  lassign $island name x y
+  set cells [expr {[string match *c1 $name] || $name eq "keepoute" ? $spare_east : $spare_west}]
+  if {$name in {spiner0c1 spiner1c1}} { lappend cells SDFHx1_ASAP7_75t_L@hclk }
+  if {[string match spiner1c* $name]} { lappend cells ICGx1_ASAP7_75t_L }
+  spare_island $name $x $y $cells
+}
+set row_halo_x 1.08
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "query_tile"} continue
+  set box [$inst getBBox]
+  set heights {}
+  foreach iterm [$inst getITerms] {
+    if {![string match drain_in_kind* [[$iterm getMTerm] getName]] && ![string match bcast_out_kind* [[$iterm getMTerm] getName]]} continue
+    set pin [$iterm getBBox]
+    lappend heights [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+  }
+  set y [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
+  if {[$box xMin] == [microns $x_margin]} {
+    set x [expr {($x_margin - $row_halo_x) / 2}]
+  } elseif {[$box xMax] == [microns [expr {$die_width - $x_margin}]]} {
+    set x [expr {$die_width - ($x_margin - $row_halo_x) / 2}]
+  } else {
+    continue
+  }
+  spare_island [regsub {^u_tile_} [$inst getName] tile] $x $y [list {*}$spare_gates AO22x1_ASAP7_75t_L]
+}
+global_connect
+file mkdir $results/reports
+spare_report $results/reports/spares.rpt
 
 # spine fence
 # Every cell of the top's own logic is fenced into the spine, and the channels stay free for the
@@ -45,7 +92,12 @@ foreach inst [$block getInsts] {
 # The target equals the spine's own fill, so that its logic spreads evenly over the whole spine and
 # leaves no plain gap wider than a channel. The overflow target is 2%, because at the usual 10% or at
 # 5% the placer can leave a hole of more than 12 um in a corner of the spine.
-set spine_area [expr {($spine_x1 - $spine_x0) * ($spine_y1 - $spine_y0) - $keepout_size * $keepout_size}]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![string match spare_spine* [$inst getName]] && ![string match spare_keepout* [$inst getName]]} continue
+  set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+}
+set spine_area [expr {($spine_x1 - $spine_x0) * ($spine_y1 - $spine_y0) - $keepout_size * $keepout_size - $spare_area}]
 set spine_fill [expr {$logic_area / $spine_area}]
 set density [expr {min(0.9, $spine_fill)}]
 puts [format "spine: %.0f um2 of logic in %.0f um2, fill %.3f, target density %.3f" \
