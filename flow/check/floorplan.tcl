@@ -76,7 +76,10 @@ if {[target top_layer] ne "" && [info exists ::signal_layers]} {
 }
 
 # utilization: placed cells and taps over the core, fill left out
+# The bound holds the design's own cells. The spare islands are the change reserve inside the outline,
+# so their area and the total with them are reported beside it.
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -86,6 +89,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -93,8 +98,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
 if {[target utilization_max] ne ""} {
     set utilization [expr {$core_area > 0 ? 100.0 * $cell_area / $core_area : 100.0}]
+    set with_spares [expr {$core_area > 0 ? 100.0 * ($cell_area + $spare_area) / $core_area : 100.0}]
     verdict utilization [expr {$utilization <= [target utilization_max]}] \
-        [format "%.1f%% of %.0f um2, target at most %s%%" $utilization $core_area [target utilization_max]]
+        [format "%.1f%% of %.0f um2 without the spares, target at most %s%%; spares %.1f um2, %.1f%% with them" \
+            $utilization $core_area [target utilization_max] $spare_area $with_spares]
 }
 
 # threshold voltage mix: the share of SLVT cells among the logic
@@ -388,6 +395,7 @@ proc clock_source {iterm} {
 if {[target scan_chains] ne ""} {
     set scan_flops {}
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} continue
         if {[string match [target scan_flop SDFH*] [[$inst getMaster] getName]]} { lappend scan_flops [$inst getName] }
     }
     set plain 0
@@ -453,6 +461,9 @@ if {[target scan_chains] ne ""} {
     }
     verdict scan/chains [expr {[llength $bterms] == [target scan_chains]}] \
         "[llength $bterms] chains, target [target scan_chains]"
+    set on_chains [lsearch -all -inline -glob [dict keys $seen] spare_*]
+    verdict scan/spares [expr {![llength $on_chains]}] \
+        "[llength $on_chains] spare flops on a chain[expr {[llength $on_chains] ? ", first [lindex $on_chains 0]" : ""}]"
     set block_segments [llength [lsearch -all -glob [dict keys $seen] */scan_in*]]
     verdict scan/coverage [expr {[dict size $seen] - $block_segments == [llength $scan_flops]}] \
         "[expr {[dict size $seen] - $block_segments}] of [llength $scan_flops] scan flops on a chain"
@@ -475,6 +486,187 @@ if {[target scan_chains] ne ""} {
         close $channel
         set plain [lmap chain $traced { lmap name $chain { string map {\\ {}} $name } }]
         verdict scan/order_file [expr {$listed eq $plain}] "the chain file lists [lmap chain $listed { llength $chain }] flops"
+    }
+}
+
+# spare islands
+# Each island is a tie cell spare_ISLAND_tie and its spares spare_ISLAND_N, all fixed. Every spare input is
+# tied through its own island's tie cell, apart from the clock pins of flops, which join a listed clock once
+# the tree is built; every spare output is open, and no cell of the design shares a tie net.
+if {[target spare_islands] ne ""} {
+    set tree_built 0
+    foreach inst [$block getInsts] { if {[string match clkbuf_* [$inst getName]]} { set tree_built 1; break } }
+    set islands [dict create]
+    set ties [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([a-z0-9]+)_(tie|[0-9]+)$} [$inst getName] -> island kind]} continue
+        if {$kind eq "tie"} { dict set ties $island $inst } else { dict lappend islands $island $inst }
+    }
+    set found [lsort [lsort -unique [concat [dict keys $islands] [dict keys $ties]]]]
+    set expected [lsort [target spare_islands]]
+    set missing [lmap name $expected { expr {$name in $found ? [continue] : $name} }]
+    set extra [lmap name $found { expr {$name in $expected ? [continue] : $name} }]
+    verdict spares/islands [expr {![llength $missing] && ![llength $extra]}] \
+        "[llength $found] islands, [llength $expected] in the targets[expr {[llength $missing] ? ", missing $missing" : ""}][expr {[llength $extra] ? ", not in the targets $extra" : ""}]"
+
+    set centers [dict create]
+    set total 0
+    foreach island $found {
+        set spares [expr {[dict exists $islands $island] ? [dict get $islands $island] : {}}]
+        set tie [expr {[dict exists $ties $island] ? [dict get $ties $island] : "NULL"}]
+        incr total [llength $spares]
+
+        # mix: the first pattern of the targets that matches the island
+        set wanted {}
+        dict for {pattern mix} [target spare_mix] {
+            if {[string match $pattern $island]} { set wanted $mix; break }
+        }
+        set counts [dict create]
+        foreach inst $spares { dict incr counts [[$inst getMaster] getName] }
+        set differences {}
+        foreach master [lsort -unique [concat [dict keys $counts] [dict keys $wanted]]] {
+            set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+            set want [expr {[dict exists $wanted $master] ? [dict get $wanted $master] : 0}]
+            if {$have != $want} { lappend differences "$master $have, target $want" }
+        }
+        set tie_ok [expr {$tie ne "NULL" && [[$tie getMaster] getName] eq [target spare_tie TIELOx1_ASAP7_75t_L]}]
+        verdict spares/mix/$island [expr {![llength $differences] && $tie_ok && [dict size $wanted]}] \
+            [expr {[llength $differences] ? [join $differences ", "] : "[llength $spares] spares as the targets give"}][expr {$tie_ok ? "" : ", no tie cell"}]
+
+        # ties, clocks and open outputs
+        set tie_net NULL
+        if {$tie ne "NULL"} {
+            foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set tie_net [$iterm getNet] } }
+        }
+        set problems {}
+        if {$tie_net eq "NULL"} { lappend problems "the tie cell drives no net" }
+        foreach inst $spares {
+            set name [$inst getName]
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend problems "$name/$pin drives a load"
+                    }
+                    continue
+                }
+                if {![$iterm isInputSignal]} continue
+                set clocks [expr {[dict exists [target spare_clocks] [[$inst getMaster] getName]] ? [dict get [target spare_clocks] [[$inst getMaster] getName]] : ""}]
+                if {$pin eq "CLK" && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]
+                    && ($tree_built || $net ne $tie_net)} {
+                    set clock [clock_source $iterm]
+                    if {$clock ni $clocks} { lappend problems "$name/CLK clocked by '$clock'" }
+                } elseif {$net eq "NULL" || $net ne $tie_net} {
+                    lappend problems "$name/$pin not on the island's tie net"
+                }
+            }
+            if {![$inst isFixed]} { lappend problems "$name is [$inst getPlacementStatus]" }
+        }
+        if {$tie_net ne "NULL"} {
+            foreach iterm [$tie_net getITerms] {
+                set inst [$iterm getInst]
+                if {$inst ne $tie && $inst ni $spares} { lappend problems "[$inst getName] shares the tie net" }
+            }
+            if {[llength [$tie_net getBTerms]]} { lappend problems "the tie net reaches a port" }
+        }
+        if {$tie ne "NULL" && ![$tie isFixed]} { lappend problems "the tie cell is [$tie getPlacementStatus]" }
+        verdict spares/connections/$island [expr {![llength $problems]}] \
+            [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "inputs tied, [expr {$tree_built ? "flops on [lsort -unique [concat {*}[dict values [target spare_clocks]]]]" : "flop clocks tied until the tree"}], outputs open, fixed"}]
+
+        # the island's center and extent
+        set x0 ""
+        foreach inst [concat $spares [expr {$tie ne "NULL" ? $tie : ""}]] {
+            set box [$inst getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+        }
+        if {$x0 ne ""} {
+            dict set centers $island [list [microns [expr {($x0 + $x1) / 2.0}]] [microns [expr {($y0 + $y1) / 2.0}]]]
+            set width [microns [expr {$x1 - $x0}]]
+            set height [microns [expr {$y1 - $y0}]]
+            verdict spares/extent/$island [expr {$width <= [target spare_width 10.0] && $height <= [target spare_height 0.6]}] \
+                [format "%.2f x %.2f um at (%.2f, %.2f), target at most %s x %s um" $width $height \
+                    {*}[dict get $centers $island] [target spare_width 10.0] [target spare_height 0.6]]
+        }
+    }
+    verdict spares/count [expr {$total >= [target spare_count_min 0] && $total <= [target spare_count_max 1e9]}] \
+        "$total spares, target [target spare_count_min 0] to [target spare_count_max 1e9]"
+
+    # grid: as many distinct columns and rows of centers as the targets give, within a site row of each other
+    foreach {pattern columns rows} [target spare_grid] {
+        set xs {}
+        set ys {}
+        dict for {island center} $centers {
+            if {![string match $pattern $island]} continue
+            lappend xs [lindex $center 0]
+            lappend ys [lindex $center 1]
+        }
+        set distinct {}
+        foreach values [list $xs $ys] {
+            set groups 0
+            set last ""
+            foreach value [lsort -real $values] {
+                if {$last eq "" || $value - $last > [target spare_grid_tolerance 1.0]} { incr groups }
+                set last $value
+            }
+            lappend distinct $groups
+        }
+        verdict spares/grid/$pattern [expr {[llength $xs] == $columns * $rows && $distinct eq [list $columns $rows]}] \
+            "[llength $xs] islands in [lindex $distinct 0] columns and [lindex $distinct 1] rows, target $columns by $rows"
+    }
+
+    # reach: every point of a box within a distance of an island's center, sampled every micron
+    foreach {box reach} [target spare_reach] {
+        lassign $box bx0 by0 bx1 by1
+        if {$box eq "core"} {
+            lassign [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]] bx0 by0 bx1 by1
+        }
+        set worst 0.0
+        set worst_at ""
+        for {set x $bx0} {$x <= $bx1} {set x [expr {$x + 1.0}]} {
+            for {set y $by0} {$y <= $by1} {set y [expr {$y + 1.0}]} {
+                set nearest 1e9
+                dict for {island center} $centers {
+                    lassign $center cx cy
+                    set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+                }
+                if {$nearest > $worst} { set worst $nearest; set worst_at [format "(%.0f, %.0f)" $x $y] }
+            }
+        }
+        verdict spares/reach [expr {$worst <= $reach}] \
+            [format "every point within %.1f um of an island, farthest at %s, target at most %s um" $worst $worst_at $reach]
+    }
+
+    # near: an island within a distance of a macro's pins
+    foreach {island macro pattern reach} [target spare_near] {
+        set inst [$block findInst $macro]
+        set count 0
+        set sum_x 0.0
+        set sum_y 0.0
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+                set box [$iterm getBBox]
+                set sum_x [expr {$sum_x + [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]}]
+                set sum_y [expr {$sum_y + [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]}]
+                incr count
+            }
+        }
+        if {!$count || ![dict exists $centers $island]} {
+            verdict spares/near/$island 0 "no island or no pins $macro/$pattern"
+            continue
+        }
+        lassign [dict get $centers $island] cx cy
+        set distance [expr {hypot($cx - $sum_x / $count, $cy - $sum_y / $count)}]
+        verdict spares/near/$island [expr {$distance <= $reach}] \
+            [format "%.1f um from the middle of %s/%s, target at most %s um" $distance $macro $pattern $reach]
     }
 }
 
