@@ -164,7 +164,7 @@ check-ir:
 # run's tables in CHECKS_POWER_BASE adds the change per unit and class to each report.
 CHECKS_POWER := $(CHECKS)/power
 CHECKS_POWER_LIMIT := 5
-CHECKS_POWER_BASE ?= runs/power_1.0
+CHECKS_POWER_BASE ?= runs/power_1.1
 
 # $(call run_power,LEVEL,OUT,REPORT,EXTRA)
 run_power = python3 checks/power_breakdown.py --level $(1) --instances $(2)/power/instances.tsv \

@@ -45,11 +45,16 @@ COMMON_RULES = (
     ("hold*", r"hold\d", "hold buffers"),
     ("input*, output*", r"(input|output)\d", "port buffers"),
     ("scan_out_*", r"scan_out_", "scan output gating"),
+    ("spare_*", r"spare_", "spare cells"),
 )
 LEVELS = {"tile": TILE_RULES, "top": TOP_RULES}
 
-# Tie cells take the name of the tile whose input they hold, so only tie cells are named by it.
-UNIT_CELLS = {"tile input ties": re.compile(r"TIE(HI|LO)x")}
+# Tie cells take the name of the tile whose input they hold, so only tie cells are named by it. Spare
+# islands hold only the cells that the floorplan places there.
+UNIT_CELLS = {
+    "tile input ties": re.compile(r"TIE(HI|LO)x"),
+    "spare cells": re.compile(r"(SDFHx1|INVx2|BUFx2|NAND2x1|NOR2x1|AOI22x1|OAI22x1|XOR2x1|XNOR2x1|AO22x1|ICGx1|TIELOx1)_"),
+}
 
 
 class Unreadable(Exception):
