@@ -29,9 +29,9 @@ HANDOFF_TILE_TEXT := $(HANDOFF_TILE)/query_tile.lef $(foreach corner,ss tt ff,$(
 HANDOFF_TOP_TEXT := $(HANDOFF_TOP)/alfalfa_knn.lef $(foreach corner,ss tt ff,$(HANDOFF_TOP)/alfalfa_knn_$(corner).lib) \
     $(foreach mode,func shift,$(HANDOFF_TOP)/alfalfa_knn.$(mode).sdc) $(HANDOFF_TOP)/alfalfa_knn.pins.rst
 HANDOFF_TILE_FILES := $(HANDOFF_TILE_TEXT) $(addprefix $(HANDOFF_TILE)/query_tile.,gds v spef pins.rst) \
-    $(addprefix $(HANDOFF_TILE)/query_tile.,scan.tsv scan_order.tsv)
+    $(addprefix $(HANDOFF_TILE)/query_tile.,scan.tsv scan_order.tsv spares.tsv)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_TEXT) $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,gds v spef) \
-    $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,scan.tsv scan_order.tsv)
+    $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,scan.tsv scan_order.tsv spares.tsv)
 HANDOFF_TIMING_FILES := $(HANDOFF_TIMING)/flat_timing.rpt $(foreach corner,ss tt ff,$(HANDOFF_TIMING)/clock_$(corner).tsv)
 
 .PHONY: handoff handoff-query_tile-views handoff-alfalfa_knn-views handoff-timing views
@@ -112,6 +112,14 @@ $(HANDOFF_TOP)/alfalfa_knn.scan.tsv $(HANDOFF_TOP)/alfalfa_knn.scan_order.tsv &:
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) scan --design alfalfa_knn --chains $< --tile-chains $(AK_TILE_SCAN_CHAINS) \
 	    --summary $(HANDOFF_TOP)/alfalfa_knn.scan.tsv --order $(HANDOFF_TOP)/alfalfa_knn.scan_order.tsv
+
+# spare cells
+$(HANDOFF_TILE)/query_tile.spares.tsv: $(QUERY_TILE_DEF) $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(HANDOFF_TEXT) spares --design query_tile --def $< --out $@
+$(HANDOFF_TOP)/alfalfa_knn.spares.tsv: $(AK)/final/alfalfa_knn.def $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(HANDOFF_TEXT) spares --design alfalfa_knn --def $< --out $@
 
 # layout, netlists and parasitics
 $(addprefix $(HANDOFF_TILE)/query_tile.,gds v spef): $(HANDOFF_TILE)/%: $(QUERY_TILE_VIEWS)/%

@@ -236,6 +236,42 @@ def scan(options):
     Path(options.order).write_text("\n".join(order) + "\n")
 
 
+# spare cells: every spare of the final layout with its island and place
+def spares(options):
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    units = None
+    rows = []
+    inside = False
+    with open(options.def_file) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- spare_"):
+                match = component.match(line)
+                if not match:
+                    fail(f"{options.def_file}: unreadable spare component: {line.strip()}")
+                name, cell, status, x, y, orient = match.groups()
+                island = re.match(r"spare_([a-z0-9]+)_", name)
+                if not island:
+                    fail(f"{options.def_file}: {name} names no island")
+                rows.append((island.group(1), name, cell, status, int(x), int(y), orient))
+    if units is None or not rows:
+        fail(f"{options.def_file}: no units or no spare cells")
+    islands = sorted({row[0] for row in rows})
+    lines = [f"# {options.design} spare cells, written by make handoff ({SCRIPT} spares)",
+             f"# from {options.def_file}: {len(rows)} cells in {len(islands)} islands, tie cells included",
+             "# Location is the cell's lower left corner in um. Inputs are tied low through the island's tie cell",
+             "# (spare_ISLAND_tie), outputs are open, and spare flops are clocked by the tree.",
+             "island\tinstance\tcell\tx_um\ty_um\torientation\tstatus"]
+    for island, name, cell, status, x, y, orient in sorted(rows, key=lambda row: (row[0], row[1])):
+        lines.append(f"{island}\t{name}\t{cell}\t{x / units:.3f}\t{y / units:.3f}\t{orient}\t{status}")
+    Path(options.out).write_text("\n".join(lines) + "\n")
+
+
 # manifest: every file of the package with its size and hash, and the commit it was built from
 def git(*arguments):
     result = subprocess.run(["git", *arguments], capture_output=True, text=True)
@@ -291,6 +327,12 @@ def main():
     step.add_argument("--summary", required=True)
     step.add_argument("--order", required=True)
     step.set_defaults(run=scan)
+
+    step = steps.add_parser("spares")
+    step.add_argument("--design", required=True)
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=spares)
 
     step = steps.add_parser("manifest")
     step.add_argument("--folder", required=True)
