@@ -534,6 +534,51 @@ Only the M8 and M9 supply mesh passes over the keep-out and its escape. It has t
 the M9 straps carry the supply across the die, and cutting them there would leave the spine's south end fed from
 one side. The sensor's wiring must therefore stay on M7 or below.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry islands of spare cells, so that a functional fix found after the base layers are made can
+be done in metal alone. The outline stays the one fixed at RTL freeze: the spares are the change reserve placed
+inside it, and the tile's 58.5% utilization bound after the tree counts the design's own cells only, with the
+spares' area and the total reported beside it. Every island has one tie cell (``TIELOx1``) that holds all
+inputs of its spares low, so that a metal change cuts a spare's input off the tie net and joins it to the
+logic. Outputs are open. Spares are found by name: ``spare_ISLAND_N`` for a spare and ``spare_ISLAND_tie`` for
+the island's tie cell. They are placed by the floorplan scripts, from the core's rows and the level's outline,
+and fixed before global placement, so the placer works around them. Repair never sizes, buffers or removes
+them: all but the flops are marked dont_touch, and the floorplan check holds each island's count, mix, ties,
+open outputs and fixed state on every layout.
+
+Spare flops are ``SDFHx1``, the scan type that every register of the design uses. Their clock pins are on the
+clock tree from the start, so the tree builder balances them like any sink, and a fix that needs a register
+finds one already clocked. Their ``D``, ``SI`` and ``SE`` pins are tied, and they are kept out of the scan
+chains, so chain lengths and the shift order stay those of the design. A tied clock pin would have left them
+as unclocked registers in timing, and a flop marked dont_touch stops the tree builder, so the flops are the one
+kind of spare that repair could reach, and the floorplan check holds their cell as well. Spare clock gates
+(``ICGx1``, the type of the RTL's clock gate wrapper) have clock, enable and test enable tied, since a gate
+without loads gives the tree builder no sinks to balance.
+
+The tile has 15 islands on a grid of three columns by five rows, each at the middle of its cell of the grid
+over the core. That puts every point of the core within 12 um of an island (the check allows 15), and keeps the
+islands about 8 um from the west and east edges, clear of the port registers there. The mix follows the tile's
+logic. About a sixth of its cells are flops, a third inverters and buffers, and most of the rest AND-OR and
+OR-AND gates (``AO32`` alone is 18%), full adders and XOR gates of the distance pipeline. So each island holds
+one flop, an ``INVx2``, a ``BUFx2``, a ``NAND2x1`` and a ``NOR2x1``, an ``AOI22x1`` and an ``OAI22x1``, an
+``XOR2x1`` and an ``XNOR2x1``, and an ``AO22x1``, which with the inverter makes a 2:1 selection. The middle row,
+level with the clock entry on the west edge, adds a clock gate. That is 153 spares and 15 tie cells, 23.1 um2
+or 0.5% of the core, about 0.9% of the tile's cells after routing.
+
+The top's own logic is spread over the whole spine by its fence, so its islands stand on a grid of two columns
+by three rows over the spine above the keep-out, with one more in each strip beside the keep-out, where the
+drain collection (west) and the broadcast head (east) place part of their logic. These eight islands hold a
+flop on ``clk``, an inverter, a buffer, a NAND2, a NOR2, an ``AO22x1`` and, alternating between the west and
+east sides, an ``AOI22x1`` and ``XOR2x1`` or an ``OAI22x1`` and ``XNOR2x1``. The two southern islands of the
+east column add an ``hclk`` flop beside the AHB-Lite registers, which enter from the east edge and are placed
+in the middle of the spine's east half, and the middle row adds a clock gate.
+At the far end of each of the six chains the top turns the drain command round through tie cells and wires
+(the loop-back), and an island of an inverter, a buffer, a NAND2, a NOR2 and an ``AO22x1`` stands in the die
+margin beside the last tile's loop-back pins, without a flop, because no clock tree of the top reaches the die
+edge. No island stands in the keep-out or its escape. The top has 98 spares and 14 tie cells, 13.7 um2.
+
 Clock trees
 -----------
 
@@ -577,7 +622,9 @@ runs through 124 or 125 of the spine's ``clk`` flops, cut by location from south
 clock domain, and every synchronizer's first stage is followed on its chain by its own second stage. Each scan
 output is an AND of the chain's end with ``scan_en`` and a buffer. Because ``SDFHx1`` has only an inverting output,
 a chain may invert, and the flow writes each chain's order and polarity to its chain file. The project's scan
-check shifts a pattern through every chain of the final netlists and proves each flop's place and polarity.
+check shifts a pattern through every chain of the final netlists and proves each flop's place and polarity. Spare
+flops are on no chain: stitching passes over every ``spare_*`` instance, and the floorplan check counts the
+design's own scan flops and fails where a spare flop is found on a chain.
 
 Project timing checks
 ---------------------
