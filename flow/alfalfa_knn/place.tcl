@@ -19,15 +19,15 @@ global_connect
 # spare islands
 # The spine's logic is spread over the whole spine by its fence, so its islands stand on a grid of two
 # columns by three rows above the keep-out and in the two strips beside it. The two southern islands of
-# the east column also hold an hclk flop, beside the AHB-Lite registers, which enter from the east edge and
-# are placed in the middle of the spine's east half. Each far end of a chain, where the
-# top turns the drain command round through tie cells and wires, gets a small island of gates without
-# a flop, beside the loop-back pins, since no clock tree of the top reaches the die's edge. Islands are fixed before global
-# placement, so that the placer works around them.
+# the east column also hold an hclk flop, nearest the AHB-Lite registers. Each far end of a chain, where
+# the top turns the drain command round through tie cells and wires, gets a small island of gates beside
+# the loop-back pins, without a flop, since no clock tree of the top reaches the die's edge. Islands are
+# fixed before global placement, so that the placer works around them.
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_gates {INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
-set spare_west [list SDFHx1_ASAP7_75t_L@clk {*}$spare_gates AOI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L]
-set spare_east [list SDFHx1_ASAP7_75t_L@clk {*}$spare_gates OAI22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L]
+set spare_spine [list SDFHx1_ASAP7_75t_L@clk {*}$spare_gates OAI22x1_ASAP7_75t_L AO32x1_ASAP7_75t_L AO22x1_ASAP7_75t_L]
+set spare_west [list {*}$spare_spine XOR2x1_ASAP7_75t_L]
+set spare_east [list {*}$spare_spine XNOR2x1_ASAP7_75t_L]
 set spare_islands [spare_grid spine $spine_x0 $keepout_y1 $spine_x1 $spine_y1 2 3]
 lappend spare_islands [list keepoutw [expr {($spine_x0 + $keepout_x0) / 2}] [expr {($keepout_y0 + $keepout_y1) / 2}]]
 lappend spare_islands [list keepoute [expr {($keepout_x1 + $spine_x1) / 2}] [expr {($keepout_y0 + $keepout_y1) / 2}]]
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  spare_island [regsub {^u_tile_} [$inst getName] tile] $x $y [list {*}$spare_gates AO22x1_ASAP7_75t_L]
+  spare_island [regsub {^u_tile_} [$inst getName] loop] $x $y [list {*}$spare_gates AO22x1_ASAP7_75t_L]
 }
 global_connect
 file mkdir $results/reports

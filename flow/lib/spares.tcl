@@ -4,8 +4,8 @@
 # sites allow. Every input is tied low through the island's own tie cell, so that a metal change can cut
 # and reconnect it, and every output stays open. Each flop entry names the clock that its clock pin is
 # to join ("SDFHx1_ASAP7_75t_L@clk"). That pin stays tied while the tree is built and then joins the
-# nearest leaf of that clock (spare_clock_flops), because a spare flop taken as a sink of its own gets a
-# leaf buffer of its own. Clock gates keep their clock pin tied. Instances are named spare_ISLAND_N, and
+# clock net of the nearest flop of that clock (spare_clock_flops), because a spare flop taken as a sink of
+# its own gets a leaf buffer of its own. Clock gates keep their clock pin tied. Instances are named spare_ISLAND_N, and
 # the tie cell spare_ISLAND_tie.
 
 proc spare_microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
@@ -155,39 +155,37 @@ proc spare_report {file} {
     puts [format "spares: %d islands, %d cells, %.2f um2" [dict size $islands] $count $total]
 }
 
-# The clock port that reaches a pin through buffers and inverters alone, or "" behind a clock gate.
-proc spare_ungated_clock {iterm} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+# The clock port that reaches a clock pin through buffers, inverters and clock gates.
+proc spare_clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return "" }
         if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
         set driver ""
         foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
-        set iterm [$driver findITerm A]
+        if {$driver eq ""} { return "" }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+        if {$iterm eq "NULL"} { return "" }
     }
     return ""
 }
 
-# After the tree: every spare flop's clock pin joins the ungated leaf net of its clock whose nearest clock
-# pin is closest, so that the new branch is short. Most of the design's flops sit behind clock gates, so
-# these leaves mostly drive the gates' clock pins.
+# After the tree: every spare flop's clock pin joins the clock net of the nearest flop of its clock, gated
+# or not, so that the branch is short and the leaf takes one more pin load. A fix that needs another
+# clock moves the pin to a leaf nearby in metal.
 proc spare_clock_flops {} {
     set block [ord::get_db_block]
-    set leaves [dict create]
+    set pins [dict create]
+    set ports [dict create]
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} continue
-        set output ""
-        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
-        if {$output eq "" || $output eq "NULL"} continue
-        set sinks {}
-        foreach load [$output getITerms] {
-            if {[[$load getMTerm] getName] ne "CLK" || ![[[$load getInst] getMaster] isSequential]} continue
-            lappend sinks [[$load getInst] getLocation]
-        }
-        if {![llength $sinks]} continue
-        set clock [spare_ungated_clock [$inst findITerm A]]
-        if {$clock ne ""} { dict lappend leaves $clock [list $output $sinks] }
+        set master [$inst getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        set net [$pin getNet]
+        if {![dict exists $ports $net]} { dict set ports $net [spare_clock_port $pin] }
+        dict lappend pins [dict get $ports $net] [list {*}[$inst getLocation] $net]
     }
 
     set joined 0
@@ -195,16 +193,13 @@ proc spare_clock_flops {} {
         set property [odb::dbStringProperty_find $inst spare_clock]
         if {$property eq "NULL"} continue
         set clock [$property getValue]
-        if {![dict exists $leaves $clock]} { error "spares: no ungated leaf of $clock" }
+        if {![dict exists $pins $clock]} { error "spares: no flop on $clock" }
         lassign [$inst getLocation] x y
         set best ""
-        foreach leaf [dict get $leaves $clock] {
-            lassign $leaf net sinks
-            foreach sink $sinks {
-                lassign $sink sink_x sink_y
-                set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
-            }
+        foreach pin [dict get $pins $clock] {
+            lassign $pin pin_x pin_y net
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
         }
 
         # The tie net is held against repair, so the hold is lifted while the pin leaves it.
@@ -215,8 +210,8 @@ proc spare_clock_flops {} {
         $tie_net setDoNotTouch 1
         $pin connect [lindex $best 1]
         incr joined
-        puts [format "spares: %s on %s, %.1f um from its nearest clock pin" [$inst getName] [[lindex $best 1] getName] \
+        puts [format "spares: %s on %s, %.1f um from the nearest flop" [$inst getName] [[lindex $best 1] getName] \
             [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
     }
-    puts "spares: $joined spare flops joined the nearest ungated leaf of their clock"
+    puts "spares: $joined spare flops joined the clock net of their nearest flop"
 }

@@ -52,7 +52,7 @@ foreach island [spare_grid "" [spare_microns [$core xMin]] [spare_microns [$core
         [spare_microns [$core xMax]] [spare_microns [$core yMax]] $spare_columns $spare_rows] {
     lassign $island name x y
     set cells $spare_cells
-    if {[string match r${spare_clock_gate_row}c* $name]} { lappend cells $spare_clock_gate }
+    if {[string match r${spare_middle_row}c* $name]} { lappend cells {*}$spare_middle_cells }
     spare_island $name $x $y $cells
 }
 global_connect

@@ -51,17 +51,17 @@ set scan_chains 2
 
 # spare islands
 # Fifteen islands on a grid of three columns by five rows leave every point of the core within 12 um of
-# one. Their mix follows the tile's own logic, and the middle row also holds a clock gate.
+# one. Their mix follows the tile's own logic, and the middle row, level with the clock and stall pins,
+# also holds a clock gate and a stronger buffer.
 set spare_tie_cell TIELOx1_ASAP7_75t_L
 set spare_columns 3
 set spare_rows 5
 set spare_cells {
-    SDFHx1_ASAP7_75t_L@clk INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L
-    NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
-    AO22x1_ASAP7_75t_L
+    SDFHx1_ASAP7_75t_L@clk INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    OAI22x1_ASAP7_75t_L AO32x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L
 }
-set spare_clock_gate ICGx1_ASAP7_75t_L
-set spare_clock_gate_row 2
+set spare_middle_cells {ICGx1_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set spare_middle_row 2
 
 # placement
 set place_density 0.62
