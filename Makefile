@@ -222,6 +222,20 @@ $(QT)/check/passed: $(QT)/check.stamp
 	grep -E '^(PASS|FAIL)' $(@D)/check.log
 	touch $@
 
+# the same targets on the final tile, where the spare flops have joined the clock tree, utilization aside
+.PHONY: query_tile-check-final
+query_tile-check-final: $(QT)/check_final/passed
+$(QT)/check_final.stamp: $(QT)/7_final.odb $(QUERY_TILE_SCAN_CHAINS) flow/check/floorplan.tcl \
+    flow/check/query_tile.targets $(QT_SETUP) FORCE
+	$(call content_stamp,$(QT_STAMP_TEXT))
+$(QT)/check_final/passed: $(QT)/check_final.stamp
+	mkdir -p $(@D)
+	CHECK_DESIGN=$(QT)/7_final.odb CHECK_TARGETS=flow/check/query_tile.targets CHECK_PLACEMENT_TARGETS=0 \
+	    CHECK_SETTINGS=$(QT_FLOW)/setup.tcl CHECK_CHAINS=$(QUERY_TILE_SCAN_CHAINS) \
+	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
+	grep -E '^FAIL|floorplan check' $(@D)/check.log
+	touch $@
+
 # equivalence of the placed netlist with the RTL, scan held off
 $(QT)/equiv.stamp: $(QT)/4_place.v $(QT)/synth/query_tile.v $(QUERY_TILE_RTL) $(EQUIV_SCRIPT) FORCE
 	$(call content_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))

@@ -142,7 +142,7 @@ check-gaps:
 	    $(call verdict_of,$(CHECKS)/gaps/gaps.log,plain gaps); exit $$status
 
 # floorplan targets on the final top, where the escape must also be free of signal wires
-check-floorplan:
+check-floorplan: query_tile-check-final
 	@rm -rf $(CHECKS)/floorplan
 	@mkdir -p $(CHECKS)/floorplan
 	@CHECK_DESIGN=$(CHECKS_TOP_LAYOUT) CHECK_TARGETS=flow/check/alfalfa_knn.targets \

@@ -96,7 +96,9 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
-if {[target utilization_max] ne ""} {
+if {[info exists ::env(CHECK_PLACEMENT_TARGETS)] && !$::env(CHECK_PLACEMENT_TARGETS)} {
+    puts "NOTE utilization: a placement target, not held on this layout"
+} elseif {[target utilization_max] ne ""} {
     set utilization [expr {$core_area > 0 ? 100.0 * $cell_area / $core_area : 100.0}]
     set with_spares [expr {$core_area > 0 ? 100.0 * ($cell_area + $spare_area) / $core_area : 100.0}]
     verdict utilization [expr {$utilization <= [target utilization_max]}] \
@@ -557,6 +559,20 @@ if {[target spare_islands] ne ""} {
                     && ($tree_built || $net ne $tie_net)} {
                     set clock [clock_source $iterm]
                     if {$clock ni $clocks} { lappend problems "$name/CLK clocked by '$clock'" }
+                    if {[target spare_clock_reach] ne "" && $net ne "NULL"} {
+                        lassign [$inst getLocation] x y
+                        set nearest ""
+                        foreach other [$net getITerms] {
+                            set peer [$other getInst]
+                            if {$peer eq $inst || [string match spare_* [$peer getName]] || ![[$peer getMaster] isSequential]} continue
+                            lassign [$peer getLocation] peer_x peer_y
+                            set distance [microns [expr {abs($peer_x - $x) + abs($peer_y - $y)}]]
+                            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+                        }
+                        if {$nearest eq "" || $nearest > [target spare_clock_reach]} {
+                            lappend problems "$name/CLK [expr {$nearest eq "" ? "shares its net with no flop" : [format "%.1f um from the nearest flop of its net" $nearest]}]"
+                        }
+                    }
                 } elseif {$net eq "NULL" || $net ne $tie_net} {
                     lappend problems "$name/$pin not on the island's tie net"
                 }
