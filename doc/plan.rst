@@ -539,45 +539,65 @@ Spare cells
 
 Both levels carry islands of spare cells, so that a functional fix found after the base layers are made can
 be done in metal alone. The outline stays the one fixed at RTL freeze: the spares are the change reserve placed
-inside it, and the tile's 58.5% utilization bound after the tree counts the design's own cells only, with the
-spares' area and the total reported beside it. Every island has one tie cell (``TIELOx1``) that holds all
-inputs of its spares low, so that a metal change cuts a spare's input off the tie net and joins it to the
-logic. Outputs are open. Spares are found by name: ``spare_ISLAND_N`` for a spare and ``spare_ISLAND_tie`` for
-the island's tie cell. They are placed by the floorplan scripts, from the core's rows and the level's outline,
-and fixed before global placement, so the placer works around them. Repair never sizes, buffers or removes
-them: all but the flops are marked dont_touch, and the floorplan check holds each island's count, mix, ties,
-open outputs and fixed state on every layout.
+inside it, and the tile's utilization check after the tree (58.5%, as in release 1.1) counts the design's own
+cells only, with the spares' area and the total reported beside it. Sign-off's own placement figure counts all
+cells. Every island has one tie cell (``TIELOx1``) that holds all inputs of its spares low, so that a metal
+change cuts a spare's input off the tie net and joins it to the logic. Outputs are open. Spares are found by
+name: ``spare_ISLAND_N`` for a spare and ``spare_ISLAND_tie`` for the island's tie cell. The floorplan scripts
+place them from the core's rows and the level's outline, and fix them before global placement, so the placer
+works around them. Repair never sizes, buffers or removes them: all but the flops are marked dont_touch, and
+the floorplan check holds each island's count, mix, ties, open outputs and fixed state, on the placed layout
+and on the final one.
 
-Spare flops are ``SDFHx1``, the scan type that every register of the design uses. Their clock pins are on the
-clock tree from the start, so the tree builder balances them like any sink, and a fix that needs a register
-finds one already clocked. Their ``D``, ``SI`` and ``SE`` pins are tied, and they are kept out of the scan
-chains, so chain lengths and the shift order stay those of the design. A tied clock pin would have left them
-as unclocked registers in timing, and a flop marked dont_touch stops the tree builder, so the flops are the one
-kind of spare that repair could reach, and the floorplan check holds their cell as well. Spare clock gates
-(``ICGx1``, the type of the RTL's clock gate wrapper) have clock, enable and test enable tied, since a gate
-without loads gives the tree builder no sinks to balance.
+Spare flops are ``SDFHx1``, the scan type that every register of the design uses. A spare flop taken as a sink
+by the tree builder got a leaf buffer of its own, which in a first tile layout raised the clock tree's power by
+18% (0.10 mW a tile). So a spare flop's clock pin stays tied while the tree is built, and then joins the clock
+net of the nearest flop of its clock, gated or not, at most 5 um away in the tile (8 um for the top's sparser
+``hclk`` flops). The leaf takes one more pin load, timing and the clock checks judge the spare like any
+register, and a fix that needs another clock moves the pin to a leaf nearby in metal. A spare flop marked
+dont_touch would stop the tree builder, so the flops are the one kind of spare that repair could reach, and the
+floorplan check holds their cell as well. Their ``D``, ``SI`` and ``SE`` pins are tied, and they are on no scan
+chain, so chain lengths and the shift order stay those of the design. Spare clock gates (``ICGx1``, the type of
+the RTL's clock gate wrapper) have clock, enable and test enable tied, since a gate without loads gives the tree
+builder no sinks to balance.
 
 The tile has 15 islands on a grid of three columns by five rows, each at the middle of its cell of the grid
 over the core. That puts every point of the core within 12 um of an island (the check allows 15), and keeps the
 islands about 8 um from the west and east edges, clear of the port registers there. The mix follows the tile's
 logic. About a sixth of its cells are flops, a third inverters and buffers, and most of the rest AND-OR and
-OR-AND gates (``AO32`` alone is 18%), full adders and XOR gates of the distance pipeline. So each island holds
-one flop, an ``INVx2``, a ``BUFx2``, a ``NAND2x1`` and a ``NOR2x1``, an ``AOI22x1`` and an ``OAI22x1``, an
-``XOR2x1`` and an ``XNOR2x1``, and an ``AO22x1``, which with the inverter makes a 2:1 selection. The middle row,
-level with the clock entry on the west edge, adds a clock gate. That is 153 spares and 15 tie cells, 23.1 um2
-or 0.5% of the core, about 0.9% of the tile's cells after routing.
+OR-AND gates (``AO32`` alone is 18%, the sorter's entry selection), full adders and XOR gates of the distance
+pipeline. So each island holds one flop, an ``INVx2``, a ``BUFx2``, a ``NAND2x1`` and a ``NOR2x1``, an
+``OAI22x1``, an ``AO32x1``, an ``XOR2x1`` and an ``XNOR2x1``, and an ``AO22x1``, which with the inverter makes
+a 2:1 selection. The middle row, level with the clock and stall pins on the west edge, adds a clock gate and a
+``BUFx4`` for a fix on a net of wide fanout. That is 156 spares and 15 tie cells, 23.0 um2 or 0.5% of the core,
+about 0.9% of the tile's cells after routing.
 
 The top's own logic is spread over the whole spine by its fence, so its islands stand on a grid of two columns
 by three rows over the spine above the keep-out, with one more in each strip beside the keep-out, where the
 drain collection (west) and the broadcast head (east) place part of their logic. These eight islands hold a
-flop on ``clk``, an inverter, a buffer, a NAND2, a NOR2, an ``AO22x1`` and, alternating between the west and
-east sides, an ``AOI22x1`` and ``XOR2x1`` or an ``OAI22x1`` and ``XNOR2x1``. The two southern islands of the
-east column add an ``hclk`` flop beside the AHB-Lite registers, which enter from the east edge and are placed
-in the middle of the spine's east half, and the middle row adds a clock gate.
-At the far end of each of the six chains the top turns the drain command round through tie cells and wires
-(the loop-back), and an island of an inverter, a buffer, a NAND2, a NOR2 and an ``AO22x1`` stands in the die
-margin beside the last tile's loop-back pins, without a flop, because no clock tree of the top reaches the die
-edge. No island stands in the keep-out or its escape. The top has 98 spares and 14 tie cells, 13.7 um2.
+flop on ``clk``, an inverter, a buffer, a NAND2, a NOR2, an ``OAI22x1``, an ``AO32x1`` and an ``AO22x1`` (the
+top's logic is AO32, AO21 and OAI22 gates besides buffers, inverters and flops) and, west or east, an ``XOR2x1``
+or an ``XNOR2x1``. The two southern islands of the east column add an ``hclk`` flop, nearest the AHB-Lite
+registers, and the middle row adds a clock gate. Every point of the spine above the keep-out is within 28 um of
+an island. At the far end of each of the six chains the top turns the drain command round through tie cells and
+wires (the loop-back), and an island of an inverter, a buffer, a NAND2, a NOR2 and an ``AO22x1`` stands in the
+die margin beside the last tile's loop-back pins (``loop0`` beside ``u_tile_0`` and so on), without a flop,
+because no clock tree of the top reaches the die edge. No island stands in the keep-out or its escape. The top
+has 106 spares and 14 tie cells, 14.4 um2, about 1.4% of its 7,500 cells at synthesis and 0.75% of its cells
+after routing.
+
+Using a spare
+^^^^^^^^^^^^^
+
+A metal-only fix starts from the released routed database and keeps sign-off's base layers frozen. For each
+spare it uses, the fix lifts the spare's dont_touch, cuts the inputs it needs off the island's tie net and
+joins them to the logic, and joins the output to its load. The island's tie net is then routed again as a
+whole, so its other pins stay tied. A spare flop has no reset and keeps whatever clock net it joined: a fix
+moves its clock pin to the leaf it needs, and a register that must hold under the global stall takes the
+island's ``AO22x1`` and inverter as its hold selection. A spare clock gate's test enable must join
+``scan_en``. A used flop stays off the scan chains, which the fix's record states. The release that carries
+the fix lists the used spares in the floorplan targets, so the check holds the unused ones as before and the
+used ones to their new connections.
 
 Clock trees
 -----------
