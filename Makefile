@@ -49,7 +49,12 @@ signoff: signoff-query_tile signoff-alfalfa_knn
 SIGNOFF_FLAGS ?=
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
-ci: ci-function ci-tile ci-top ci-checks
+
+# The four parts run side by side, because the top's mutant survivors and the mutant proofs each keep only
+# one to four cores busy for minutes. In sequence they took 22 minutes.
+CI_JOBS ?= 4
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-tile ci-top ci-checks
 	@echo "ci: 4 passed, 0 failed (function checks of both levels, tile flow, top flow, own checks)"
 
 # CI: the sign-off checks that need only the sources, on both levels, each in its own folder
@@ -57,8 +62,10 @@ CI_SIGNOFF_JOBS ?= 12
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-checks
 ci-function: ci-function-query_tile ci-function-alfalfa_knn
+# The function checks run at low priority. The proofs beside them are cut off after FORMAL_TIMEOUT_S of wall
+# time, and at equal priority the mutant simulations of both levels took enough of the cores to time one out.
 ci-function-query_tile ci-function-alfalfa_knn:
-	signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	nice -n 10 signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
 	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 
 # CI: the own checks that need no layout
