@@ -1,7 +1,9 @@
 # Formal proofs of the RTL
 
 FORMAL := $(BUILD)/formal
-FORMAL_TIMEOUT_S ?= 600
+# The longest proofs (drain_command and admission_limit) take 430 to 520 s of one core, and longer when CI
+# runs the function checks beside them, so the cut-off leaves them more than twice that.
+FORMAL_TIMEOUT_S ?= 1200
 SBY ?= sby
 
 # One task of a proof, in its own folder, cut off after FORMAL_TIMEOUT_S. Only a finished run that
@@ -12,8 +14,8 @@ run_sby = (cd $(dir $(1)) && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f $(notdir $(1)
     if grep -q 'DONE (PASS' $(3).log; then echo "PASS $(notdir $(3)): $$(grep -h 'summary: engine_0\|summary: successful' $(3).log | tail -n 1 | sed 's/.*summary: //')"; \
     else echo "FAIL $(notdir $(3)): $$(grep -h -m 1 'DONE (\|failed assertion' $(3).log | sed 's/.*summary: *//' || true) (see $(3).log)"; false; fi
 
-.PHONY: formal formal-handshake formal-handshake-case formal-mutants formal-mutants-case
-formal: formal-handshake formal-handshake-case formal-mutants formal-mutants-case
+.PHONY: formal formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case
+formal: formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case
 
 # configuration handshake: unbounded proof, bounded check at 300 steps, and covers that show both reach
 # captures across a reset of either domain
@@ -44,9 +46,11 @@ formal-handshake-case:
 	done; exit $$status
 
 # Equivalent mutants. Each proof runs on a copy of the sources with the mutated modules written beside the
-# proof files: the sorter with entry 15's reset term taken out of its clock-gate enable, and the tile with
-# the LIST term of its drain busy or drain command enable stuck at 1.
-FORMAL_MUTANT_PROOFS := window_idle ball_tail entry_reset drain_busy drain_command
+# proof files: the sorter with entry 15's reset term taken out of its clock-gate enable, the tile with
+# the LIST term of its drain busy or drain command enable stuck at 1, and a lane whose distance pipeline
+# has the admission's beyond-the-limit term at 0 (admission_limit) or admits every candidate
+# (admission_every).
+FORMAL_MUTANT_PROOFS := window_idle ball_tail entry_reset drain_busy drain_command admission_limit admission_every
 
 # $(call formal_mutant_sources,FOLDER)
 formal_mutant_sources = rm -rf $(1) && mkdir -p $(1)/tb && cp -r rtl formal $(1)/ && cp -r tb/models $(1)/tb/ && \
@@ -59,10 +63,22 @@ formal_mutant_sources = rm -rf $(1) && mkdir -p $(1)/tb && cp -r rtl formal $(1)
     sed -e 's/^module query_tile$$/module query_tile_command/' \
         -e 's/^  assign drain_command = (drain_in_kind == KIND_COUNT) | (drain_in_kind == KIND_LIST);/  assign drain_command = (drain_in_kind == KIND_COUNT) | 1'"'"'b1;/' \
         rtl/query_tile.sv > $(1)/formal/mutants/query_tile_command.sv && \
+    sed -e 's/^module knn_distance$$/module knn_distance_admit/' \
+        -e 's/^  assign beyond_limit = coarse_sum > admit_limit\[DIST_W-1:COARSE_LSB\];/  assign beyond_limit = 1'"'"'b0;/' \
+        rtl/knn_distance.sv > $(1)/formal/mutants/knn_distance_limit.sv && \
+    sed -e 's/^module knn_distance$$/module knn_distance_admit/' \
+        -e 's/^  assign admit = admit_any | (~admit_none & ~beyond_limit);/  assign admit = 1'"'"'b1;/' \
+        rtl/knn_distance.sv > $(1)/formal/mutants/knn_distance_every.sv && \
+    sed -e 's/^module knn_lane$$/module knn_lane_admit/' \
+        -e 's/^  knn_distance u_distance ($$/  knn_distance_admit u_distance (/' \
+        rtl/knn_lane.sv > $(1)/formal/mutants/knn_lane_admit.sv && \
     ! cmp -s rtl/knn_sorter.sv $(1)/formal/mutants/knn_sorter_mutant.sv && \
     [ "$$(diff rtl/knn_sorter.sv $(1)/formal/mutants/knn_sorter_mutant.sv | grep -c '^>')" = 2 ] && \
     [ "$$(diff rtl/query_tile.sv $(1)/formal/mutants/query_tile_busy.sv | grep -c '^>')" = 2 ] && \
-    [ "$$(diff rtl/query_tile.sv $(1)/formal/mutants/query_tile_command.sv | grep -c '^>')" = 2 ]
+    [ "$$(diff rtl/query_tile.sv $(1)/formal/mutants/query_tile_command.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_distance.sv $(1)/formal/mutants/knn_distance_limit.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_distance.sv $(1)/formal/mutants/knn_distance_every.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_lane.sv $(1)/formal/mutants/knn_lane_admit.sv | grep -c '^>')" = 2 ]
 
 # The proofs run four at a time.
 formal-mutants:
@@ -92,3 +108,21 @@ formal-mutants-case:
 	if grep -q 'DONE (FAIL' $$folder.log && grep -q 'failed assertion' $$folder.log; then \
 	    echo "PASS mutant case: failed as expected, $$(grep -h -m 1 'failed assertion' $$folder.log | sed 's/.* at //')"; \
 	else echo "FAIL mutant case: the drain proof did not fail on the far tile's stuck command term (see $$folder.log)"; exit 1; fi
+
+# Both admission proofs must fail on a lane whose admission holds back a candidate with a coarse sum equal
+# to the limit's top bits, which the sorter may still take.
+FORMAL_ADMISSION_CASE := $(FORMAL)/admission_case
+formal-admission-case:
+	@mkdir -p $(FORMAL)
+	@$(call formal_mutant_sources,$(FORMAL_ADMISSION_CASE)) || { echo "FAIL admission case: a mutation no longer applies to the RTL"; exit 1; }
+	@patch -s -p1 -d $(FORMAL_ADMISSION_CASE) < tests/cases/admission_off_by_one.patch
+	@status=0; \
+	for proof in admission_limit admission_every; do \
+	    folder=$(FORMAL_ADMISSION_CASE)/$$proof; \
+	    (cd $(FORMAL_ADMISSION_CASE)/formal/mutants && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f $$proof.sby \
+	        -d $(abspath $(FORMAL_ADMISSION_CASE))/$$proof) > $$folder.log 2>&1 || true; \
+	    if grep -q 'DONE (FAIL' $$folder.log && grep -q 'failed assertion' $$folder.log; then \
+	        echo "PASS admission case, $$proof: failed as expected, $$(grep -h -m 1 'failed assertion' $$folder.log | sed 's/.* at //')"; \
+	    else echo "FAIL admission case, $$proof: the proof did not fail on the admission that is off by one (see $$folder.log)"; \
+	        status=1; fi; \
+	done; exit $$status
