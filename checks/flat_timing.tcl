@@ -111,8 +111,12 @@ if {$mode eq "func"} {
     set stall_report $out/stall.rpt
     close [open $stall_report w]
     foreach tile $tiles {
-      set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" $tile/*] \
-        -filter "name == ENA"]
+      # Spare clock gates have their enables tied, so they are left out.
+      set gates [lmap cell [get_cells -quiet -filter "ref_name =~ ICG*" $tile/*] {
+        if {[string match spare_* [get_property $cell name]]} continue
+        set cell
+      }]
+      set enables [get_pins -quiet -of_objects $gates -filter "name == ENA"]
       set reached [find_timing_paths -from $stall_clock -to $enables -path_delay $side \
         -group_path_count [expr {max(1, [llength $enables])}] -endpoint_path_count 1]
       set slack [slack_of $reached]
