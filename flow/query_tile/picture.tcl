@@ -15,12 +15,13 @@ foreach layer [split $::env(PICTURE_LAYERS) ,] {
 }
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 
-# lanes in two colors
+# lanes in two colors, spare islands in a third
 # Only the cells that keep their lane's name are colored, which leaves most logic gates grey.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^g_lane\\?\[([01])} $name -> lane]} { gui::highlight_inst $name $lane }
+    if {[string match spare_* $name]} { gui::highlight_inst $name 2 }
 }
 
 # The die box is given, since without an area the image is not written.
