@@ -5,7 +5,7 @@
 # source: constraints/alfalfa_knn.func.sdc
 # database: build/alfalfa_knn/final/alfalfa_knn.odb, parasitics build/alfalfa_knn/final/alfalfa_knn.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: 2fc06e97f3506e4c581e78eddfebea36f11c7661, the newest to change rtl, constraints, flow, tools or the Makefile, which have uncommitted changes
+# commit: 7627a2967859c3cbe7978ec5ec541fe68a0d10a0, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
