@@ -407,3 +407,31 @@ each run decided.
      - 0
      - 0
      - tile 2,515.4, top 1,953.4 (sign-off's counts, taps left out)
+   * - tile with spare islands, spare flops as tree sinks (runs/, Spare cells of release 1.2)
+     - ``make query_tile THREADS=8``, then ``make signoff-query_tile``
+     - sign-off PASS but the record (3.456 mW); 235 clock buffers
+     - +31.7 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - 2,527.2 (sign-off's count)
+   * - tile, spare flops joined to the nearest ungated leaf after the tree (not taken)
+     - ``make query_tile THREADS=8``, ``signoff ... --only clocks`` in the sign-off run
+     - sign-off ``clocks`` FAIL (slew 99.5 ps at TT)
+     - +36.1 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0
+     - 2,528.7 (sign-off's count)
+   * - release 1.2 recording run, both levels and the own checks
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` at ``1225c1c``, 59 min 45 s
+     - SIGNOFF PASS at both levels (tile 28 checks, top 30); own checks passed but flat timing, which counted the
+       spare clock gates and passed after ``972be39`` on the same outputs; block 60.38 mW
+     - tile +25.2, top +77.4, flat +25.0
+     - 0
+     - tile +8.8, top +8.0, flat +6.0
+     - 0
+     - 0
+     - tile 2,515.5, top 1,958.2 (sign-off's counts, taps left out, spares included)
