@@ -4,7 +4,9 @@ Alfalfa-KNN design review
 The plan was reviewed before design work started, by reading it against the requirements and working concrete
 cases through it. A second review of the plan added the cases R-14 to R-17, and a review of the first
 signed-off layouts the cases R-18 to R-25, and a review of the power changes of release 1.1 the cases R-26 to
-R-29. Each row gives the failing case, its
+R-29. The review of release 1.1 added R-30 and R-31, and a review of the spare-cell plan of release 1.2 (by a
+reviewer with no part in the plan, given its section Spare cells and the requirements) the cases R-32 to R-37.
+Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
 
@@ -227,6 +229,68 @@ are named by their plusargs in the testbench (``test=NAME``).
        it every candidate is admitted, which costs power and changes no output, and the mutation tool's own proof
        did not finish.
      - minor
-     - None in the design: no test can catch it. Unlike the survivors of R-22 it has no proof of equivalence
-       yet; the reasoning of R-26 stands in for one.
-     - open
+     - None in the design: no test can catch it, and its cost is power only, which the power goal of 4.55 mW a
+       tile catches (admission took the tile from 5.136 to 3.388 mW, runs/, Power recovery at the workload). It is proved equivalent: from
+       reset, with free inputs, stalls, clears and resets in both modes and the limit one cycle old, a lane at
+       K = 20 and a copy with that term at 0 keep the same count and listed entries (``admission_limit``), and a
+       copy that admits every candidate does too (``admission_every``), so admission never holds back a
+       candidate that the sorter would take. Both are k-induction proofs on z3 under the facts of the
+       ``ball_tail`` proof's context (k at most K, no query before the first clear).
+     - ``make formal`` (formal/mutants/admission.sv), bad case ``tests/cases/admission_off_by_one.patch``, which
+       both proofs fail at step 13
+   * - R-30
+     - The tile's static IR drop rose from 0.22% in release 1.0 to 0.30% in 1.1 while its power fell by 35%.
+     - minor
+     - The cause is the grid: the last M5 pair stops 4.8 um short of the east row ends, which hang on the M1 and
+       M2 rails, and 1.1 placed both distance pipelines there. A tenth pair at the east end gives 0.17%, but it
+       adds a supply pin shape to the abstract, which release 1.2 keeps as 1.1's, so it waits for a release
+       that may change the abstract. With the islands, 1.2 reads 0.25%.
+     - runs/, Query tile IR drop (maps drawn by ``checks/ir_map.py``); tile sign-off ``ir``
+   * - R-31
+     - ``make ci`` took 1,329 and 1,419 s on clean clones, over its 20-minute aim.
+     - minor
+     - Nothing ran twice. The four parts now run side by side, the function checks at low priority so that the
+       proofs keep their cores.
+     - runs/, CI time on a clean clone
+   * - R-32
+     - The spare flops, joined after the tree to the nearest ungated leaf, hung branches of up to 22 um on leaf
+       nets that also clock sorter gates, and broke sign-off's 60 ps clock slew at TT (99.5 ps at
+       ``spare_r4c0_0/CLK``), and the plan still said the tree builder balanced them.
+     - major
+     - Each spare flop joins the clock net of its nearest flop, gated or not (at most 2.2 um away in the tile and
+       5.5 um at the top), and the floorplan check holds that distance. The plan says how they are clocked.
+     - tile and top sign-off ``clocks``; floorplan check ``spares/connections``
+   * - R-33
+     - The floorplan check ran on the placed tile only, where the spare flops' clocks are still tied, and had no
+       reach target for the top.
+     - major
+     - ``query_tile-check-final`` holds the final tile to the same targets, utilization aside, and the top's
+       targets add a reach of 30 um over the spine.
+     - ``make checks`` (final floorplan), CI's placed checks
+   * - R-34
+     - The islands held an AOI22, which the tile uses twice and the top never, and no AO32, the design's commonest
+       gate, and nothing stronger than a BUFx2.
+     - minor
+     - An AO32x1 replaces the AOI22 at both levels, and the tile's middle row adds a BUFx4.
+     - floorplan check ``spares/mix``
+   * - R-35
+     - The utilization check leaves the spares out of its 58.5% bound, while sign-off's placement figure counts
+       them.
+     - minor
+     - Kept by the block owner's rule for release 1.2: the bound holds the design's own cells as in 1.1, and the
+       spares' area and the total are reported beside it (58.21% and 58.75% after the tree).
+     - utilization check; README table
+   * - R-36
+     - No procedure says how a fix uses a spare, and the loop-back islands' names (``spare_tile0_N``) read like
+       cells inside a tile.
+     - minor
+     - The plan's section Using a spare and the integration notes give the procedure, and the loop-back islands
+       are ``loopN``.
+     - floorplan check ``spares/islands``
+   * - R-37
+     - One tie cell holds all spares of an island (up to 28 pins in the tile), so cutting the tie net during a fix
+       could leave other pins open.
+     - note
+     - Kept: a fix routes the whole tie net again after cutting a pin, and the floorplan check verifies every tie
+       connection on each layout.
+     - floorplan check ``spares/connections``

@@ -46,6 +46,9 @@ folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and 
    * - pin table
      - ``alfalfa_knn.pins.rst``
      - ``query_tile.pins.rst``
+   * - spare cells
+     - ``alfalfa_knn.spares.tsv``
+     - ``query_tile.spares.tsv``
 
 ``timing/`` holds the flat timing of both levels (``flat_timing.rpt``, ``clock_skew.rpt`` and, for each mode and
 corner, ``flat/MODE_CORNER/`` with the worst paths, the stall paths and the worst path of each hop class), and
@@ -300,6 +303,23 @@ that entered at ``scan_in`` inverted.
 forces every ``scan_out`` to 0. It is a static pin. Sign-off holds it by case analysis, 0 in ``func`` and 1 in
 ``shift``, so its own transitions are never timed and no capture cycle is timed at speed. The tester should
 change ``scan_en`` only with the clocks stopped, and the cluster must hold it low in functional operation.
+
+Spare cells
+-----------
+
+Both levels hold islands of spare cells for metal-only fixes: 15 islands in each tile (156 spares) and 14 at the
+top (106 spares), named ``spare_ISLAND_N`` with one tie cell ``spare_ISLAND_tie`` each. ``query_tile.spares.tsv``
+and ``alfalfa_knn.spares.tsv`` list every spare and tie cell with its island, cell, location and orientation. All
+spare inputs are tied low through the island's tie cell, and all outputs are open. Spare flops (``SDFHx1``) are
+clocked, on the clock net of their nearest flop, and on no scan chain. Spare clock gates have all inputs tied.
+The spares are fixed and inside the released outline, and their area (23.0 um2 a tile, 14.4 um2 at the top) is
+in the abstracts' obstructions like any cell.
+
+A metal-only fix is made by the block team on the released routed database, with the base layers frozen: it
+lifts a spare's dont_touch, cuts the inputs it needs off the tie net, joins them and the output to the logic,
+and routes the touched nets and the island's tie net again. The plan (Spare cells, Using a spare) gives the
+rules for flops and clock gates. Such a fix changes no cell, place or pin of the abstract, and the release
+that carries it comes with new timing views, netlists and SPEF.
 
 Power
 -----

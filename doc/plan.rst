@@ -201,7 +201,10 @@ The sorter still makes its own full comparison on every admitted candidate, so a
 candidates that the sorter would also have dropped. The limit it is judged against is one cycle old: the
 candidate ahead of it may enter in the same cycle. That can only lower the limit, fill a kNN list or raise a
 ball-query count, all of which would drop the held-back candidate as well, so the lists are the same as without
-admission. A clear in that cycle empties the list, which is why a clear or reset admits everything.
+admission. A clear in that cycle empties the list, which is why a clear or reset admits everything. Two
+k-induction proofs on a lane at K = 20 show it (formal/, ``admission_every`` and ``admission_limit``): from
+reset, with free inputs, a lane that admits every candidate, and one whose beyond-the-limit term is 0, keep the
+same count and listed entries as the real one.
 
 Both lanes of a tile take each candidate in the same cycle, so the candidate index travels through the delta
 and square stages once for the tile, loaded on every CAND beat, and each lane's sum stage takes it from there.
