@@ -138,40 +138,40 @@ registers of the register block.
      - spread of the registers' means
      - earliest to latest with 5% OCV
    * - ``clk``, SS
-     - 344.4 ps
-     - 349.0 ps
-     - 17.7 ps
-     - 309.4 to 381.8 ps
+     - 353.9 ps
+     - 360.4 ps
+     - 29.3 ps
+     - 313.0 to 397.6 ps
    * - ``clk``, TT
-     - 257.8 ps
-     - 258.4 ps
-     - 12.6 ps
-     - 232.7 to 284.8 ps
+     - 265.5 ps
+     - 268.2 ps
+     - 24.4 ps
+     - 235.3 to 300.1 ps
    * - ``clk``, FF
-     - 208.9 ps
-     - 206.6 ps
-     - 12.3 ps
-     - 188.3 to 231.3 ps
+     - 216.1 ps
+     - 216.2 ps
+     - 23.3 ps
+     - 190.7 to 245.6 ps
    * - ``hclk``, SS
-     - 172.4 ps
-     - 172.4 ps
-     - 2.6 ps
-     - 158.4 to 186.7 ps
+     - 168.6 ps
+     - 168.6 ps
+     - 3.7 ps
+     - 154.8 to 183.9 ps
    * - ``hclk``, TT
-     - 132.0 ps
-     - 132.0 ps
-     - 2.3 ps
-     - 121.4 to 142.9 ps
+     - 129.5 ps
+     - 129.5 ps
+     - 3.8 ps
+     - 118.7 to 141.5 ps
    * - ``hclk``, FF
-     - 108.6 ps
-     - 108.6 ps
-     - 2.4 ps
-     - 99.9 to 117.7 ps
+     - 106.8 ps
+     - 106.8 ps
+     - 4.2 ps
+     - 97.6 to 117.0 ps
 
 All stream and AHB-Lite port registers are in the spine, and the port budgets count from the mean arrival at
 the spine's registers, which the constraints name as a reference pin. The cluster's tree must therefore deliver
 ``clk`` to the block's pin earlier than to its own registers on the block's interfaces by the block's insertion
-delay, about 349 ps at SS and 207 ps at FF, and likewise ``hclk`` by about 172 ps and 109 ps. The timing views
+delay, about 360 ps at SS and 216 ps at FF, and likewise ``hclk`` by about 169 ps and 107 ps. The timing views
 carry the block's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a tree
 builder that reads them balances the pin by itself. Any difference that remains between the cluster's interface
 registers and the block's mean arrival comes out of the port budgets for setup. For hold, every minimum budget is
@@ -337,19 +337,19 @@ nine points 1.8 um apart along the strap.
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - 60.45 mW in all, the sixteen tiles included (release 1.0: 89.05 mW)
+     - 60.38 mW in all, the sixteen tiles included (release 1.1: 60.45 mW, release 1.0: 89.05 mW)
      - S2
    * - current at the workload, TT
      - 86 mA at 0.70 V, about 1.4 mA for each VDD bump (release 1.0: 127 mA, 2.0 mA)
      - S2
    * - power of one tile at the workload
-     - 3.33 mW (release 1.0: 5.14 mW)
+     - 3.33 mW (release 1.1: 3.33 mW, release 1.0: 5.14 mW)
      - S1
    * - static IR drop, tile (share 1.0%)
-     - 0.25% on VDD, 0.30% on VSS (release 1.0: 0.22%)
+     - 0.23% on VDD, 0.25% on VSS (release 1.1: 0.25%, 0.30%; release 1.0: 0.22%)
      - S1
    * - static IR drop, top (share 2.0%)
-     - 0.92% on VDD, 0.83% on VSS (release 1.0: 1.41%, 1.28%)
+     - 0.91% on VDD, 0.83% on VSS (release 1.1: 0.92%, 0.83%; release 1.0: 1.41%, 1.28%)
      - S2
 
 The 3% static drop of each rail is shared between the levels, 1.0% inside the tile and 2.0% in the top, because
@@ -377,35 +377,36 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
    * - check
      - worst slack (H1)
    * - setup, ``func``, SS
-     - +37.3 ps
+     - +19.3 ps
    * - hold, ``func``, FF
-     - +8.9 ps
+     - +5.2 ps
    * - setup, ``shift``, SS
-     - +761.0 ps
+     - +773.1 ps
    * - hold, ``shift``, FF
-     - +8.9 ps
-   * - stall register to every clock-gate enable of every tile (60 a tile), SS
-     - +121.2 ps (``u_tile_14``)
+     - +5.2 ps
+   * - stall register to every clock-gate enable of every tile (60 a tile, spare gates aside), SS
+     - +138.9 ps (``u_tile_10``)
    * - hold of a hop between neighboring tiles, FF
-     - +62.5 ps (``u_tile_3`` to ``u_tile_2``, drain)
+     - +64.8 ps (``u_tile_8`` to ``u_tile_7``, drain)
    * - hold of a hop from a tile into the spine, FF
-     - +31.4 ps (``u_tile_1`` drain into the collector)
+     - +37.8 ps (``u_tile_6`` drain into the collector)
    * - skew over every ``clk`` register, SS
-     - 17.7 ps in mean arrivals, 72.4 ps worst case (latest late less earliest early, 5% OCV)
+     - 29.3 ps in mean arrivals, 84.6 ps worst case (latest late less earliest early, 5% OCV)
 
-The sign-off run's own flat timing, on sign-off's extraction, gave +39.2 ps of setup and +9.1 ps of hold (S2).
+The sign-off run's own flat timing, on sign-off's extraction, gave +25.0 ps of setup and +6.0 ps of hold (S2).
 
 Known weaknesses
 ----------------
 
-* Hold margins are thin: +10.5 ps at FF in the tile's sign-off (S1) and +9.1 ps in flat timing (S2).
-* The worst-case skew, which takes no credit for the common part of the tree, is 72.4 ps to 75.3 ps at SS, below
-  the 100 ps limit by less than a third.
+* Hold margins are thin: +8.8 ps at FF in the tile's sign-off (S1), +8.0 ps in the top's (S2) and +6.0 ps in flat
+  timing (S2), at the top's ``scan_in[8]`` port.
+* The worst-case skew, which takes no credit for the common part of the tree, is 84.6 ps to 86.4 ps at SS, below
+  the 100 ps limit by less than a sixth.
 * A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
   as the interface document says.
-* Five control mutants survive the testbench. Four are proved to change no output, under facts of its context
-  that are stated rather than proved at the top level; the fifth admits every candidate to the sorter, which
-  costs power only, and has no proof.
+* Five control mutants survive the testbench. All five are proved to change no output, under facts of their
+  context that are stated rather than proved at the top level; the fifth admits every candidate to the sorter,
+  which costs power only.
 * The handshake proof covers clock ratios of 2 to 3, and late synchronizer resolution is simulated, not proved.
 * The supply mesh on M8 and M9 passes over the keep-out and its escape, so the sensor's own wiring must stay on
   M7 or below.
@@ -424,9 +425,12 @@ Runs behind the figures
    * - label
      - run
    * - H1
-     - ``make handoff`` on the release 1.1 layouts of commit ``840efb5``, after their whole sign-off: tile 49.41 x
-       88.83 um, die 368.226 x 300.510 um with the keep-out's escape, the same abstracts and pins as release 1.0
+     - ``make handoff`` on the release 1.2 layouts of commit ``1225c1c`` (package built at ``443c86c``, whose
+       sources are the same), after their whole sign-off: tile 49.41 x 88.83 um with 15 spare islands, die
+       368.226 x 300.510 um with the keep-out's escape and 14 spare islands, the same abstracts and pins as
+       releases 1.1 and 1.0
    * - S1
-     - the tile's whole sign-off in ``make signoff SIGNOFF_FLAGS=--record`` on commit ``840efb5``, SIGNOFF PASS
+     - the tile's whole sign-off in ``make signoff SIGNOFF_FLAGS=--record`` on commit ``1225c1c``, SIGNOFF PASS
    * - S2
-     - the top's whole sign-off and the project's checks in the same run, SIGNOFF PASS
+     - the top's whole sign-off and the project's checks in the same run, SIGNOFF PASS (flat timing passed on its
+       outputs after ``972be39``)
