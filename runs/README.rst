@@ -435,3 +435,13 @@ each run decided.
      - 0
      - 0
      - tile 2,515.5, top 1,958.2 (sign-off's counts, taps left out, spares included)
+   * - release 1.2: ``make release`` from a fresh clone of ``3b2d00f`` with an empty build folder
+     - ``make release THREADS=8 AK_SIGNOFF_JOBS=8``, 57 min 24 s
+     - SIGNOFF PASS under the release bars at both levels (tile 28 checks, top 30, record within 2%, power goals
+       met; lock passed beside the locked copy), every own check passed
+     - tile +25.2, top +77.4, flat +25.0
+     - 0
+     - tile +8.8, top +8.0, flat +6.0
+     - 0
+     - 0
+     - tile 2,515.5, top 1,958.2 (sign-off's counts, taps left out, spares included)
