@@ -117,6 +117,17 @@ In that run entry_reset needed 586 s of wall time for 362 s of CPU. The function
 The CPU time is the same in every layout, so the saving comes from overlap alone. Side by side, the top's
 function checks are the longest part (627 s and 897 s), and they stretch with the other work on the machine.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the two admission proofs to ``make formal`` and the spare-cell checks to the tile and top
+flows, and raises the proofs' cut-off to 1,200 s. ``.ci/run`` itself, on a clean clone of the release commit
+``3b2d00f`` with an empty HOME, passed in 9 min 47 s (587 s of wall time, 5,792 s of CPU)::
+
+    ci: 4 passed, 0 failed (function checks of both levels, tile flow, top flow, own checks)
+
+    real	9m46.667s
+
 Not measured
 ------------
 
