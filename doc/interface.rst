@@ -286,16 +286,16 @@ the block then sends to the ``clk`` domain. The ``MODE`` bit of the committing w
      - candidates per pass; a write of 0 stores 1 and a write above 65,536 stores 65,536
    * - 0x014
      - ``STATUS``
-     - 0 ``BUSY``, 1 ``PENDING``, 2 ``MAIN_RESET``, 3 ``ABORTED``, 31:16 ``PASSES``
-     - RO, ``ABORTED`` W1C
-     - 0, 1, 0, 0, 0
+     - 0 ``BUSY``, 1 ``PENDING``, 2 ``MAIN_RESET``, 3 ``ABORTED``, 4 ``BUS_ERROR``, 31:16 ``PASSES``
+     - RO, ``ABORTED`` and ``BUS_ERROR`` W1C
+     - 0, 1, 0, 0, 0, 0
      - see below
    * - 0x018
      - ``PARAM``
-     - 7:0 ``K``, 15:8 lanes, 23:16 tiles
+     - 7:0 ``K``, 15:8 lanes, 23:16 tiles, 31:24 ``REV``
      - RO
-     - 20, 32, 16
-     - build parameters
+     - 20, 32, 16, 1
+     - build parameters and the metal revision
 
 Unlisted bits read 0 and ignore writes. The clamps of ``K`` and ``PASS_LEN`` act on the field bits alone
 (``hwdata[4:0]`` and ``hwdata[16:0]``), so a write of 0x20 to ``K`` stores 1. A write that sets ``ABORTED`` in
@@ -306,11 +306,22 @@ the same cycle as a new abort leaves it set. ``STATUS`` fields:
 * ``MAIN_RESET``: the ``clk`` domain is in reset.
 * ``ABORTED``: sticky. Set when the ``clk`` domain enters reset while ``BUSY`` is set. A write with bit 3 set
   clears it.
+* ``BUS_ERROR``: sticky. Set by every transfer that gets the ERROR response (unaligned, byte or halfword, or
+  an unused offset), at the edge that ends the response's first cycle, so a read in the next data phase sees
+  it. A write to ``STATUS`` with bit 4 set clears it, and a write with bit 4 clear leaves it. ``hresetn``
+  clears it, and ``rst_n`` does not. A clear and a new ERROR cannot meet in one cycle: the clear acts in the
+  data phase of a legal write, and an ERROR's first cycle is the data phase of an illegal transfer, and the
+  slave takes one address phase a cycle. Were they to meet, the set would win, as for ``ABORTED``.
 * ``PASSES``: passes completed since ``hresetn``, modulo 65,536. A pass that ends within 8 ``clk`` cycles before
   the edge that samples ``rst_n`` low may or may not be counted, and may or may not set ``ABORTED``, because the
   ``clk`` domain's reset clears its pass toggle before the ``hclk`` side has seen it. The order is free there.
 
 ``STATUS`` reads through synchronizers, so it follows the ``clk`` domain by up to four ``hclk`` cycles.
+``BUS_ERROR`` is an ``hclk`` register and needs no synchronizer.
+
+``PARAM.REV`` is the metal revision of the block: 1 from release 1.3, which added ``BUS_ERROR`` in metal alone,
+and 0 in releases up to 1.2, which have no ``BUS_ERROR`` (bit 4 of ``STATUS`` reads 0 there). Software reads
+``REV`` to know whether ``BUS_ERROR`` exists.
 
 Accesses
 ~~~~~~~~
@@ -323,7 +334,8 @@ to one of the seven offsets above. Every ``haddr`` and ``hsize`` bit is decoded.
   next data phase returns the new value.
 * Any other transfer (unaligned, byte or halfword, or an unused offset) gets the two-cycle ERROR response
   (``hreadyout`` low with ``hresp`` high, then both high). A write that gets ERROR changes nothing. The address
-  phase that overlaps the first ERROR cycle is ignored, as AHB-Lite allows the master to cancel it.
+  phase that overlaps the first ERROR cycle is ignored, as AHB-Lite allows the master to cancel it. Every
+  ERROR response sets ``STATUS.BUS_ERROR``.
 * Writes to ``PARAM`` and to the read-only ``STATUS`` bits are OKAY and change nothing.
 * ``hrdata`` is zero outside the data phase of a legal read.
 

@@ -598,9 +598,142 @@ joins them to the logic, and joins the output to its load. The island's tie net 
 whole, so its other pins stay tied. A spare flop has no reset and keeps whatever clock net it joined: a fix
 moves its clock pin to the leaf it needs, and a register that must hold under the global stall takes the
 island's ``AO22x1`` and inverter as its hold selection. A spare clock gate's test enable must join
-``scan_en``. A used flop stays off the scan chains, which the fix's record states. The release that carries
-the fix lists the used spares in the floorplan targets, so the check holds the unused ones as before and the
-used ones to their new connections.
+``scan_en``. A used flop joins the scan chain of its clock in metal, between two flops of that chain, so that
+full scan holds, and every flop after it on the chain changes polarity in the chain file. The release that
+carries the fix lists the used spares in the floorplan targets, so the check holds the unused ones as before
+and the used ones to their new connections.
+
+Metal revision 1
+^^^^^^^^^^^^^^^^
+
+Release 1.3 adds ``STATUS.BUS_ERROR`` and ``PARAM.REV`` (the interface document, section Registers) to the
+release 1.2 layout in metal alone. The RTL of 1.2 stays in rtl/, and the change is a patch in eco/ that make
+applies to a copy, so that the 1.2 layout is still rebuilt from its own sources and serves as the base. The
+base must equal what release 1.2 built: make holds the rebuilt final DEF, GDS and netlist of the top, the
+tile's views and both chain files to their 1.2 digests (eco/rev1_base.sha256, written with sha256sum from
+the release 1.2 build) before the ECO stage may run.
+
+The RTL change is one register and two read bits in ``knn_ahb_regs``. With ``reset`` the slave's
+synchronous reset, ``error_first`` the first cycle of an ERROR response and ``write_status`` a legal write
+of ``STATUS`` in its data phase, the register is
+
+``bus_error_next = !reset & (error_first | (bus_error & !(write_status & hwdata[4])))``
+
+so a new ERROR wins a clear, as for ``ABORTED``. ``STATUS`` reads it on bit 4, and ``PARAM`` reads 1 on bit
+24. Both read paths are ORs into the existing read selection of ``hrdata[4]`` and ``hrdata[24]``, which read
+0 for ``STATUS`` and ``PARAM`` in 1.2. Synthesis of 1.2 left every term that the change needs on a net of
+its own, so the change needs no copy of the decoding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - 1.2 net, driver
+     - meaning
+   * - ``reset``
+     - ``net2485``, ``load_slew2502``
+     - ``!hresetn``, buffered; it resets ``ABORTED`` the same way
+   * - ``error_first_n``
+     - ``net2492``, ``error_first`` QN
+     - not in the first ERROR cycle
+   * - ``write_phase_n``
+     - ``_02159_``, ``write_phase`` QN
+     - no write data phase
+   * - ``hwdata_4_n``
+     - ``_06021_``, ``_11294_``
+     - ``!hwdata[4]``, on M1 to M3 only
+   * - ``index_2``, ``index_low_01``
+     - ``_05519_``, ``_05522_``
+     - ``phase_index[2]``, and ``phase_index[1:0]`` = 01
+   * - ``index_0``, ``index_1_n``
+     - ``_05511_``, ``_00056_``
+     - ``phase_index[0]``, ``!phase_index[1]``
+   * - ``read_status``, ``read_index_2``
+     - ``_05523_``, ``_05520_``
+     - read of ``STATUS``, and a read with ``phase_index[2]`` set
+   * - ``hrdata_4_select``, ``hrdata_24_select``
+     - ``net3850``, ``net3552``
+     - the 1.2 read selection of bits 4 and 24, ahead of their buffer chains to the east edge
+
+Every tap was chosen among the equal nets of its term for wiring on M1 to M4 alone, because a tap is routed
+again as a whole. The buffered copies of ``hwdata[4]``, of the ``STATUS`` read select and of the ``PARAM``
+read select all run on M5 to M7 across the spine, so the taps are ``hwdata[4]``'s inverted leaf and the
+decodes one level up.
+
+The mapping uses seven gates and the ``hclk`` flop of island ``spiner0c1``, the island nearest the
+register block's south end (``ABORTED`` sits 5 um from it), and two gates of ``spiner1c1``, 50 um north,
+nearest the ``hrdata[24]`` selection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - inputs
+     - output
+   * - ``spare_spiner0c1_9``
+     - ``SDFHx1``
+     - D ``bus_error_next``, SI ``hold[21]`` QN, SE the ``scan_en`` leaf of ``ABORTED``, CLK as in 1.2
+     - QN ``bus_error_n``, also SI of ``ABORTED``
+   * - ``spare_spiner0c1_4``
+     - ``NOR2x1``
+     - ``hwdata_4_n``, ``write_phase_n``
+     - ``write_bit_4`` = ``write_phase & hwdata[4]``
+   * - ``spare_spiner0c1_6``
+     - ``AO32x1``
+     - ``write_bit_4``, ``index_2``, ``index_low_01``; ``reset``, ``reset``
+     - ``clear`` = ``(write_status & hwdata[4]) | reset``
+   * - ``spare_spiner0c1_5``
+     - ``OAI22x1``
+     - ``reset``, ``error_first_n``; ``bus_error_n``, ``clear``
+     - ``bus_error_next``
+   * - ``spare_spiner0c1_1``
+     - ``INVx2``
+     - ``bus_error_n``
+     - ``bus_error``
+   * - ``spare_spiner0c1_7``
+     - ``AO22x1``
+     - ``read_status``, ``bus_error``; ``hrdata_4_select`` on both
+     - to ``hrdata[4]``'s first buffer
+   * - ``spare_spiner1c1_4``
+     - ``NOR2x1``
+     - ``index_0``, ``index_1_n``
+     - ``phase_index[1:0]`` = 10
+   * - ``spare_spiner1c1_7``
+     - ``AO22x1``
+     - ``read_index_2``, the NOR2; ``hrdata_24_select`` on both
+     - to ``hrdata[24]``'s first buffer
+
+The ``OAI22x1`` gives ``!((reset | !error_first) & (bus_error_n | clear))``. Its second term holds
+``reset`` as well as the clear, so that reset clears a set bit; without it a set bit would survive
+``hresetn``. Unused inputs of the used gates stay on the island's tie net (none are left here), and the
+island's tie net is routed again with the inputs that remain on it.
+
+Clocking. The flop keeps the ``hclk`` leaf that it joined in 1.2 (``clknet_leaf_12_hclk``, 1.0 um from its
+nearest flop on that leaf). No clock gate drives any ``hclk`` leaf, so the leaf runs in every cycle in which the bit can
+change, and the clock tree is unchanged: the flop was a sink of the leaf in 1.2 already.
+
+Reset. ``hresetn`` reaches the flop through the slave's own synchronous reset net, in the ``OAI22x1`` and
+the ``AO32x1``, as it reaches ``ABORTED``. ``rst_n`` does not reach it.
+
+Scan. The flop joins chain 16, the ``hclk`` chain, between ``u_config_send.hold[21]`` and
+``u_ahb_regs.aborted``, whose scan input it drives, and takes ``scan_en`` from the leaf of ``ABORTED``'s
+scan enable. Chain 16 then holds 211 flops and inverts at ``scan_out[16]``; the ECO stage writes the chain
+file, with the 151 flops after the new one in the other polarity. No synchronizer stage is next to the
+new flop.
+
+Timing. Every changed path is on ``hclk`` (2.5 ns). The read paths gain an ``AO22x1`` and about 35 um (``hrdata[4]``) and 50 um
+(``hrdata[24]``) of M2 to M4 wire ahead of their buffer chains, whose output budget is 1.1 ns. The longest
+new input of the register is ``error_first_n``, whose net grows to 96 um, since ``error_first`` sits 78 um
+north of the island. The ECO stage reports the slack before and after.
+
+Routing. The stage routes only the nets whose pins changed, 16 of the 1.2 nets and 8 new ones, on M2 to
+M4 with pin access on M1, and checks that no other wire moved. So the change touches M1 to M4 and the vias
+V1 to V3, and sign-off's frozen check holds V4 to M9, every cell, place and fill cell, the pins, the outline
+and the clock tree. The supply mesh on M8 and M9 is untouched.
+
+The spares could carry the change in full: the two islands hold every kind the mapping needs, the flop is
+on an ungated ``hclk`` leaf, and every tap is within 80 um of its gate.
 
 Clock trees
 -----------

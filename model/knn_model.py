@@ -114,6 +114,52 @@ def run_pass(config, query_beats, cand_beats):
     return PassResult([lane_list(config, q, cand_beats) for q in query_beats])
 
 
+# Fabric registers
+
+STATUS_ABORTED = 1 << 3
+STATUS_BUS_ERROR = 1 << 4
+METAL_REV = 1
+
+
+def legal_access(address, size):
+    return size == 2 and address & 3 == 0 and address < 0x1C
+
+
+class StatusBits:
+    """The sticky STATUS bits of the hclk side, one transfer at a time."""
+
+    def __init__(self, rev=METAL_REV):
+        self.rev = rev
+        self.aborted = False
+        self.bus_error = False
+
+    def hreset(self):
+        self.aborted = False
+        self.bus_error = False
+
+    def abort(self):
+        self.aborted = True
+
+    def transfer(self, address, size, write, data=0):
+        """One transfer; returns 'ERROR' or 'OKAY'. Releases before REV 1 have no BUS_ERROR."""
+        if not legal_access(address, size):
+            if self.rev >= 1:
+                self.bus_error = True
+            return "ERROR"
+        if write and address == 0x14:
+            if data & STATUS_ABORTED:
+                self.aborted = False
+            if data & STATUS_BUS_ERROR:
+                self.bus_error = False
+        return "OKAY"
+
+    def sticky(self):
+        return (STATUS_ABORTED if self.aborted else 0) | (STATUS_BUS_ERROR if self.bus_error else 0)
+
+    def param(self, tiles=16, lanes=LANES):
+        return (self.rev << 24) | (tiles << 16) | (lanes << 8) | K_MAX
+
+
 # Case files
 
 def header_word(config, beat_count):
@@ -331,6 +377,16 @@ def self_test():
     assert result.pass_cycles(4096, 40) == 32 + 4096 + 1 + 4 + 40
     assert Config.from_writes(1, 0, 0, 0).k == 1
     assert Config.from_writes(1, 31, 0, 0x1FFFF).pass_len == PASS_LEN_MAX
+    status = StatusBits()
+    assert status.transfer(0x14, 1, False) == "ERROR" and status.sticky() == STATUS_BUS_ERROR
+    assert status.transfer(0x14, 2, True, STATUS_ABORTED) == "OKAY" and status.sticky() == STATUS_BUS_ERROR
+    assert status.transfer(0x01C, 2, True) == "ERROR" and status.transfer(0x14, 2, True, 0x10) == "OKAY"
+    assert status.sticky() == 0 and status.param() >> 24 == 1
+    status.transfer(0x002, 2, False)
+    status.hreset()
+    assert status.sticky() == 0
+    released = StatusBits(rev=0)
+    assert released.transfer(0x14, 0, False) == "ERROR" and released.sticky() == 0
     print("model self-test passed")
 
 
