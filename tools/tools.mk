@@ -27,3 +27,6 @@ EQUIV_BUDGET_S ?= 1800
 SIM_RUN = $(SIM) sim
 
 TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
+
+# detailed routing of an ECO's nets alone, sourced by the layout's ECO stages
+PNR_ECO_ROUTE := tools/eco_route.tcl
