@@ -9,7 +9,8 @@ ALFALFA_KNN_RTL ?= rtl/knn_pkg.sv rtl/knn_sync.sv rtl/knn_reset_pipe.sv rtl/knn_
     rtl/knn_drain_collect.sv rtl/knn_prefix_sum.sv rtl/knn_list_out.sv rtl/alfalfa_knn.sv
 ALFALFA_KNN_FUNC_SDC := constraints/alfalfa_knn.func.sdc
 ALFALFA_KNN_SHIFT_SDC := constraints/alfalfa_knn.shift.sdc
-ALFALFA_KNN_SIGNOFF := signoff/alfalfa_knn.toml signoff/alfalfa_knn.limits.toml designs/alfalfa_knn.json
+ALFALFA_KNN_SIGNOFF := signoff/alfalfa_knn.toml signoff/alfalfa_knn.common.toml signoff/alfalfa_knn.limits.toml \
+    designs/alfalfa_knn.json
 
 # The top reads the tile as a hardened block, by its LEF and GDS and by timing views of its final
 # database. The top writes these views itself, with scan_en free, because the top's shift mode times
@@ -189,12 +190,12 @@ alfalfa_knn-pins-check:
 # them, and the check fails when the committed points are not those of the present floorplan
 .PHONY: alfalfa_knn-bumps alfalfa_knn-bumps-check
 alfalfa_knn-bumps: $(AK)/alfalfa_knn_floorplan.odb
-	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config signoff/alfalfa_knn.toml
+	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config signoff/alfalfa_knn.common.toml
 alfalfa_knn-bumps-check: $(AK)/alfalfa_knn_floorplan.odb
-	cp signoff/alfalfa_knn.toml $(AK)/bumps_check.toml
+	cp signoff/alfalfa_knn.common.toml $(AK)/bumps_check.toml
 	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config $(AK)/bumps_check.toml
-	cmp -s signoff/alfalfa_knn.toml $(AK)/bumps_check.toml || \
-	    { echo "bumps: signoff/alfalfa_knn.toml does not hold the bumps of this floorplan (make alfalfa_knn-bumps)"; exit 1; }
+	cmp -s signoff/alfalfa_knn.common.toml $(AK)/bumps_check.toml || \
+	    { echo "bumps: signoff/alfalfa_knn.common.toml does not hold the bumps of this floorplan (make alfalfa_knn-bumps)"; exit 1; }
 
 # whole sign-off of the top, once the tile's own run has passed
 AK_SIGNOFF_JOBS ?= 4
@@ -219,3 +220,4 @@ ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
 	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early \
 	    alfalfa_knn-bumps-check alfalfa_knn-pins-check
+-include flow/alfalfa_knn/rev1.mk
