@@ -395,9 +395,11 @@ proc clock_source {iterm} {
 }
 
 if {[target scan_chains] ne ""} {
+    # A spare flop that a metal fix has used is a register of the design, and must be on a chain.
+    set used_spares [target spare_used]
     set scan_flops {}
     foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]]} continue
+        if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} continue
         if {[string match [target scan_flop SDFH*] [[$inst getMaster] getName]]} { lappend scan_flops [$inst getName] }
     }
     set plain 0
@@ -463,9 +465,13 @@ if {[target scan_chains] ne ""} {
     }
     verdict scan/chains [expr {[llength $bterms] == [target scan_chains]}] \
         "[llength $bterms] chains, target [target scan_chains]"
-    set on_chains [lsearch -all -inline -glob [dict keys $seen] spare_*]
+    set on_chains {}
+    set used_on_chains {}
+    foreach name [lsearch -all -inline -glob [dict keys $seen] spare_*] {
+        if {[dict exists $used_spares $name]} { lappend used_on_chains $name } else { lappend on_chains $name }
+    }
     verdict scan/spares [expr {![llength $on_chains]}] \
-        "[llength $on_chains] spare flops on a chain[expr {[llength $on_chains] ? ", first [lindex $on_chains 0]" : ""}]"
+        "[llength $on_chains] spare flops on a chain[expr {[llength $on_chains] ? ", first [lindex $on_chains 0]" : ""}][expr {[llength $used_on_chains] ? ", besides the used [join $used_on_chains {, }]" : ""}]"
     set block_segments [llength [lsearch -all -glob [dict keys $seen] */scan_in*]]
     verdict scan/coverage [expr {[dict size $seen] - $block_segments == [llength $scan_flops]}] \
         "[expr {[dict size $seen] - $block_segments}] of [llength $scan_flops] scan flops on a chain"
@@ -495,7 +501,10 @@ if {[target scan_chains] ne ""} {
 # Each island is a tie cell spare_ISLAND_tie and its spares spare_ISLAND_N, all fixed. Every spare input is
 # tied through its own island's tie cell, apart from the clock pins of flops, which join a listed clock once
 # the tree is built; every spare output is open, and no cell of the design shares a tie net.
+# A spare that a metal fix has used is listed under spare_used with its cell and the net of every signal pin.
+# It still counts in its island's mix and extent, but is held to those nets instead of the tie net.
 if {[target spare_islands] ne ""} {
+    set used_spares [target spare_used]
     set tree_built 0
     foreach inst [$block getInsts] { if {[string match clkbuf_* [$inst getName]]} { set tree_built 1; break } }
     set islands [dict create]
@@ -542,8 +551,10 @@ if {[target spare_islands] ne ""} {
         }
         set problems {}
         if {$tie_net eq "NULL"} { lappend problems "the tie cell drives no net" }
+        set used {}
         foreach inst $spares {
             set name [$inst getName]
+            if {[dict exists $used_spares $name]} { lappend used $inst; continue }
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 set net [$iterm getNet]
@@ -588,7 +599,43 @@ if {[target spare_islands] ne ""} {
         }
         if {$tie ne "NULL" && ![$tie isFixed]} { lappend problems "the tie cell is [$tie getPlacementStatus]" }
         verdict spares/connections/$island [expr {![llength $problems]}] \
-            [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "inputs tied, [expr {$tree_built ? "flops on [lsort -unique [concat {*}[dict values [target spare_clocks]]]]" : "flop clocks tied until the tree"}], outputs open, fixed"}]
+            [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : "inputs tied, [expr {$tree_built ? "flops on [lsort -unique [concat {*}[dict values [target spare_clocks]]]]" : "flop clocks tied until the tree"}], outputs open, fixed[expr {[llength $used] ? ", apart from [llength $used] used [expr {[llength $used] == 1 ? "spare" : "spares"}]" : ""}]"}]
+
+        # used spares
+        foreach inst $used {
+            set name [$inst getName]
+            set master [[$inst getMaster] getName]
+            set listed [dict get $used_spares $name]
+            set problems {}
+            if {[catch {dict size $listed}]} {
+                set listed {}
+                lappend problems "the targets give no pin list"
+            }
+            if {![dict exists $listed cell]} {
+                lappend problems "no cell in the targets"
+            } elseif {$master ne [dict get $listed cell]} {
+                lappend problems "$master, target [dict get $listed cell]"
+            }
+            set pins 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {$net eq "NULL"} { lappend problems "$pin open"; continue }
+                set net_name [$net getName]
+                if {![dict exists $listed $pin]} { lappend problems "$pin on $net_name, not in the targets"; continue }
+                if {$net_name ne [dict get $listed $pin]} { lappend problems "$pin on $net_name, target [dict get $listed $pin]"; continue }
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { lappend problems "$pin alone on $net_name" }
+                incr pins
+            }
+            foreach pin [dict keys $listed] {
+                if {$pin ne "cell" && [$inst findITerm $pin] eq "NULL"} { lappend problems "$master has no pin $pin" }
+            }
+            if {![$inst isFixed]} { lappend problems "[$inst getPlacementStatus], not fixed" }
+            lassign [$inst getLocation] x y
+            verdict spares/used/$name [expr {![llength $problems]}] \
+                [expr {[llength $problems] ? [join $problems ", "] : [format "%s, %d pins on their nets, fixed at (%.3f, %.3f)" $master $pins [microns $x] [microns $y]]}]
+        }
 
         # the island's center and extent
         set x0 ""
@@ -614,6 +661,10 @@ if {[target spare_islands] ne ""} {
     }
     verdict spares/count [expr {$total >= [target spare_count_min 0] && $total <= [target spare_count_max 1e9]}] \
         "$total spares, target [target spare_count_min 0] to [target spare_count_max 1e9]"
+    set spare_names [lmap inst [concat {*}[dict values $islands]] { $inst getName }]
+    foreach name [dict keys $used_spares] {
+        if {$name ni $spare_names} { verdict spares/used/$name 0 "no spare of this name in an island" }
+    }
 
     # grid: as many distinct columns and rows of centers as the targets give, within a site row of each other
     foreach {pattern columns rows} [target spare_grid] {
