@@ -81,3 +81,36 @@ $(AK_REV1_FINAL)/alfalfa_knn_%.lib: $(AK_REV1_FINAL)/alfalfa_knn.def flow/alfalf
 	PLATFORM_DIR=$(KIT) TILE_LEF=$(AK_TILE_LEF) VIEW_CORNER=$* VIEW_TILE_LIB=$(AK_TILE_FINAL_VIEWS)/query_tile_$*.lib \
 	    VIEW_DEF=$< VIEW_SDC=$(ALFALFA_KNN_FUNC_SDC) VIEW_OUT=$(@D) \
 	    $(PNR_RUN) flow/alfalfa_knn/timing_view.tcl $(call logged,$(@D)/view_$*.log)
+
+# The released top is metal revision 1: the hand-off package and the project's checks read it.
+AK_RELEASED := $(AK_REV1_FINAL)
+AK_RELEASED_CHAINS := $(AK_REV1)/scan_chains.txt
+AK_RELEASED_CHANGE := $(AK_REV1)/reports/rev1_change.rpt
+AK_RELEASED_BASE := $(AK)/final/alfalfa_knn.def
+AK_RELEASED_USE := metal revision 1
+$(AK_RELEASED_CHANGE): $(AK_REV1)/alfalfa_knn_eco.odb
+CHECKS_TOP_OUT := $(BUILD)/signoff/alfalfa_knn_rev1
+CHECKS_TOP_LAYOUT := $(AK_REV1_FINAL)/alfalfa_knn.odb
+CHECKS_TOP_SCAN_CHAINS := $(AK_REV1)/scan_chains.txt
+CHECKS_TOP_TARGETS := flow/check/alfalfa_knn_rev1.targets
+all: alfalfa_knn_rev1 $(ALFALFA_KNN_REV1_VIEW_FILES)
+
+# whole sign-off of the changed top, once the tile's own run has passed
+signoff-alfalfa_knn_rev1: $(AK_REV1_FINAL)/alfalfa_knn.def $(AK_REV1_FINAL)/alfalfa_knn.gds $(AK_REV1)/synth/alfalfa_knn.v \
+    $(REV1_SRC)/patched handoff-alfalfa_knn-views
+	signoff run signoff/alfalfa_knn_rev1.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
+	    -D top=$(AK) -D handoff=$(HANDOFF) -j $(AK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-alfalfa_knn_rev1: | signoff-query_tile
+endif
+
+# floorplan and scan targets on the changed top, with the used spares held to their new connections
+alfalfa_knn_rev1-check: $(AK_REV1)/check/passed
+$(AK_REV1)/check/passed: $(AK_REV1_FINAL)/alfalfa_knn.odb $(AK_REV1)/scan_chains.txt flow/check/floorplan.tcl \
+    flow/check/alfalfa_knn_rev1.targets
+	mkdir -p $(@D)
+	CHECK_DESIGN=$(AK_REV1_FINAL)/alfalfa_knn.odb CHECK_TARGETS=flow/check/alfalfa_knn_rev1.targets \
+	    CHECK_CHAINS=$(AK_REV1)/scan_chains.txt \
+	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
+	grep -E '^(PASS|FAIL)' $(@D)/check.log | grep -E '^FAIL|spares/used|scan/(spares|coverage)'
+	touch $@

@@ -17,6 +17,24 @@ extract_parasitics -for_timing
 report_stage rev1_before ss
 report_stage rev1_before_fast ff
 
+# paths through the change, before and after: the two read bits, the scan input that the new flop
+# drives, and afterwards the new flop itself
+proc report_change {file flops} {
+  set channel [open $file w]
+  close $channel
+  set bits [get_ports {hrdata[4] hrdata[24]}]
+  set scan_in [get_pins {u_regs.u_ahb_regs.aborted$_SDFFE_PP0P_/SI}]
+  foreach corner {ss ff} {
+    report_checks -path_delay max -scene $corner -to $bits -group_path_count 2 -format end >> $file
+    report_checks -path_delay min -scene $corner -to [concat $bits $scan_in] -group_path_count 3 -format end >> $file
+    foreach flop $flops {
+      report_checks -path_delay max -scene $corner -to [get_pins $flop/D] -format end >> $file
+      report_checks -path_delay min -scene $corner -to [get_pins "$flop/D $flop/SI"] -format end >> $file
+    }
+  }
+}
+report_change $reports/rev1_paths_before.rpt {}
+
 # edits
 set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -start_incremental
@@ -92,3 +110,4 @@ close $channel
 extract_parasitics -for_timing
 report_stage rev1 ss
 report_stage rev1_fast ff
+report_change $reports/rev1_paths.rpt [$flop getName]

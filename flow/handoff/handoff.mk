@@ -9,6 +9,15 @@ HANDOFF_TOP := $(HANDOFF)/alfalfa_knn
 HANDOFF_TIMING := $(HANDOFF)/timing
 HANDOFF_TEXT := python3 $(HANDOFF_FLOW)/package.py
 HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/package.py $(HANDOFF_FLOW)/handoff.mk
+
+# the top as released: its final layout folder and chain file, and for a metal-only release the ECO
+# stage's record of the change and the base it started from
+AK_RELEASED ?= $(AK)/final
+AK_RELEASED_CHAINS ?= $(AK)/scan_chains.txt
+AK_RELEASED_CHANGE ?=
+AK_RELEASED_BASE ?=
+AK_RELEASED_USE ?=
+
 HANDOFF_FORBID = --forbid "$(SYNTH) $(PNR) $(SIM) $(EQUIV)"
 
 # Both levels place LVT and SLVT cells, so every library of both flavors is read.
@@ -31,7 +40,8 @@ HANDOFF_TOP_TEXT := $(HANDOFF_TOP)/alfalfa_knn.lef $(foreach corner,ss tt ff,$(H
 HANDOFF_TILE_FILES := $(HANDOFF_TILE_TEXT) $(addprefix $(HANDOFF_TILE)/query_tile.,gds v spef pins.rst) \
     $(addprefix $(HANDOFF_TILE)/query_tile.,scan.tsv scan_order.tsv spares.tsv)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_TEXT) $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,gds v spef) \
-    $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,scan.tsv scan_order.tsv spares.tsv)
+    $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,scan.tsv scan_order.tsv spares.tsv) \
+    $(if $(AK_RELEASED_CHANGE),$(HANDOFF_TOP)/alfalfa_knn.change.tsv)
 HANDOFF_TIMING_FILES := $(HANDOFF_TIMING)/flat_timing.rpt $(foreach corner,ss tt ff,$(HANDOFF_TIMING)/clock_$(corner).tsv)
 
 .PHONY: handoff handoff-query_tile-views handoff-alfalfa_knn-views handoff-timing views
@@ -48,11 +58,11 @@ $(HANDOFF_TILE)/query_tile.lef: $(QUERY_TILE_LEF) $(HANDOFF_SCRIPTS)
 	    --header "Written by make handoff from $<, the abstract of the final layout."
 
 # The top writes its views beside the final database, which stands for all of them here.
-$(HANDOFF_TOP)/alfalfa_knn.lef: $(AK)/final/alfalfa_knn.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_TOP)/alfalfa_knn.lef: $(AK_RELEASED)/alfalfa_knn.odb $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) view --kind lef --source $(AK)/final/alfalfa_knn.lef --out $@ $(HANDOFF_FORBID) \
+	$(HANDOFF_TEXT) view --kind lef --source $(AK_RELEASED)/alfalfa_knn.lef --out $@ $(HANDOFF_FORBID) \
 	    --header "alfalfa_knn abstract" \
-	    --header "Written by make handoff from $(AK)/final/alfalfa_knn.lef, the abstract of the final layout."
+	    --header "Written by make handoff from $(AK_RELEASED)/alfalfa_knn.lef, the abstract of the final layout."
 
 # timing views
 # The tile's views are those that the top level is signed off with, written with scan_en free so that
@@ -63,7 +73,7 @@ $(HANDOFF_TILE)/query_tile_%.lib: $(AK_TILE_TIMING)/query_tile_%.lib $(HANDOFF_S
 	    --header "query_tile timing view, corner $*" \
 	    --header "Written by make handoff from $<, which was written from the final layout" \
 	    --header "with extracted wires and scan_en free, in a session with only this corner loaded."
-$(HANDOFF_TOP)/alfalfa_knn_%.lib: $(AK)/final/alfalfa_knn_%.lib $(HANDOFF_SCRIPTS)
+$(HANDOFF_TOP)/alfalfa_knn_%.lib: $(AK_RELEASED)/alfalfa_knn_%.lib $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) view --kind lib --source $< --out $@ $(HANDOFF_FORBID) \
 	    --header "alfalfa_knn timing view, corner $*" \
@@ -89,17 +99,17 @@ handoff_sdc = mkdir -p $(@D) $(HANDOFF_WORK) && \
 $(HANDOFF_TILE)/query_tile.%.sdc: $(QT)/7_final.odb $(QUERY_TILE_SPEF) constraints/query_tile.%.sdc \
     $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS)
 	$(call handoff_sdc,query_tile,$(QT)/7_final.odb,$(QUERY_TILE_SPEF))
-$(HANDOFF_TOP)/alfalfa_knn.%.sdc: $(AK)/final/alfalfa_knn.odb constraints/alfalfa_knn.%.sdc $(AK_TILE_LIB_SLOW) \
+$(HANDOFF_TOP)/alfalfa_knn.%.sdc: $(AK_RELEASED)/alfalfa_knn.odb constraints/alfalfa_knn.%.sdc $(AK_TILE_LIB_SLOW) \
     $(AK_TILE_LIB_FAST) $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS)
-	$(call handoff_sdc,alfalfa_knn,$(AK)/final/alfalfa_knn.odb,$(AK)/final/alfalfa_knn.spef,$(AK_TILE_LIB_SLOW),$(AK_TILE_LIB_FAST))
+	$(call handoff_sdc,alfalfa_knn,$(AK_RELEASED)/alfalfa_knn.odb,$(AK_RELEASED)/alfalfa_knn.spef,$(AK_TILE_LIB_SLOW),$(AK_TILE_LIB_FAST))
 
 # pin tables
 $(HANDOFF_TILE)/query_tile.pins.rst: $(QUERY_TILE_LEF) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) pins --design query_tile --lef $< --out $@
-$(HANDOFF_TOP)/alfalfa_knn.pins.rst: $(AK)/final/alfalfa_knn.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_TOP)/alfalfa_knn.pins.rst: $(AK_RELEASED)/alfalfa_knn.odb $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) pins --design alfalfa_knn --lef $(AK)/final/alfalfa_knn.lef --out $@
+	$(HANDOFF_TEXT) pins --design alfalfa_knn --lef $(AK_RELEASED)/alfalfa_knn.lef --out $@
 
 # scan chains
 $(HANDOFF_TILE)/query_tile.scan.tsv $(HANDOFF_TILE)/query_tile.scan_order.tsv &: $(QUERY_TILE_SCAN_CHAINS) \
@@ -107,7 +117,7 @@ $(HANDOFF_TILE)/query_tile.scan.tsv $(HANDOFF_TILE)/query_tile.scan_order.tsv &:
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) scan --design query_tile --chains $< --summary $(HANDOFF_TILE)/query_tile.scan.tsv \
 	    --order $(HANDOFF_TILE)/query_tile.scan_order.tsv
-$(HANDOFF_TOP)/alfalfa_knn.scan.tsv $(HANDOFF_TOP)/alfalfa_knn.scan_order.tsv &: $(AK)/scan_chains.txt \
+$(HANDOFF_TOP)/alfalfa_knn.scan.tsv $(HANDOFF_TOP)/alfalfa_knn.scan_order.tsv &: $(AK_RELEASED_CHAINS) \
     $(AK_TILE_SCAN_CHAINS) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) scan --design alfalfa_knn --chains $< --tile-chains $(AK_TILE_SCAN_CHAINS) \
@@ -117,20 +127,28 @@ $(HANDOFF_TOP)/alfalfa_knn.scan.tsv $(HANDOFF_TOP)/alfalfa_knn.scan_order.tsv &:
 $(HANDOFF_TILE)/query_tile.spares.tsv: $(QUERY_TILE_DEF) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) spares --design query_tile --def $< --out $@
-$(HANDOFF_TOP)/alfalfa_knn.spares.tsv: $(AK)/final/alfalfa_knn.def $(HANDOFF_SCRIPTS)
+$(HANDOFF_TOP)/alfalfa_knn.spares.tsv: $(AK_RELEASED)/alfalfa_knn.def $(AK_RELEASED_CHANGE) $(HANDOFF_SCRIPTS)
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) spares --design alfalfa_knn --def $< --out $@
+	$(HANDOFF_TEXT) spares --design alfalfa_knn --def $< --out $@ \
+	    $(if $(AK_RELEASED_CHANGE),--change $(AK_RELEASED_CHANGE) --use "$(AK_RELEASED_USE)")
+
+# change list of a metal-only release: used spares, nets routed again, layers touched
+$(HANDOFF_TOP)/alfalfa_knn.change.tsv: $(AK_RELEASED)/alfalfa_knn.def $(AK_RELEASED_CHANGE) $(AK_RELEASED_BASE) \
+    $(HANDOFF_SCRIPTS)
+	@mkdir -p $(@D)
+	$(HANDOFF_TEXT) change --design alfalfa_knn --report $(AK_RELEASED_CHANGE) --def $< --base $(AK_RELEASED_BASE) \
+	    --use "$(AK_RELEASED_USE)" --out $@
 
 # layout, netlists and parasitics
 $(addprefix $(HANDOFF_TILE)/query_tile.,gds v spef): $(HANDOFF_TILE)/%: $(QUERY_TILE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF_TOP)/alfalfa_knn.gds: $(AK)/final/alfalfa_knn.gds
+$(HANDOFF_TOP)/alfalfa_knn.gds: $(AK_RELEASED)/alfalfa_knn.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(addprefix $(HANDOFF_TOP)/alfalfa_knn.,v spef): $(HANDOFF_TOP)/%: $(AK)/final/alfalfa_knn.odb
+$(addprefix $(HANDOFF_TOP)/alfalfa_knn.,v spef): $(HANDOFF_TOP)/%: $(AK_RELEASED)/alfalfa_knn.odb
 	@mkdir -p $(@D)
-	cp $(AK)/final/$* $@
+	cp $(AK_RELEASED)/$* $@
 
 # flat timing of both levels, on the package's netlists and parasitics
 # Each level's one SPEF serves both corners, since the kit has one set of extraction rules. The check

@@ -262,13 +262,88 @@ def spares(options):
     if units is None or not rows:
         fail(f"{options.def_file}: no units or no spare cells")
     islands = sorted({row[0] for row in rows})
+    used = change_report(options.change)["cells"] if options.change else []
+    unknown = sorted(set(used) - {row[1] for row in rows})
+    if unknown:
+        fail(f"{options.change}: used cells that are no spares of {options.def_file}: {' '.join(unknown)}")
     lines = [f"# {options.design} spare cells, written by make handoff ({SCRIPT} spares)",
              f"# from {options.def_file}: {len(rows)} cells in {len(islands)} islands, tie cells included",
-             "# Location is the cell's lower left corner in um. Inputs are tied low through the island's tie cell",
-             "# (spare_ISLAND_tie), outputs are open, and spare flops are clocked by the tree.",
-             "island\tinstance\tcell\tx_um\ty_um\torientation\tstatus"]
+             "# Location is the cell's lower left corner in um. Inputs of a free spare are tied low through the",
+             "# island's tie cell (spare_ISLAND_tie), its outputs are open, and spare flops are clocked by the tree.",
+             f"# {len(used)} spares are used by {options.use}: their inputs and outputs are joined to the logic."
+             if used else "# No spare is used.",
+             "island\tinstance\tcell\tx_um\ty_um\torientation\tstatus\tuse"]
     for island, name, cell, status, x, y, orient in sorted(rows, key=lambda row: (row[0], row[1])):
-        lines.append(f"{island}\t{name}\t{cell}\t{x / units:.3f}\t{y / units:.3f}\t{orient}\t{status}")
+        use = options.use if name in used else "free"
+        lines.append(f"{island}\t{name}\t{cell}\t{x / units:.3f}\t{y / units:.3f}\t{orient}\t{status}\t{use}")
+    Path(options.out).write_text("\n".join(lines) + "\n")
+
+
+# the ECO stage's record of a metal-only change: "cells N: NAME..." and "nets N: NAME..."
+def change_report(path):
+    found = {}
+    with open(path) as report:
+        for line in report:
+            match = re.match(r"^(cells|nets) (\d+): (.*)$", line.strip())
+            if not match:
+                fail(f"{path}: unreadable line: {line.strip()}")
+            names = match.group(3).split()
+            if len(names) != int(match.group(2)):
+                fail(f"{path}: {match.group(1)} counts {match.group(2)} but names {len(names)}")
+            found[match.group(1)] = names
+    if set(found) != {"cells", "nets"}:
+        fail(f"{path}: no cells or no nets line")
+    return found
+
+
+# routing layers of some nets in a DEF's NETS section
+def net_layers(def_file, names):
+    wanted = set(names)
+    layers = {}
+    current = None
+    inside = False
+    with open(def_file) as layout:
+        for line in layout:
+            if line.startswith("NETS "):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            match = re.match(r"^\s*-\s+(\S+)", line)
+            if match:
+                current = match.group(1).replace("\\", "")
+                if current in wanted:
+                    layers[current] = set()
+            if current in wanted:
+                body = line.split("+ USE", 1)[-1]
+                layers[current].update(re.findall(r"\b(M\d)\b", body))
+                layers[current].update(f"V{via[0]}" for via in re.findall(r"\bVIA(\d)(\d)\b", body))
+    missing = sorted(wanted - set(layers))
+    if missing:
+        fail(f"{def_file}: no net {' '.join(missing[:5])}")
+    return layers
+
+
+# change list of a metal-only release: used spares, nets routed again and the layers their wires take
+def change(options):
+    report = change_report(options.report)
+    after = net_layers(options.def_file, report["nets"])
+    before_names = [name for name in report["nets"] if not name.startswith("eco_")]
+    before = net_layers(options.base, before_names)
+    touched = set().union(*after.values(), *before.values())
+    order = lambda layer: (int(layer[1:]), layer[0] == "V")
+    lines = [f"# {options.design} {options.use}: the change list, written by make handoff ({SCRIPT} change)",
+             f"# from {options.report}, {options.def_file} and the base {options.base}",
+             f"# {len(report['cells'])} spares used, {len(report['nets'])} nets routed again, of which "
+             f"{len(report['nets']) - len(before_names)} are new; layers of their wires before and after",
+             "kind\tname\tlayers"]
+    lines += [f"spare\t{name}\tnone" for name in sorted(report["cells"])]
+    for name in sorted(report["nets"]):
+        layers = sorted(after[name] | before.get(name, set()), key=order)
+        lines.append(f"net\t{name}\t{' '.join(layers)}")
+    lines.append(f"layers\ttouched\t{' '.join(sorted(touched, key=order))}")
     Path(options.out).write_text("\n".join(lines) + "\n")
 
 
@@ -332,7 +407,18 @@ def main():
     step.add_argument("--design", required=True)
     step.add_argument("--def", dest="def_file", required=True)
     step.add_argument("--out", required=True)
+    step.add_argument("--change")
+    step.add_argument("--use", default="")
     step.set_defaults(run=spares)
+
+    step = steps.add_parser("change")
+    step.add_argument("--design", required=True)
+    step.add_argument("--report", required=True)
+    step.add_argument("--def", dest="def_file", required=True)
+    step.add_argument("--base", required=True)
+    step.add_argument("--use", required=True)
+    step.add_argument("--out", required=True)
+    step.set_defaults(run=change)
 
     step = steps.add_parser("manifest")
     step.add_argument("--folder", required=True)
