@@ -22,12 +22,14 @@ CHECKS_TILE_SHIFT_SDC ?= $(QUERY_TILE_SHIFT_SDC)
 CHECKS_TOP_LAYOUT ?= $(AK)/final/alfalfa_knn.odb
 CHECKS_TILE_SCAN_CHAINS ?= $(QUERY_TILE_SCAN_CHAINS)
 CHECKS_TOP_SCAN_CHAINS ?= $(AK)/scan_chains.txt
+CHECKS_TOP_TARGETS ?= flow/check/alfalfa_knn.targets
 
 # Both levels place LVT and SLVT cells, flops included, so every library of both flavors is read.
 checks_libs = $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
     $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_SLVT_$(1)_nldm_2*.lib*))
 CHECKS_CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CHECKS_RTL = $(QUERY_TILE_RTL) $(filter-out $(QUERY_TILE_RTL),$(ALFALFA_KNN_RTL)) $(wildcard tb/models/*.sv)
+CHECKS_RESET_RTL ?= $(CHECKS_RTL)
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-skew-case check-budgets check-budgets-case check-slvt \
     check-utilization check-gaps check-floorplan check-ir check-power check-power-case check-reset check-reset-case \
@@ -77,13 +79,27 @@ CHECKS_SKEW_CASE_SDC := tests/cases/skew_clock_derate/clock_derate.sdc
 $(CHECKS_SKEW_CASE)/func_%/figures.tsv: FORCE
 	@$(call flat_session,$(@D),func,$*,$(CHECKS_SKEW_CASE_SDC))
 
-check-skew-case: $(CHECKS_SKEW_CASE)/func_slow/figures.tsv $(CHECKS_SKEW_CASE)/func_fast/figures.tsv
+# It must also fail on committed arrivals with two chain neighbors 11.5 ps apart and the tile clock pins
+# 25.4 ps apart, and on nothing else. Its verdict line must be the case's expected line.
+CHECKS_SKEW_TARGETS_CASE := $(CHECKS)/skew_targets_case
+CHECKS_SKEW_TARGETS_CASE_IN := tests/cases/skew_neighbors_apart
+.PHONY: check-skew-targets-case
+check-skew-targets-case:
+	@mkdir -p $(CHECKS_SKEW_TARGETS_CASE)
+	@report=$(CHECKS_SKEW_TARGETS_CASE)/clock_skew.rpt; \
+	if python3 checks/clock_skew.py $(CHECKS_SKEW_TARGETS_CASE_IN) --sessions func_slow func_fast > $$report 2>&1; then \
+	    echo "FAIL skew targets case: the check passed neighbors 11.5 ps apart"; exit 1; \
+	elif tail -n 1 $$report | cmp -s - $(CHECKS_SKEW_TARGETS_CASE_IN)/expected; then \
+	    echo "PASS skew targets case: failed as expected, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
+	else echo "FAIL skew targets case: not the expected failure, see $$report"; exit 1; fi
+
+check-skew-case: check-skew-targets-case $(CHECKS_SKEW_CASE)/func_slow/figures.tsv $(CHECKS_SKEW_CASE)/func_fast/figures.tsv
 	@report=$(CHECKS_SKEW_CASE)/clock_skew.rpt; \
 	if python3 checks/clock_skew.py $(CHECKS_SKEW_CASE) --sessions func_slow func_fast > $$report 2>&1; then \
 	    echo "FAIL skew case: the check passed clock paths derated by 20%"; exit 1; \
 	elif tail -n 1 $$report | grep -q -E 'misses: .*func_(slow|fast) clk worst case' \
 	    && ! tail -n 1 $$report | grep -q -E 'func_(slow|fast) clk [0-9.]+ ps'; then \
-	    echo "PASS skew case: failed as expected on the worst case alone, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
+	    echo "PASS skew case: failed as expected on the worst case, with the mean spread within the limit, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
 	else echo "FAIL skew case: not the expected failure, see $$report"; exit 1; fi
 
 # tile port budgets, against each other and against the flat timing of the top
@@ -145,7 +161,7 @@ check-gaps:
 check-floorplan: query_tile-check-final
 	@rm -rf $(CHECKS)/floorplan
 	@mkdir -p $(CHECKS)/floorplan
-	@CHECK_DESIGN=$(CHECKS_TOP_LAYOUT) CHECK_TARGETS=flow/check/alfalfa_knn.targets \
+	@CHECK_DESIGN=$(CHECKS_TOP_LAYOUT) CHECK_TARGETS=$(CHECKS_TOP_TARGETS) CHECK_CHAINS=$(CHECKS_TOP_SCAN_CHAINS) \
 	    $(PNR_RUN) flow/check/floorplan.tcl > $(CHECKS)/floorplan/check.log 2>&1 && status=0 || status=$$?; \
 	    passed=$$(grep -c '^PASS ' $(CHECKS)/floorplan/check.log || true); \
 	    failed=$$(grep -c '^FAIL ' $(CHECKS)/floorplan/check.log || true); \
@@ -245,6 +261,6 @@ check-scan-case: $(CHECKS_CELL_MODELS)
 # Within make signoff the checks read what the sign-off runs have just written.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 checks $(CHECK_TARGETS) $(CHECKS_FLAT_FIGURES) $(CHECKS_SKEW_CASE)/func_slow/figures.tsv \
-    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile signoff-alfalfa_knn
+    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile signoff-alfalfa_knn_rev1
 endif
 signoff: checks

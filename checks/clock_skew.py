@@ -92,11 +92,19 @@ def main():
             print(f"  {session} {clock}: {spread:.1f} ps between the {len(pins)} tile clock pins")
             if worst_tiles is None or spread > worst_tiles[0]:
                 worst_tiles = (spread, session)
+            if spread > options.tiles_target:
+                misses.append(f"{session} {clock} tile clock pins {spread:.1f} ps over {options.tiles_target:g} ps")
             for pair in sorted(neighbors):
                 if all(tile in pins for tile in pair):
                     gap = abs(pins[pair[0]] - pins[pair[1]])
                     if worst_neighbors is None or gap > worst_neighbors[0]:
                         worst_neighbors = (gap, session, pair)
+                    if gap > options.neighbors_target:
+                        later, earlier = sorted(pair, key=lambda tile: pins[tile], reverse=True)
+                        print(f"  {session} {clock}: {later} {pins[later]:.1f} ps, {earlier} {pins[earlier]:.1f} ps, "
+                              f"{gap:.1f} ps apart on a chain")
+                        misses.append(f"{session} chain neighbors {pair[0]} and {pair[1]} {gap:.1f} ps "
+                                      f"over {options.neighbors_target:g} ps")
 
     parts = []
     if worst:

@@ -15,7 +15,7 @@ check-reset:
 	@mkdir -p $(CHECKS)/reset
 	@failed=""; \
 	for variant in $(RESET_VARIANTS); do \
-	    if $(call run_reset,$(CHECKS)/reset,$(CHECKS_RTL),$$variant); then \
+	    if $(call run_reset,$(CHECKS)/reset,$(CHECKS_RESET_RTL),$$variant); then \
 	        echo "PASS $$($(call reset_line,$(CHECKS)/reset,$$variant))"; \
 	    else echo "FAIL $$($(call reset_line,$(CHECKS)/reset,$$variant))"; failed="$$failed $$variant"; fi; \
 	done; \
