@@ -620,8 +620,9 @@ of ``STATUS`` in its data phase, the register is
 ``bus_error_next = !reset & (error_first | (bus_error & !(write_status & hwdata[4])))``
 
 so a new ERROR wins a clear, as for ``ABORTED``. ``STATUS`` reads it on bit 4, and ``PARAM`` reads 1 on bit
-24. Both read paths are ORs into the existing read selection of ``hrdata[4]`` and ``hrdata[24]``, which read
-0 for ``STATUS`` and ``PARAM`` in 1.2. Synthesis of 1.2 left every term that the change needs on a net of
+24. Both read paths are ORs into the existing read selection of ``hrdata[4]`` and ``hrdata[24]``: bit 4 reads 0
+for ``STATUS`` in 1.2 and bit 24 reads 0 for ``PARAM``, while bit 4 of ``PARAM`` (``K`` = 20) reads 1 and is
+left as it is, since the ``STATUS`` term is 0 on a ``PARAM`` read. Synthesis of 1.2 left every term that the change needs on a net of
 its own, so the change needs no copy of the decoding:
 
 .. list-table::

@@ -137,3 +137,22 @@ eco_join $read_rev B1 $hrdata_24_select
 eco_join $read_rev B2 $hrdata_24_select
 eco_join $read_rev Y $hrdata_24
 eco_join $hrdata_24_buffer A $hrdata_24
+
+# neighbor skew, u_tile_7 and u_tile_8
+# Sign-off puts u_tile_8's clock pin 11.5 ps ahead of u_tile_7's, over the 10 ps that the hop budgets
+# allow. An open-ended M3 branch of about 40 um on u_tile_8's leaf net loads its leaf buffer and delays
+# that tile alone. The router draws the branch to a temporary pin on M3 in the channel north of the leaf
+# buffer, and the stage removes the pin after routing. The leaf's own wire, with its M5 jog at the tile's
+# pin, stays as it is.
+set tile_clock [[$block findInst u_tile_8] findITerm clk]
+set stub_net [$tile_clock getNet]
+set stub_end [odb::dbBTerm_create $stub_net eco_stub_u_tile_8]
+$stub_end setIoType INPUT
+set stub_pin [odb::dbBPin_create $stub_end]
+set stub_x [expr {round(240.345 * [$block getDbUnitsPerMicron])}]
+set stub_y [expr {round(193.100 * [$block getDbUnitsPerMicron])}]
+odb::dbBox_create $stub_pin [[ord::get_db_tech] findLayer M3] [expr {$stub_x - 9}] [expr {$stub_y - 9}] \
+  [expr {$stub_x + 9}] [expr {$stub_y + 9}]
+$stub_pin setPlacementStatus FIRM
+set eco_extended [list $stub_net]
+set eco_temporary [list $stub_end]

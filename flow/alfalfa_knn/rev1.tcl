@@ -40,6 +40,8 @@ set_routing_layers -signal M2-M4 -clock M2-M4
 global_route -start_incremental
 set eco_cells {}
 set eco_nets {}
+set eco_extended {}
+set eco_temporary {}
 source $::env(TOP_ECO)
 foreach net $eco_nets {
   set wire [$net getWire]
@@ -48,10 +50,12 @@ foreach net $eco_nets {
 global_route -end_incremental
 
 # route the touched nets
-# The router's own procedure routes them alone and keeps them to their global routes' layers.
-set names [lmap net $eco_nets {$net getName}]
+# The router's own procedure routes them alone and keeps them to their global routes' layers. Nets that
+# the ECO extends keep their wire and gain the new branch; temporary pins go once the branch is drawn.
+set names [lmap net [concat $eco_nets $eco_extended] {$net getName}]
 source $::env(TOP_ECO_ROUTE)
 route_eco_nets $names $reports/rev1_drc.rpt
+foreach bterm $eco_temporary { odb::dbBTerm_destroy $bterm }
 check_wiring
 global_connect
 write_db $results/alfalfa_knn_eco.odb

@@ -296,10 +296,10 @@ def change_report(path):
     return found
 
 
-# routing layers of some nets in a DEF's NETS section
-def net_layers(def_file, names):
+# routing shapes of some nets in a DEF's NETS section, one string a wire, via or patch
+def net_shapes(def_file, names):
     wanted = set(names)
-    layers = {}
+    shapes = {}
     current = None
     inside = False
     with open(def_file) as layout:
@@ -315,34 +315,44 @@ def net_layers(def_file, names):
             if match:
                 current = match.group(1).replace("\\", "")
                 if current in wanted:
-                    layers[current] = set()
+                    shapes[current] = set()
+                continue
             if current in wanted:
-                body = line.split("+ USE", 1)[-1]
-                layers[current].update(re.findall(r"\b(M\d)\b", body))
-                layers[current].update(f"V{via[0]}" for via in re.findall(r"\bVIA(\d)(\d)\b", body))
-    missing = sorted(wanted - set(layers))
+                shape = re.sub(r"^\s*(\+ ROUTED|NEW)\s+", "", line.strip()).rstrip(" ;")
+                if re.match(r"^M\d ", shape):
+                    shapes[current].add(shape)
+    missing = sorted(wanted - set(shapes))
     if missing:
         fail(f"{def_file}: no net {' '.join(missing[:5])}")
-    return layers
+    return shapes
+
+
+# the mask layers of one shape: its metal, or a via's cut and both its metals
+def shape_layers(shape):
+    via = re.search(r"\bVIA(\d)(\d)$", shape)
+    if via:
+        return {f"M{via.group(1)}", f"V{via.group(1)}", f"M{via.group(2)}"}
+    return {shape.split()[0]}
 
 
 # change list of a metal-only release: used spares, nets routed again and the layers their wires take
 def change(options):
     report = change_report(options.report)
-    after = net_layers(options.def_file, report["nets"])
+    after = net_shapes(options.def_file, report["nets"])
     before_names = [name for name in report["nets"] if not name.startswith("eco_")]
-    before = net_layers(options.base, before_names)
-    touched = set().union(*after.values(), *before.values())
+    before = net_shapes(options.base, before_names)
     order = lambda layer: (int(layer[1:]), layer[0] == "V")
     lines = [f"# {options.design} {options.use}: the change list, written by make handoff ({SCRIPT} change)",
              f"# from {options.report}, {options.def_file} and the base {options.base}",
              f"# {len(report['cells'])} spares used, {len(report['nets'])} nets routed again, of which "
-             f"{len(report['nets']) - len(before_names)} are new; layers of their wires before and after",
+             f"{len(report['nets']) - len(before_names)} are new; layers on which each net's wires or vias differ",
              "kind\tname\tlayers"]
     lines += [f"spare\t{name}\tnone" for name in sorted(report["cells"])]
+    touched = set()
     for name in sorted(report["nets"]):
-        layers = sorted(after[name] | before.get(name, set()), key=order)
-        lines.append(f"net\t{name}\t{' '.join(layers)}")
+        changed = set().union(*(shape_layers(shape) for shape in after[name] ^ before.get(name, set())))
+        touched |= changed
+        lines.append(f"net\t{name}\t{' '.join(sorted(changed, key=order))}")
     lines.append(f"layers\ttouched\t{' '.join(sorted(touched, key=order))}")
     Path(options.out).write_text("\n".join(lines) + "\n")
 
