@@ -272,8 +272,8 @@ the output's minimum of -10 ps makes the sender cover the neighbor clock differe
      - the spine's broadcast head and up to 150 um of wire to a chain's first tile, or a neighbor's output
        register, its buffer, the channel wire and the clock difference
    * - ``bcast_out_*``
-     - output 525 ps, -10 ps
-     - 385 ps
+     - output 610 ps, -10 ps
+     - 300 ps
      - the wire and the next tile's input register
    * - ``drain_in_*``
      - input 315 ps, 0
@@ -284,8 +284,8 @@ the output's minimum of -10 ps makes the sender cover the neighbor clock differe
      - 300 ps
      - the wire and the neighbor's window logic ahead of its drain register, or the spine's collector
    * - ``stall``
-     - input 450 ps, 0
-     - 460 ps
+     - input 490 ps, 0
+     - 420 ps
      - the stall register's clock to output and up to 360 um of wire from the spine
    * - ``rst_n``, ``tile_id``
      - input 450 ps, 0
@@ -736,6 +736,19 @@ and the clock tree. The supply mesh on M8 and M9 is untouched.
 The spares could carry the change in full: the two islands hold every kind the mapping needs, the flop is
 on an ungated ``hclk`` leaf, and every tap is within 80 um of its gate.
 
+Neighbor skew. The same stage closes the neighbor gap that the flat skew check found on release 1.2:
+``u_tile_8``'s clock pin arrives 11.5 ps ahead of ``u_tile_7``'s at SS, over the 10 ps target. The gap arises
+in the M6 and M7 trunks and the cells of the top's tree, which stay. What metal can change is ``u_tile_8``'s
+leaf net, ``clknet_leaf_10_clk``, 10.8 um from its BUFx6f across the channel to the tile's pin. A wire in
+series delays less than the same wire as an open-ended branch, because its resistance shields the tile's input,
+and the spare buffers nearest the leaf are 84 um away and would add about 110 ps. So the stage adds an
+open-ended branch of about 40 um on M3 and M4 to the leaf net, running north in the channel, and keeps the
+net's own wire, M5 jog included. The router draws the branch to a temporary pin at (240.345, 193.100) um on
+M3, which the stage removes after routing, so the branch ends on M3. Trials on the 1.2 layout with sign-off's
+extraction (runs/, Clock skew of release 1.2) put the pair at 8.4 ps at SS and 3.6 ps at FF with such a
+branch, and ``u_tile_8`` and ``u_tile_9`` at 3.0 ps. The leaf's only load stays the tile's clock pin, so the
+clock tree's cells and sinks do not change.
+
 Clock trees
 -----------
 
@@ -858,7 +871,9 @@ mode carries nothing that is captured.
 The skew check gives two figures over every register clock pin of both levels. The first is the spread of the
 mean of each register's early and late arrival. The second, the worst case, is the latest late arrival less the
 earliest early one at SS and at FF, with the derates in and no credit for the common part of the tree. Both
-must stay within 100 ps.
+must stay within 100 ps. The check also holds the two targets of Clock trees that the hop budgets and the
+stall budget rest on: 10 ps between the mean register arrivals of neighbors on a chain, and 25 ps across the
+tile clock pins. It fails on a miss of either, since the hop budgets above allow exactly 10 ps.
 
 Verification
 ------------
