@@ -33,7 +33,7 @@ CHECKS_RESET_RTL ?= $(CHECKS_RTL)
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-skew-case check-budgets check-budgets-case check-slvt \
     check-utilization check-gaps check-floorplan check-ir check-power check-power-case check-reset check-reset-case \
-    check-scan-tile check-scan-top check-scan-case
+    check-scan-tile check-scan-top check-scan-case check-drc-windows check-drc-windows-case
 .PHONY: checks $(CHECK_TARGETS)
 $(CHECK_TARGETS): override THREADS := $(CHECKS_THREADS)
 $(CHECKS)/%: override THREADS := $(CHECKS_THREADS)
@@ -217,6 +217,7 @@ check-power-case:
 	else echo "FAIL power case: not the expected failure, no '$$(echo "$$missing" | head -n 1)' in $$report"; exit 1; fi
 
 include checks/reset.mk
+include checks/drc_windows.mk
 
 # scan shift through every chain of the final netlists, with cell models made from the kit's
 $(CHECKS_CELL_MODELS): checks/cell_models.py

@@ -93,6 +93,9 @@ CHECKS_TOP_OUT := $(BUILD)/signoff/alfalfa_knn_rev1
 CHECKS_TOP_LAYOUT := $(AK_REV1_FINAL)/alfalfa_knn.odb
 CHECKS_TOP_SCAN_CHAINS := $(AK_REV1)/scan_chains.txt
 CHECKS_TOP_TARGETS := flow/check/alfalfa_knn_rev1.targets
+CHECKS_RESET_RTL := $(patsubst rtl/%,$(REV1_SRC)/rtl/%,$(QUERY_TILE_RTL) $(filter-out $(QUERY_TILE_RTL),$(ALFALFA_KNN_RTL))) \
+    $(wildcard tb/models/*.sv)
+check-reset: rev1-sources
 all: alfalfa_knn_rev1 $(ALFALFA_KNN_REV1_VIEW_FILES)
 
 # whole sign-off of the changed top, once the tile's own run has passed
