@@ -3,9 +3,9 @@
 # from a fixed register clock pin, the one nearest the mean clock arrival at both corners, and the
 # driving cells name no library, so the file stands alone and serves every corner.
 # source: constraints/alfalfa_knn.shift.sdc
-# database: build/alfalfa_knn/final/alfalfa_knn.odb, parasitics build/alfalfa_knn/final/alfalfa_knn.spef
+# database: build/alfalfa_knn/rev1/final/alfalfa_knn.odb, parasitics build/alfalfa_knn/rev1/final/alfalfa_knn.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: 7627a2967859c3cbe7978ec5ec541fe68a0d10a0, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: c7c8eba6edc59a04d08534db83264718e00ed839, the newest to change rtl, the RTL patch, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
