@@ -47,8 +47,11 @@ folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and 
      - ``alfalfa_knn.pins.rst``
      - ``query_tile.pins.rst``
    * - spare cells
-     - ``alfalfa_knn.spares.tsv``
+     - ``alfalfa_knn.spares.tsv``, with the spares that metal revision 1 uses marked
      - ``query_tile.spares.tsv``
+   * - change list of the metal revision
+     - ``alfalfa_knn.change.tsv``: used spares, nets routed again and the layers whose shapes changed
+     -
 
 ``timing/`` holds the flat timing of both levels (``flat_timing.rpt``, ``clock_skew.rpt`` and, for each mode and
 corner, ``flat/MODE_CORNER/`` with the worst paths, the stall paths and the worst path of each hop class), and
@@ -311,15 +314,38 @@ Both levels hold islands of spare cells for metal-only fixes: 15 islands in each
 top (106 spares), named ``spare_ISLAND_N`` with one tie cell ``spare_ISLAND_tie`` each. ``query_tile.spares.tsv``
 and ``alfalfa_knn.spares.tsv`` list every spare and tie cell with its island, cell, location and orientation. All
 spare inputs are tied low through the island's tie cell, and all outputs are open. Spare flops (``SDFHx1``) are
-clocked, on the clock net of their nearest flop, and on no scan chain. Spare clock gates have all inputs tied.
+clocked, on the clock net of their nearest flop, and on no scan chain until a fix uses them. Spare clock gates have all inputs tied.
 The spares are fixed and inside the released outline, and their area (23.0 um2 a tile, 14.4 um2 at the top) is
 in the abstracts' obstructions like any cell.
 
-A metal-only fix is made by the block team on the released routed database, with the base layers frozen: it
+Metal revision 1 uses eight of the top's spares (above, and marked in ``alfalfa_knn.spares.tsv``); the
+others are as released. A metal-only fix is made by the block team on the released routed database, with the
+base layers frozen: it
 lifts a spare's dont_touch, cuts the inputs it needs off the tie net, joins them and the output to the logic,
 and routes the touched nets and the island's tie net again. The plan (Spare cells, Using a spare) gives the
 rules for flops and clock gates. Such a fix changes no cell, place or pin of the abstract, and the release
 that carries it comes with new timing views, netlists and SPEF.
+
+Metal revision 1
+----------------
+
+Release 1.3 is metal revision 1 of release 1.2. It adds ``STATUS.BUS_ERROR`` (bit 4, sticky, set by every
+ERROR response and cleared by a write of 1) and ``PARAM.REV`` (bits 31:24, reading 1) to the register block,
+as the interface document's section Registers gives them, and closes the 11.5 ps gap between the clock pins of
+``u_tile_7`` and ``u_tile_8``. Software reads ``PARAM.REV`` to know whether ``BUS_ERROR`` exists: releases up to
+1.2 read 0 there and 0 in ``STATUS`` bit 4.
+
+Every cell, place and fill cell of release 1.2 stays, and so do the pins, the pin order, the outline and the
+clock tree's cells and sinks. The tile is release 1.2's, unchanged. The change uses eight spares of the top's
+islands ``spiner0c1`` and ``spiner1c1`` and routes 25 nets again on M2 to M4 (``alfalfa_knn.change.tsv``).
+A re-spin of a release 1.2 wafer needs new masks for M1, V1, M2, V2, M3, V3 and M4 only. V4 to M9, the supply
+mesh on M8 and M9 included, and every base layer stay as release 1.2 made them, which sign-off's frozen check
+holds against the rebuilt 1.2 layout.
+
+The abstract and the pin table are those of 1.2 but for the path in their header. The timing views, the
+netlist, the SPEF and the constraints' commit line change. Chain 16, the ``hclk`` chain, gains the new
+register: it holds 211 flops and inverts at ``scan_out[16]``, and ``alfalfa_knn.scan_order.tsv`` gives the new
+order and polarities.
 
 Power
 -----
