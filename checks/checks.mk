@@ -93,6 +93,9 @@ check-skew-targets-case:
 	    echo "PASS skew targets case: failed as expected, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
 	else echo "FAIL skew targets case: not the expected failure, see $$report"; exit 1; fi
 
+# CI runs the targets case too, since it needs no layout.
+ci-checks: check-skew-targets-case
+
 check-skew-case: check-skew-targets-case $(CHECKS_SKEW_CASE)/func_slow/figures.tsv $(CHECKS_SKEW_CASE)/func_fast/figures.tsv
 	@report=$(CHECKS_SKEW_CASE)/clock_skew.rpt; \
 	if python3 checks/clock_skew.py $(CHECKS_SKEW_CASE) --sessions func_slow func_fast > $$report 2>&1; then \

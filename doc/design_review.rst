@@ -6,6 +6,8 @@ cases through it. A second review of the plan added the cases R-14 to R-17, and 
 signed-off layouts the cases R-18 to R-25, and a review of the power changes of release 1.1 the cases R-26 to
 R-29. The review of release 1.1 added R-30 and R-31, and a review of the spare-cell plan of release 1.2 (by a
 reviewer with no part in the plan, given its section Spare cells and the requirements) the cases R-32 to R-37.
+The review of release 1.2 added R-38 to R-42, and a review of the spare mapping of metal revision 1 (by a
+reviewer with no part in it, given the plan's subsection Metal revision 1 and the requirements) the case R-43.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
@@ -294,3 +296,46 @@ are named by their plusargs in the testbench (``test=NAME``).
      - Kept: a fix routes the whole tie net again after cutting a pin, and the floorplan check verifies every tie
        connection on each layout.
      - floorplan check ``spares/connections``
+   * - R-38
+     - The flat skew check printed "chain neighbors 11.5 ps (u_tile_7 and u_tile_8, target 10 ps)" on release 1.2
+       and passed, while the hop budgets rest on 10 ps between neighbors. The flow's neighbor ECO judged the pair
+       on its own extraction, which puts it 3 ps closer than sign-off's.
+     - major
+     - The skew check fails on a miss of the neighbor target or the 25 ps tile-pin target. Metal revision 1 adds
+       an open-ended 40 um branch to ``u_tile_8``'s clock leaf, which brings the pair to 8.4 ps at SS.
+     - flat skew check and its bad case ``tests/cases/skew_neighbors_apart``; runs/, Metal revision 1
+   * - R-39
+     - The tile's skew rose from 10.5 to 17.1 ps and the block's worst case from 75.3 to 86.4 ps in 1.2, and the
+       rise was not traced.
+     - minor
+     - Traced to the tile's tree shape on the placement that the islands left (runs/, Clock skew of release 1.2).
+       The fix, sizing the leaves of the latest and earliest registers, needs new base layers and waits for
+       the next layout release.
+     - runs/, Clock skew of release 1.2
+   * - R-40
+     - The top's DRC ran on sign-off's default draw of windows (230 of 1,147), so a metal change could land in a
+       window that no draw checks.
+     - major
+     - The DRC window check holds every window that the changed wiring crosses to a passing draw on the changed
+       layout, and extra draws (``make drc-draw-SEED``) cover what the default draw leaves.
+     - DRC window check and its bad case ``tests/cases/drc_window_unchecked``; runs/, Metal revision 1
+   * - R-41
+     - Some records said who summed or measured, where a record states what was done.
+     - note
+     - Records of release 1.3 are written impersonally.
+     - runs/
+   * - R-42
+     - The tile's IR strap pair (R-30) and the skew fix (R-39) need new base layers, which a metal revision
+       cannot give.
+     - note
+     - Both wait for the next layout release, and the README's weaknesses say so.
+     - README
+   * - R-43
+     - The plan said that ``hrdata[4]`` and ``hrdata[24]`` read 0 for ``STATUS`` and ``PARAM`` in 1.2, but bit 4 of
+       ``PARAM`` reads 1 (``K`` = 20). The mapping is right only because the ``STATUS`` term is 0 on a ``PARAM``
+       read. The reviewer found no fault in the function, clocking, reset, scan or timing of the mapping
+       (16,384 input values through the gate equations against the patched RTL).
+     - note
+     - The plan's wording is corrected.
+     - sign-off ``equiv`` and ``rtl`` of the changed top; the testbench's PARAM and STATUS reads
+
