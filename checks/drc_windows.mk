@@ -6,8 +6,12 @@
 DRC_WINDOWS_START ?= $(AK_RELEASED_BASE)
 DRC_WINDOWS_FINAL ?= $(AK_RELEASED)/alfalfa_knn.def
 DRC_WINDOWS_GDS ?= $(AK_RELEASED)/alfalfa_knn.gds
-DRC_WINDOWS_DRAWS := $(BUILD)/drc_draws
-DRC_WINDOWS_FOLDERS ?= $(CHECKS_TOP_OUT)/drc $(wildcard $(DRC_WINDOWS_DRAWS)/seed*/drc)
+DRC_WINDOWS_DRAWS ?= $(BUILD)/drc_draws
+# The default draw holds the windows of the register change in the spine but only one of the five that the
+# clock branch on u_tile_8's leaf crosses, in column 24. Seed 1 holds rows 15 and 17, seed 4 row 19 and
+# seed 6 row 18.
+DRC_WINDOWS_SEEDS := 1 4 6
+DRC_WINDOWS_FOLDERS ?= $(CHECKS_TOP_OUT)/drc $(foreach seed,$(DRC_WINDOWS_SEEDS),$(DRC_WINDOWS_DRAWS)/seed$(seed)/drc)
 DRC_WINDOWS_LEF ?= $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(QUERY_TILE_LEF)
 DRC_WINDOWS_LAYER_MAP ?= $(KIT)/KLayout/asap7.lyt
@@ -19,16 +23,22 @@ run_drc_windows = $(DRC_WINDOWS_PYTHON) checks/drc_windows.py --start $(1) --fin
     --jobs $(CHECKS_THREADS) $(2) > $(3) 2>&1
 
 .PHONY: check-drc-windows check-drc-windows-case
-check-drc-windows:
+check-drc-windows: $(foreach seed,$(DRC_WINDOWS_SEEDS),$(DRC_WINDOWS_DRAWS)/seed$(seed)/report.json)
 	@mkdir -p $(CHECKS)
 	@$(call run_drc_windows,$(DRC_WINDOWS_START),$(DRC_WINDOWS_FOLDERS),$(CHECKS)/drc_windows.rpt) \
 	    && status=0 || status=$$?; tail -n 1 $(CHECKS)/drc_windows.rpt; exit $$status
 
 # another draw of the revision's top DRC, for example make drc-draw-5
-drc-draw-%:
+# A draw's folder stands as long as it exists: the check itself holds each folder to the SHA-256 of the
+# layout that it checked.
+drc-draw-%: $(DRC_WINDOWS_DRAWS)/seed%/report.json ;
+$(DRC_WINDOWS_DRAWS)/seed%/report.json:
+	mkdir -p $(DRC_WINDOWS_DRAWS)
 	signoff run signoff/alfalfa_knn_rev1.toml --only drc --seed $* -j $(CHECKS_THREADS) \
 	    -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) -D top=$(AK) -D handoff=$(HANDOFF) \
-	    --out $(DRC_WINDOWS_DRAWS)/seed$*
+	    --out $(DRC_WINDOWS_DRAWS)/seed$* > $(DRC_WINDOWS_DRAWS)/seed$*.log 2>&1 || true
+	tail -n 1 $(DRC_WINDOWS_DRAWS)/seed$*.log
+	test -r $@
 
 # The case's start layout is the revision's plus one net, an M4 wire across the whole die at y = 150 um,
 # so the change crosses all 37 windows of a row, and no draw holds a whole row. The case folder is
