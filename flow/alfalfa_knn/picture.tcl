@@ -19,6 +19,11 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Blockages/*" visible true
 
+# nets to pick out, for example those of a metal revision
+foreach pattern [split [expr {[info exists ::env(PICTURE_NETS)] ? $::env(PICTURE_NETS) : ""}] ,] {
+  select -type Net -name $pattern -highlight 0
+}
+
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.5}]
 if {[info exists ::env(PICTURE_AREA)]} {
   save_image -resolution $resolution -area [split $::env(PICTURE_AREA) ,] $::env(PICTURE_PNG)

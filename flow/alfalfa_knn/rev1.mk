@@ -117,3 +117,16 @@ $(AK_REV1)/check/passed: $(AK_REV1_FINAL)/alfalfa_knn.odb $(AK_REV1)/scan_chains
 	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
 	grep -E '^(PASS|FAIL)' $(@D)/check.log | grep -E '^FAIL|spares/used|scan/(spares|coverage)'
 	touch $@
+
+# pictures of the changed top: the whole die, and the nets that the revision routed again, picked out
+.PHONY: alfalfa_knn_rev1-pictures
+alfalfa_knn_rev1-pictures: $(AK)/pictures/rev1_layout.png $(AK)/pictures/rev1_change.png
+$(AK)/pictures/rev1_layout.png: $(AK_REV1_FINAL)/alfalfa_knn.def $(AK_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LAYERS=M3,M4,M5,M6,M7 PICTURE_AREA=$(AK_DIE) \
+	    PICTURE_RESOLUTION=0.6 $(AK_PICTURE) $(call logged,$(@D)/rev1_layout.log)
+$(AK)/pictures/rev1_change.png: $(AK_REV1_FINAL)/alfalfa_knn.def $(AK_REV1)/reports/rev1_change.rpt $(AK_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_LAYERS= PICTURE_AREA=155,60,250,200 PICTURE_RESOLUTION=0.15 \
+	    PICTURE_NETS=$$(sed -n 's/^nets [0-9]*: //p' $(AK_REV1)/reports/rev1_change.rpt | tr ' ' ',') \
+	    $(AK_PICTURE) $(call logged,$(@D)/rev1_change.log)
