@@ -16,6 +16,23 @@ alfalfa_knn,setup_slack_ns,0.077449
 alfalfa_knn,synth_cells,7442
 alfalfa_knn,timed_endpoints,14263
 alfalfa_knn,wire_length_um,287199
+alfalfa_knn_rev1,bench_cand_stall_cycles,0
+alfalfa_knn_rev1,bench_k,20
+alfalfa_knn_rev1,bench_pass_cycles,4239
+alfalfa_knn_rev1,cell_area_um2,1958.24
+alfalfa_knn_rev1,core_area_um2,110656
+alfalfa_knn_rev1,die_area_um2,110656
+alfalfa_knn_rev1,excepted_endpoints,248
+alfalfa_knn_rev1,exceptions,12
+alfalfa_knn_rev1,hold_slack_ns,0.00798
+alfalfa_knn_rev1,max_delays_ns,0.938
+alfalfa_knn_rev1,pass_cycle_margin,27
+alfalfa_knn_rev1,period_ns,0.938
+alfalfa_knn_rev1,power_mw,60.3781
+alfalfa_knn_rev1,setup_slack_ns,0.077315
+alfalfa_knn_rev1,synth_cells,7499
+alfalfa_knn_rev1,timed_endpoints,14267
+alfalfa_knn_rev1,wire_length_um,287628
 query_tile,bench_cand_stall_cycles,0
 query_tile,bench_k,20
 query_tile,bench_pass_cycles,4239
