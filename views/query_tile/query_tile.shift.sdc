@@ -5,7 +5,7 @@
 # source: constraints/query_tile.shift.sdc
 # database: build/query_tile/7_final.odb, parasitics build/query_tile/views/query_tile.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: c7c8eba6edc59a04d08534db83264718e00ed839, the newest to change rtl, the RTL patch, constraints, flow, tools or the Makefile
+# commit: b0924ecec61571dd9d0849d99be11baaf61ac6b5, the newest to change rtl, the RTL patch, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
