@@ -274,7 +274,8 @@ Scan
 
 The block has 17 chains and shifts at 100 MHz (10 ns on both clocks). Chain ``i`` (0 to 15) runs from
 ``scan_in[i]`` through 124 or 125 of the spine's ``clk`` registers and then through both chains of tile ``i``
-(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 210 ``hclk`` registers. No chain crosses
+(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 211 ``hclk`` registers of release 1.3 (210 in
+1.2). No chain crosses
 between the clocks.
 
 .. list-table:: Chains (H1)
@@ -294,8 +295,8 @@ between the clocks.
      - inverted
    * - 16
      - ``hclk``
-     - 210
-     - as entered
+     - 211 (210 in 1.2)
+     - inverted (as entered in 1.2)
 
 The scan flop ``SDFHx1`` has only an inverting output, so the registers along a chain alternate in polarity.
 ``alfalfa_knn.scan.tsv`` lists each chain's ports, length and inversion, and ``alfalfa_knn.scan_order.tsv`` lists

@@ -729,7 +729,8 @@ new input of the register is ``error_first_n``, whose net grows to 96 um, since 
 north of the island. The ECO stage reports the slack before and after.
 
 Routing. The stage routes only the nets whose pins changed, 16 of the 1.2 nets and 8 new ones, on M2 to
-M4 with pin access on M1, and checks that no other wire moved. So the change touches M1 to M4 and the vias
+M4 with pin access on M1, and the branch of the clock leaf below. No other wire moves, which the DEF shows:
+outside these 25 nets it is the base's line for line. So the change touches M1 to M4 and the vias
 V1 to V3, and sign-off's frozen check holds V4 to M9, every cell, place and fill cell, the pins, the outline
 and the clock tree. The supply mesh on M8 and M9 is untouched.
 
@@ -788,7 +789,7 @@ Every flop is mapped to ``DFFHQNx1`` in synthesis, swapped for ``SDFHx1`` after 
 location after a first global placement. Clock gates take ``scan_en`` on their test enable, so every gate is
 open in shift. The tile has two chains of 1,437 and 1,436 flops. The top has 17 chains: chain ``i`` (0 to 15)
 runs through 124 or 125 of the spine's ``clk`` flops, cut by location from south to north, and then through tile
-``i``'s two chains (2,997 or 2,998 flops in all), and chain 16 holds the 210 ``hclk`` flops. No chain crosses a
+``i``'s two chains (2,997 or 2,998 flops in all), and chain 16 holds the 210 ``hclk`` flops (211 from metal revision 1). No chain crosses a
 clock domain, and every synchronizer's first stage is followed on its chain by its own second stage. Each scan
 output is an AND of the chain's end with ``scan_en`` and a buffer. Because ``SDFHx1`` has only an inverting output,
 a chain may invert, and the flow writes each chain's order and polarity to its chain file. The project's scan

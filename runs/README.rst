@@ -445,3 +445,42 @@ each run decided.
      - 0
      - 0
      - tile 2,515.5, top 1,958.2 (sign-off's counts, taps left out, spares included)
+   * - release 1.2 base rebuilt from a fresh clone of ``b7f77e9`` (runs/, Metal revision 1)
+     - ``make alfalfa_knn-final THREADS=8``, 1 min 39 s
+     - final top, byte for byte release 1.2's (DEF, GDS, netlist, chain files, tile views)
+     - top +71.6 (flow)
+     - 0
+     - top +23.1 (flow, SS), +7.2 (FF)
+     - 0
+     - 0
+     - as release 1.2
+   * - metal revision 1 ECO stage on the rebuilt base (runs/, Metal revision 1)
+     - ``make alfalfa_knn_rev1`` at ``cc34bca``, 26 s
+     - 8 spares joined, 25 nets routed again on M2 to M4, no other wire moved; frozen, equivalence, routing and
+       LVS passed in partial sign-off runs
+     - top +71.6 (flow)
+     - 0
+     - top +23.2 (flow, SS), +7.2 (FF)
+     - 0
+     - 0
+     - as release 1.2 (no cell added or moved)
+   * - release 1.3 recording run, both levels and the own checks
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` at ``112454b``, 64 min
+     - SIGNOFF PASS at both levels (tile 28 checks, changed top 32); own checks passed, the DRC window check once
+       the extra draws had ended (runs/checks_1.3.txt); block 60.38 mW
+     - tile +25.2, top +77.3, flat +25.0
+     - 0
+     - tile +8.8, top +8.0, flat +5.2
+     - 0
+     - 0
+     - tile 2,515.5, top 1,958.2 (sign-off's counts)
+   * - extra DRC draws of the changed top, seeds 1, 4 and 6, beside the recording run
+     - ``make drc-draw-1 drc-draw-4 drc-draw-6 CHECKS_THREADS=2``, about 100 min each
+     - drc PASS in each draw; with the default draw, 23 of the 23 changed windows checked
+     -
+     -
+     -
+     -
+     - 0
+     -
+
