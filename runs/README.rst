@@ -483,4 +483,14 @@ each run decided.
      -
      - 0
      -
+   * - release 1.3: ``make release`` from a fresh clone of ``4f8e832`` with an empty build folder
+     - ``make release THREADS=8 AK_SIGNOFF_JOBS=8 DRC_WINDOWS_DRAWS=...``, 61 min 27 s
+     - SIGNOFF PASS under the release bars at both levels (tile 28 checks, changed top 32, frozen and faults
+       included, record within 2%, power goals met), every own check passed
+     - tile +25.2, top +77.3, flat +25.0
+     - 0
+     - tile +8.8, top +8.0, flat +5.2
+     - 0
+     - 0
+     - tile 2,515.5, top 1,958.2 (sign-off's counts)
 
