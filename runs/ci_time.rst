@@ -137,3 +137,11 @@ tried. Commits after 85d1130 were not timed. ``.ci/run`` itself was not started.
 the drain_command proof took 430 to 518 s of CPU, and its CPU time grew with the load on the machine, so it
 can reach the 600 s cut-off in either layout when the machine is busy enough. In run 2 in sequence it used 83%
 of that time.
+
+Release 1.3
+-----------
+
+CI now runs the function checks of the changed top (``signoff/alfalfa_knn_rev1.toml``, on the patched copy of
+the RTL and testbench) in place of the 1.2 top's, and the skew targets' bad case. ``.ci/run`` on a clean clone of
+``22ef262`` with an empty HOME passed in 10 min 27 s alone on the machine (1.2: 9 min 47 s on ``3b2d00f``), and
+in 13 min 38 s on ``4f8e832`` while the release run shared the machine.
