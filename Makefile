@@ -42,7 +42,7 @@ logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
 .PHONY: all signoff release ci clean
 all: query_tile alfalfa_knn
-signoff: signoff-query_tile signoff-alfalfa_knn_rev1
+signoff: signoff-query_tile signoff-alfalfa_knn
 
 # SIGNOFF_FLAGS goes to every whole sign-off run, for example --record after a change that moves the
 # figures. A release is the whole sign-off of both levels under the release bars.
@@ -60,13 +60,12 @@ ci:
 # CI: the sign-off checks that need only the sources, on both levels, each in its own folder
 CI_SIGNOFF_JOBS ?= 12
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-# The top's are those of metal revision 1, whose RTL and testbench are the patched copy.
-.PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn_rev1 ci-checks
-ci-function: ci-function-query_tile ci-function-alfalfa_knn_rev1
-ci-function-alfalfa_knn_rev1: rev1-sources
+
+.PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-checks
+ci-function: ci-function-query_tile ci-function-alfalfa_knn
 # The function checks run at low priority. The proofs beside them are cut off after FORMAL_TIMEOUT_S of wall
 # time, and at equal priority the mutant simulations of both levels took enough of the cores to time one out.
-ci-function-query_tile ci-function-alfalfa_knn_rev1:
+ci-function-query_tile ci-function-alfalfa_knn:
 	nice -n 10 signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
 	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 

@@ -265,6 +265,6 @@ check-scan-case: $(CHECKS_CELL_MODELS)
 # Within make signoff the checks read what the sign-off runs have just written.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 checks $(CHECK_TARGETS) $(CHECKS_FLAT_FIGURES) $(CHECKS_SKEW_CASE)/func_slow/figures.tsv \
-    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile signoff-alfalfa_knn_rev1
+    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile signoff-alfalfa_knn
 endif
 signoff: checks

@@ -295,7 +295,7 @@ the block then sends to the ``clk`` domain. The ``MODE`` bit of the committing w
      - 7:0 ``K``, 15:8 lanes, 23:16 tiles, 31:24 ``REV``
      - RO
      - 20, 32, 16, 1
-     - build parameters and the metal revision
+     - build parameters and the function revision
 
 Unlisted bits read 0 and ignore writes. The clamps of ``K`` and ``PASS_LEN`` act on the field bits alone
 (``hwdata[4:0]`` and ``hwdata[16:0]``), so a write of 0x20 to ``K`` stores 1. A write that sets ``ABORTED`` in
@@ -319,9 +319,12 @@ the same cycle as a new abort leaves it set. ``STATUS`` fields:
 ``STATUS`` reads through synchronizers, so it follows the ``clk`` domain by up to four ``hclk`` cycles.
 ``BUS_ERROR`` is an ``hclk`` register and needs no synchronizer.
 
-``PARAM.REV`` is the metal revision of the block: 1 from release 1.3, which added ``BUS_ERROR`` in metal alone,
-and 0 in releases up to 1.2, which have no ``BUS_ERROR`` (bit 4 of ``STATUS`` reads 0 there). Software reads
-``REV`` to know whether ``BUS_ERROR`` exists.
+``PARAM.REV`` is the function revision of the block's register interface, which software reads to know
+what the registers do. It changes whenever a release changes what software sees, in metal or in a new mask
+set, and it stays when a release only lays the same function out again. So it reads 1 from release 1.3, which
+added ``BUS_ERROR`` in metal alone, and also in release 1.4, the full mask set that carries 1.3's function in
+new base layers. It reads 0 in releases up to 1.2, which have no ``BUS_ERROR`` (bit 4 of ``STATUS`` reads 0
+there). Software that needs to tell mask sets apart reads the chip's own identification, not ``REV``.
 
 Accesses
 ~~~~~~~~

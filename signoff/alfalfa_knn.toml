@@ -1,4 +1,4 @@
-# Alfalfa-KNN top, the release 1.2 layout: the base that metal revision 1 starts from
+# Alfalfa-KNN top: sign-off configuration of the released layout
 include = ["signoff/alfalfa_knn.limits.toml", "signoff/alfalfa_knn.common.toml"]
 design = "$design"
 # The merged layout holds sixteen tiles and over a million fill cells, so every tool gets three times its
@@ -19,3 +19,43 @@ handoff = "build/handoff"
 synth = "$top/synth/alfalfa_knn.v"
 def = "$top/final/alfalfa_knn.def"
 gds = "$top/final/alfalfa_knn.gds"
+
+# hand-off views, committed for cluster integration and written afresh by make handoff
+[[rebuilt]]
+committed = "views/alfalfa_knn/*.lef"
+built = "$handoff/alfalfa_knn/*.lef"
+
+[[rebuilt]]
+committed = "views/alfalfa_knn/*.lib"
+built = "$handoff/alfalfa_knn/*.lib"
+
+[[rebuilt]]
+committed = "views/alfalfa_knn/*.sdc"
+built = "$handoff/alfalfa_knn/*.sdc"
+
+[[rebuilt]]
+committed = "views/alfalfa_knn/*.rst"
+built = "$handoff/alfalfa_knn/*.rst"
+
+# Faults planted in the register slave's STATUS.BUS_ERROR and PARAM.REV logic, each caught by the
+# testbench. The patches apply to rtl/.
+
+# an illegal kind that does not set STATUS.BUS_ERROR: halfword transfers
+[[fault]]
+patch = "tests/faults/halfword_no_bus_error.patch"
+fails = "bench"
+
+# the clear is ignored: a write to STATUS with bit 4 set leaves BUS_ERROR set
+[[fault]]
+patch = "tests/faults/bus_error_clear_ignored.patch"
+fails = "bench"
+
+# a clear without bit 4: every write to STATUS clears BUS_ERROR
+[[fault]]
+patch = "tests/faults/bus_error_clear_any_write.patch"
+fails = "bench"
+
+# PARAM.REV reads 0, as up to release 1.2
+[[fault]]
+patch = "tests/faults/rev_reads_0.patch"
+fails = "bench"

@@ -27,7 +27,7 @@ handoff_kit_corner = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 
 # The constraints name the newest commit of the sources that the views are built from. The committed
 # views are not among them, so committing the views leaves their own header as it was.
-HANDOFF_SOURCES := rtl eco/rev1_rtl.patch constraints flow tools Makefile
+HANDOFF_SOURCES := rtl constraints flow tools Makefile
 handoff_comma := ,
 handoff_commit = $(or $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null),unknown), the newest to \
     change rtl, the RTL patch, constraints, flow, tools or the Makefile$(if $(shell git status --porcelain -- $(HANDOFF_SOURCES) \
