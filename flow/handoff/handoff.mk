@@ -30,7 +30,7 @@ handoff_kit_corner = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 HANDOFF_SOURCES := rtl constraints flow tools Makefile
 handoff_comma := ,
 handoff_commit = $(or $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/dev/null),unknown), the newest to \
-    change rtl, the RTL patch, constraints, flow, tools or the Makefile$(if $(shell git status --porcelain -- $(HANDOFF_SOURCES) \
+    change rtl, constraints, flow, tools or the Makefile$(if $(shell git status --porcelain -- $(HANDOFF_SOURCES) \
     2>/dev/null),$(handoff_comma) which have uncommitted changes)
 
 HANDOFF_TILE_TEXT := $(HANDOFF_TILE)/query_tile.lef $(foreach corner,ss tt ff,$(HANDOFF_TILE)/query_tile_$(corner).lib) \
@@ -44,6 +44,13 @@ HANDOFF_TOP_FILES := $(HANDOFF_TOP_TEXT) $(addprefix $(HANDOFF_TOP)/alfalfa_knn.
     $(if $(AK_RELEASED_CHANGE),$(HANDOFF_TOP)/alfalfa_knn.change.tsv)
 HANDOFF_TIMING_FILES := $(HANDOFF_TIMING)/flat_timing.rpt $(foreach corner,ss tt ff,$(HANDOFF_TIMING)/clock_$(corner).tsv)
 
+# Each text view depends on a stamp of its inputs' content and of the text of its header, so it is
+# written again when either changes, and never for a date alone. The constraints' header names a
+# commit, which changes with no input file.
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+HANDOFF_STAMP_FILES := $(foreach view,$(notdir $(HANDOFF_TILE_TEXT) $(HANDOFF_TOP_TEXT)),$(HANDOFF_STAMPS)/$(view))
+.SECONDARY: $(HANDOFF_STAMP_FILES)
+
 .PHONY: handoff handoff-query_tile-views handoff-alfalfa_knn-views handoff-timing views
 handoff: $(HANDOFF)/manifest.tsv
 handoff-query_tile-views: $(HANDOFF_TILE_TEXT)
@@ -51,14 +58,18 @@ handoff-alfalfa_knn-views: $(HANDOFF_TOP_TEXT)
 handoff-timing: $(HANDOFF_TIMING_FILES)
 
 # abstracts
-$(HANDOFF_TILE)/query_tile.lef: $(QUERY_TILE_LEF) $(HANDOFF_SCRIPTS)
+$(HANDOFF_STAMPS)/query_tile.lef: $(QUERY_TILE_LEF) $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(QUERY_TILE_LEF))
+$(HANDOFF_TILE)/query_tile.lef: $(HANDOFF_STAMPS)/query_tile.lef
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) view --kind lef --source $< --out $@ $(HANDOFF_FORBID) \
+	$(HANDOFF_TEXT) view --kind lef --source $(QUERY_TILE_LEF) --out $@ $(HANDOFF_FORBID) \
 	    --header "query_tile abstract" \
-	    --header "Written by make handoff from $<, the abstract of the final layout."
+	    --header "Written by make handoff from $(QUERY_TILE_LEF), the abstract of the final layout."
 
 # The top writes its views beside the final database, which stands for all of them here.
-$(HANDOFF_TOP)/alfalfa_knn.lef: $(AK_RELEASED)/alfalfa_knn.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF_STAMPS)/alfalfa_knn.lef: $(AK_RELEASED)/alfalfa_knn.lef $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(AK_RELEASED))
+$(HANDOFF_TOP)/alfalfa_knn.lef: $(HANDOFF_STAMPS)/alfalfa_knn.lef
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) view --kind lef --source $(AK_RELEASED)/alfalfa_knn.lef --out $@ $(HANDOFF_FORBID) \
 	    --header "alfalfa_knn abstract" \
@@ -67,17 +78,21 @@ $(HANDOFF_TOP)/alfalfa_knn.lef: $(AK_RELEASED)/alfalfa_knn.odb $(HANDOFF_SCRIPTS
 # timing views
 # The tile's views are those that the top level is signed off with, written with scan_en free so that
 # they hold the arcs of both modes.
-$(HANDOFF_TILE)/query_tile_%.lib: $(AK_TILE_TIMING)/query_tile_%.lib $(HANDOFF_SCRIPTS)
+$(HANDOFF_STAMPS)/query_tile_%.lib: $(AK_TILE_TIMING)/query_tile_%.lib $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(AK_TILE_TIMING))
+$(HANDOFF_TILE)/query_tile_%.lib: $(HANDOFF_STAMPS)/query_tile_%.lib
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) view --kind lib --source $< --out $@ $(HANDOFF_FORBID) \
+	$(HANDOFF_TEXT) view --kind lib --source $(AK_TILE_TIMING)/query_tile_$*.lib --out $@ $(HANDOFF_FORBID) \
 	    --header "query_tile timing view, corner $*" \
-	    --header "Written by make handoff from $<, which was written from the final layout" \
+	    --header "Written by make handoff from $(AK_TILE_TIMING)/query_tile_$*.lib, which was written from the final layout" \
 	    --header "with extracted wires and scan_en free, in a session with only this corner loaded."
-$(HANDOFF_TOP)/alfalfa_knn_%.lib: $(AK_RELEASED)/alfalfa_knn_%.lib $(HANDOFF_SCRIPTS)
+$(HANDOFF_STAMPS)/alfalfa_knn_%.lib: $(AK_RELEASED)/alfalfa_knn_%.lib $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(AK_RELEASED))
+$(HANDOFF_TOP)/alfalfa_knn_%.lib: $(HANDOFF_STAMPS)/alfalfa_knn_%.lib
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) view --kind lib --source $< --out $@ $(HANDOFF_FORBID) \
+	$(HANDOFF_TEXT) view --kind lib --source $(AK_RELEASED)/alfalfa_knn_$*.lib --out $@ $(HANDOFF_FORBID) \
 	    --header "alfalfa_knn timing view, corner $*" \
-	    --header "Written by make handoff from $<, which was written from the final layout" \
+	    --header "Written by make handoff from $(AK_RELEASED)/alfalfa_knn_$*.lib, which was written from the final layout" \
 	    --header "with extracted wires and the tiles by their view of this corner, in a session with only this" \
 	    --header "corner loaded."
 
@@ -96,18 +111,22 @@ handoff_sdc = mkdir -p $(@D) $(HANDOFF_WORK) && \
     --header "corners: ss and ff, both loaded to choose the reference pins" \
     --header "commit: $(handoff_commit)"
 
-$(HANDOFF_TILE)/query_tile.%.sdc: $(QT)/7_final.odb $(QUERY_TILE_SPEF) constraints/query_tile.%.sdc \
-    $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_STAMPS)/query_tile.%.sdc: $(QT)/7_final.odb $(QUERY_TILE_SPEF) constraints/query_tile.%.sdc \
+    $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(PNR_VERSION) $(handoff_commit))
+$(HANDOFF_TILE)/query_tile.%.sdc: $(HANDOFF_STAMPS)/query_tile.%.sdc
 	$(call handoff_sdc,query_tile,$(QT)/7_final.odb,$(QUERY_TILE_SPEF))
-$(HANDOFF_TOP)/alfalfa_knn.%.sdc: $(AK_RELEASED)/alfalfa_knn.odb constraints/alfalfa_knn.%.sdc $(AK_TILE_LIB_SLOW) \
-    $(AK_TILE_LIB_FAST) $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS)
+$(HANDOFF_STAMPS)/alfalfa_knn.%.sdc: $(AK_RELEASED)/alfalfa_knn.odb $(AK_RELEASED)/alfalfa_knn.spef \
+    constraints/alfalfa_knn.%.sdc $(AK_TILE_LIB_SLOW) $(AK_TILE_LIB_FAST) $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(PNR_VERSION) $(AK_RELEASED) $(handoff_commit))
+$(HANDOFF_TOP)/alfalfa_knn.%.sdc: $(HANDOFF_STAMPS)/alfalfa_knn.%.sdc
 	$(call handoff_sdc,alfalfa_knn,$(AK_RELEASED)/alfalfa_knn.odb,$(AK_RELEASED)/alfalfa_knn.spef,$(AK_TILE_LIB_SLOW),$(AK_TILE_LIB_FAST))
 
 # pin tables
-$(HANDOFF_TILE)/query_tile.pins.rst: $(QUERY_TILE_LEF) $(HANDOFF_SCRIPTS)
+$(HANDOFF_TILE)/query_tile.pins.rst: $(HANDOFF_STAMPS)/query_tile.lef
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) pins --design query_tile --lef $< --out $@
-$(HANDOFF_TOP)/alfalfa_knn.pins.rst: $(AK_RELEASED)/alfalfa_knn.odb $(HANDOFF_SCRIPTS)
+	$(HANDOFF_TEXT) pins --design query_tile --lef $(QUERY_TILE_LEF) --out $@
+$(HANDOFF_TOP)/alfalfa_knn.pins.rst: $(HANDOFF_STAMPS)/alfalfa_knn.lef
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) pins --design alfalfa_knn --lef $(AK_RELEASED)/alfalfa_knn.lef --out $@
 
