@@ -42,7 +42,6 @@ logged = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
 .PHONY: all signoff release ci clean
 all: query_tile alfalfa_knn
-signoff: signoff-query_tile signoff-alfalfa_knn
 
 # SIGNOFF_FLAGS goes to every whole sign-off run, for example --record after a change that moves the
 # figures. A release is the whole sign-off of both levels under the release bars.
@@ -284,6 +283,11 @@ check-cases:
 	done
 
 -include flow/alfalfa_knn/alfalfa_knn.mk
+
+# the whole sign-off of both levels: the tile and the released top
+SIGNOFF_TOP ?= signoff-alfalfa_knn
+signoff: signoff-query_tile $(SIGNOFF_TOP)
+
 include checks/checks.mk
 include formal/formal.mk
 

@@ -33,7 +33,7 @@ CHECKS_RESET_RTL ?= $(CHECKS_RTL)
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-skew-case check-budgets check-budgets-case check-slvt \
     check-utilization check-gaps check-floorplan check-ir check-power check-power-case check-reset check-reset-case \
-    check-scan-tile check-scan-top check-scan-case check-drc-windows check-drc-windows-case
+    check-scan-tile check-scan-top check-scan-case check-drc-windows-case $(METAL_CHECKS)
 .PHONY: checks $(CHECK_TARGETS)
 $(CHECK_TARGETS): override THREADS := $(CHECKS_THREADS)
 $(CHECKS)/%: override THREADS := $(CHECKS_THREADS)
@@ -265,6 +265,6 @@ check-scan-case: $(CHECKS_CELL_MODELS)
 # Within make signoff the checks read what the sign-off runs have just written.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 checks $(CHECK_TARGETS) $(CHECKS_FLAT_FIGURES) $(CHECKS_SKEW_CASE)/func_slow/figures.tsv \
-    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile signoff-alfalfa_knn
+    $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile $(SIGNOFF_TOP)
 endif
 signoff: checks

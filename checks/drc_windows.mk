@@ -7,10 +7,9 @@ DRC_WINDOWS_START ?= $(AK_RELEASED_BASE)
 DRC_WINDOWS_FINAL ?= $(AK_RELEASED)/alfalfa_knn.def
 DRC_WINDOWS_GDS ?= $(AK_RELEASED)/alfalfa_knn.gds
 DRC_WINDOWS_DRAWS ?= $(BUILD)/drc_draws
-# The default draw holds the windows of the register change in the spine but only one of the five that the
-# clock branch on u_tile_8's leaf crosses, in column 24. Seed 1 holds rows 15 and 17, seed 4 row 19 and
-# seed 6 row 18.
-DRC_WINDOWS_SEEDS := 1 4 6
+# Extra draws that a revision needs, chosen by the windows that the check reports unchecked (release
+# 1.3 needed seeds 1, 4 and 6 for its clock branch)
+DRC_WINDOWS_SEEDS ?=
 DRC_WINDOWS_FOLDERS ?= $(CHECKS_TOP_OUT)/drc $(foreach seed,$(DRC_WINDOWS_SEEDS),$(DRC_WINDOWS_DRAWS)/seed$(seed)/drc)
 DRC_WINDOWS_LEF ?= $(KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(QUERY_TILE_LEF)
@@ -34,8 +33,7 @@ check-drc-windows: $(foreach seed,$(DRC_WINDOWS_SEEDS),$(DRC_WINDOWS_DRAWS)/seed
 drc-draw-%: $(DRC_WINDOWS_DRAWS)/seed%/report.json ;
 $(DRC_WINDOWS_DRAWS)/seed%/report.json:
 	mkdir -p $(DRC_WINDOWS_DRAWS)
-	signoff run signoff/alfalfa_knn_rev1.toml --only drc --seed $* -j $(CHECKS_THREADS) \
-	    -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) -D top=$(AK) -D handoff=$(HANDOFF) \
+	signoff run signoff/alfalfa_knn_metal.toml --only drc --seed $* -j $(CHECKS_THREADS) $(METAL_SIGNOFF_VARS) \
 	    --out $(DRC_WINDOWS_DRAWS)/seed$* > $(DRC_WINDOWS_DRAWS)/seed$*.log 2>&1 || true
 	tail -n 1 $(DRC_WINDOWS_DRAWS)/seed$*.log
 	test -r $@

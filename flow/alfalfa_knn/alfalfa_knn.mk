@@ -220,4 +220,4 @@ ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
 	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early \
 	    alfalfa_knn-bumps-check alfalfa_knn-pins-check
-#-include flow/alfalfa_knn/rev1.mk
+include flow/alfalfa_knn/metal.mk
