@@ -168,6 +168,21 @@ $(addprefix $(AK)/final/alfalfa_knn.,def gds odb v spef sdc lef) &: $(AK)/final.
 	$(call ak_clocks,$(AK)/final/alfalfa_knn.odb,final,extract)
 	head -n 1 $(AK)/reports/final.rpt $(AK)/reports/final_fast.rpt
 
+# The flow's extraction against sign-off's on the top's clock nets and tile clock pins, after a sign-off
+# run that wrote the top's parasitics (CORRELATION_SIGNOFF, its folder). The neighbor ECO's aim allows for
+# the widest neighbor offset that this table gives.
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff/alfalfa_knn
+.PHONY: alfalfa_knn-clock-correlation
+alfalfa_knn-clock-correlation: $(AK)/reports/clock_correlation.rst
+$(AK)/reports/clock_correlation.rst: $(AK)/final/alfalfa_knn.def $(CORRELATION_SIGNOFF)/parasitics/SS.spef \
+    $(AK_FLOW)/clocks.tcl $(AK_FLOW)/clock_correlation.py
+	CLOCK_DB=$(AK)/final/alfalfa_knn.odb TOP_CORNER=ss CLOCK_REPORT=$(AK)/reports/clocks_signoff_ss.rpt \
+	    CLOCK_SPEF=$(CORRELATION_SIGNOFF)/parasitics/SS.spef $(PNR_RUN) $(AK_FLOW)/clocks.tcl \
+	    $(call logged,$(AK)/clocks_signoff_ss.log)
+	python3 $(AK_FLOW)/clock_correlation.py --flow-spef $(AK)/final/alfalfa_knn.spef \
+	    --signoff-spef $(CORRELATION_SIGNOFF)/parasitics/SS.spef --flow-clocks $(AK)/reports/clocks_final_ss.rpt \
+	    --signoff-clocks $(AK)/reports/clocks_signoff_ss.rpt --out $@
+
 # picture of the whole routed die, small enough for the README
 alfalfa_knn-layout-picture: $(AK)/pictures/layout.png
 $(AK)/pictures/layout.png: $(AK)/final/alfalfa_knn.def $(AK_FLOW)/picture.tcl

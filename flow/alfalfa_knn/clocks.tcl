@@ -7,7 +7,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-if {[info exists ::env(CLOCK_EXTRACT)]} {
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} elseif {[info exists ::env(CLOCK_EXTRACT)]} {
   set_extraction_rules_file $platform/rcx_patterns.rules
   extract_parasitics -for_timing
 } else {

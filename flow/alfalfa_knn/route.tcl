@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_stage global_route_before ss
 repair_design -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 20
 detailed_placement
 # The whole design is routed again after the repair, because an incremental pass over the repaired nets
 # left an edge over its adjusted capacity, and a full pass takes seconds here.
