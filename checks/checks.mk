@@ -61,15 +61,22 @@ CHECKS_FLAT_FIGURES := $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_FLAT)/$(ses
 $(CHECKS_FLAT)/%/figures.tsv: FORCE
 	@$(call flat_session,$(@D),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
-# Besides its verdict the flat check shows the stall to each tile and each hop class in its own mode.
+# Besides its verdict the flat check shows the stall to each tile and each hop class in its own mode. The
+# release 1.4 aims for the worst slack across both levels: setup no worse than 1.3's 25.0 ps, hold 10 ps.
+CHECKS_FLAT_SETUP_AIM := 25.0
+CHECKS_FLAT_HOLD_AIM := 10.0
+flat_aims = --setup-aim $(CHECKS_FLAT_SETUP_AIM) --hold-aim $(CHECKS_FLAT_HOLD_AIM)
 check-flat-timing: $(CHECKS_FLAT_FIGURES)
-	@python3 checks/flat_timing.py $(CHECKS_FLAT) > $(CHECKS_FLAT)/flat_timing.rpt \
+	@python3 checks/flat_timing.py $(CHECKS_FLAT) $(flat_aims) > $(CHECKS_FLAT)/flat_timing.rpt \
 	    && status=0 || status=$$?; grep -h -E '^  (stall to|class .* tiles, (func|shift): )' \
 	    $(CHECKS_FLAT)/flat_timing.rpt | grep -v 'no path in this mode' || true; \
 	    tail -n 1 $(CHECKS_FLAT)/flat_timing.rpt; exit $$status
 
+# The release 1.4 aim for the worst case is 80 ps of the 100 ps limit.
+CHECKS_SKEW_WORST_CASE_AIM := 80
 check-clock-skew: $(CHECKS_FLAT_FIGURES)
-	@python3 checks/clock_skew.py $(CHECKS_FLAT) > $(CHECKS_FLAT)/clock_skew.rpt \
+	@python3 checks/clock_skew.py $(CHECKS_FLAT) --worst-case-aim $(CHECKS_SKEW_WORST_CASE_AIM) \
+	    > $(CHECKS_FLAT)/clock_skew.rpt \
 	    && status=0 || status=$$?; tail -n 1 $(CHECKS_FLAT)/clock_skew.rpt; exit $$status
 
 # The skew check must fail on flat sessions whose clock paths are derated by 20% each way, which leaves the
@@ -93,10 +100,24 @@ check-skew-targets-case:
 	    echo "PASS skew targets case: failed as expected, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
 	else echo "FAIL skew targets case: not the expected failure, see $$report"; exit 1; fi
 
-# CI runs the targets case too, since it needs no layout.
-ci-checks: check-skew-targets-case
+# It must fail on the worst-case aim alone on the arrivals of that case with one register of u_tile_10 8 ps
+# later at SS (worst case 86.0 ps), with the tile and neighbor targets out of the way.
+CHECKS_SKEW_AIM_CASE_IN := tests/cases/skew_worst_case_wide
+.PHONY: check-skew-aim-case
+check-skew-aim-case:
+	@mkdir -p $(CHECKS_SKEW_TARGETS_CASE)
+	@report=$(CHECKS_SKEW_TARGETS_CASE)/clock_skew_aim.rpt; \
+	if python3 checks/clock_skew.py $(CHECKS_SKEW_AIM_CASE_IN) --sessions func_slow func_fast \
+	    --worst-case-aim $(CHECKS_SKEW_WORST_CASE_AIM) --neighbors-target 100 --tiles-target 100 > $$report 2>&1; then \
+	    echo "FAIL skew aim case: the check passed a worst case of 86.0 ps"; exit 1; \
+	elif tail -n 1 $$report | cmp -s - $(CHECKS_SKEW_AIM_CASE_IN)/expected; then \
+	    echo "PASS skew aim case: failed as expected, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
+	else echo "FAIL skew aim case: not the expected failure, see $$report"; exit 1; fi
 
-check-skew-case: check-skew-targets-case $(CHECKS_SKEW_CASE)/func_slow/figures.tsv $(CHECKS_SKEW_CASE)/func_fast/figures.tsv
+# CI runs the targets cases too, since they need no layout.
+ci-checks: check-skew-targets-case check-skew-aim-case
+
+check-skew-case: check-skew-targets-case check-skew-aim-case $(CHECKS_SKEW_CASE)/func_slow/figures.tsv $(CHECKS_SKEW_CASE)/func_fast/figures.tsv
 	@report=$(CHECKS_SKEW_CASE)/clock_skew.rpt; \
 	if python3 checks/clock_skew.py $(CHECKS_SKEW_CASE) --sessions func_slow func_fast > $$report 2>&1; then \
 	    echo "FAIL skew case: the check passed clock paths derated by 20%"; exit 1; \
@@ -111,10 +132,12 @@ check-skew-case: check-skew-targets-case $(CHECKS_SKEW_CASE)/func_slow/figures.t
 CHECKS_HOP_WIRE := 5
 CHECKS_HOP_CLOCK_SETUP := 10
 CHECKS_HOP_CLOCK_HOLD := 10
+# Every hop keeps 5 ps on top of its allowances (release 1.4 aim).
+CHECKS_HOP_SPARE := 5
 
 # $(call run_budgets,REPORT,FUNC_SDC,SHIFT_SDC)
 run_budgets = python3 checks/port_budgets.py $(CHECKS_FLAT) --func-sdc $(2) --shift-sdc $(3) --wire $(CHECKS_HOP_WIRE) \
-    --neighbor-setup $(CHECKS_HOP_CLOCK_SETUP) --neighbor-hold $(CHECKS_HOP_CLOCK_HOLD) > $(1) 2>&1
+    --neighbor-setup $(CHECKS_HOP_CLOCK_SETUP) --neighbor-hold $(CHECKS_HOP_CLOCK_HOLD) --spare $(CHECKS_HOP_SPARE) > $(1) 2>&1
 
 check-budgets: $(CHECKS_FLAT_FIGURES)
 	@$(call run_budgets,$(CHECKS_FLAT)/port_budgets.rpt,$(CHECKS_TILE_FUNC_SDC),$(CHECKS_TILE_SHIFT_SDC)) \
@@ -138,6 +161,22 @@ check-budgets-case: $(CHECKS_FLAT_FIGURES)
 	if [ -z "$$missing" ]; then \
 	    echo "PASS budgets case: failed as expected, every line of $(CHECKS_BUDGETS_CASE_IN)/expected found"; \
 	else echo "FAIL budgets case: not the expected failure, no '$$(echo "$$missing" | head -n 1)' in $$report"; exit 1; fi
+
+# It must also fail on release 1.3's tile constraints, whose drain hops add up to their allowances exactly and
+# so keep no spare.
+CHECKS_BUDGETS_SPARE_CASE := $(CHECKS)/budgets_spare_case
+CHECKS_BUDGETS_SPARE_CASE_IN := tests/cases/budgets_no_spare
+check-budgets-case: check-budgets-spare-case
+.PHONY: check-budgets-spare-case
+check-budgets-spare-case: $(CHECKS_FLAT_FIGURES)
+	@rm -rf $(CHECKS_BUDGETS_SPARE_CASE)
+	@mkdir -p $(CHECKS_BUDGETS_SPARE_CASE)
+	@report=$(CHECKS_BUDGETS_SPARE_CASE)/port_budgets.rpt; \
+	if $(call run_budgets,$$report,$(CHECKS_BUDGETS_SPARE_CASE_IN)/query_tile.func.sdc,$(CHECKS_BUDGETS_SPARE_CASE_IN)/query_tile.shift.sdc); then \
+	    echo "FAIL budgets spare case: the check passed drain hops with no spare"; exit 1; fi; \
+	if grep -q -F -f $(CHECKS_BUDGETS_SPARE_CASE_IN)/expected $$report; then \
+	    echo "PASS budgets spare case: failed as expected, $$(cat $(CHECKS_BUDGETS_SPARE_CASE_IN)/expected)"; \
+	else echo "FAIL budgets spare case: not the expected failure, see $$report"; exit 1; fi
 
 # SLVT share of the final layouts
 check-slvt:

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--limit", type=float, default=100.0)
     parser.add_argument("--tiles-target", type=float, default=25.0)
     parser.add_argument("--neighbors-target", type=float, default=10.0)
+    parser.add_argument("--worst-case-aim", type=float, default=None)
     parser.add_argument("--sessions", nargs="+", default=SESSIONS)
     options = parser.parse_args()
 
@@ -113,6 +114,8 @@ def main():
         spread, session, clock = worst_case
         parts.append(f"worst case {spread:.1f} ps ({clock}, {session.replace('_', ' ')}, "
                      f"latest late less earliest early; limit {options.limit:g} ps)")
+        if options.worst_case_aim is not None and spread > options.worst_case_aim:
+            misses.append(f"worst case {spread:.1f} ps over the {options.worst_case_aim:g} ps aim")
     elif any(session in WORST_CASE_SESSIONS for session in options.sessions):
         misses.append("no early and late arrivals")
     if worst_tiles:

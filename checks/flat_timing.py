@@ -33,7 +33,10 @@ def shown_path(entry):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", type=Path)
-    folder = parser.parse_args().folder
+    parser.add_argument("--setup-aim", type=float, default=0.0)
+    parser.add_argument("--hold-aim", type=float, default=0.0)
+    options = parser.parse_args()
+    folder = options.folder
 
     misses = []
     worst = {}
@@ -67,10 +70,14 @@ def main():
             elif name == "tile_id" and mode == "func" and corner == "slow":
                 tile_ids.append((key, int(value), int(rest[0]), int(rest[1])))
 
+    # The aims are the release's goals for the worst slack of each mode, above the limit of 0.
     for (mode, check), slack in sorted(worst.items()):
         print(f"  {mode} {check}: worst slack {slack:.1f} ps")
+        aim = max(0.0, options.setup_aim if check == "setup" else options.hold_aim)
         if slack < 0:
             misses.append(f"{mode} {check} {slack:.1f} ps")
+        elif slack < aim:
+            misses.append(f"{mode} {check} {slack:.1f} ps under the {aim:g} ps aim")
 
     # stall register to the clock-gate enables of each tile
     for tile, slack, (reached, enables) in stall:

@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--wire", type=float, required=True)
     parser.add_argument("--neighbor-setup", type=float, required=True)
     parser.add_argument("--neighbor-hold", type=float, required=True)
+    parser.add_argument("--spare", type=float, default=0.0)
     options = parser.parse_args()
 
     misses = []
@@ -376,9 +377,12 @@ def main():
                     keep_least("spine", entry[0], f"{name}, {mode} {check}")
             print(f"  {verdict(failed, judged)} {name}, {mode}: " + ", ".join(parts))
 
+    # Every hop keeps the spare on top of its allowances.
     for key, kind in (("cover", "tile to tile"), ("input", "spine to tile"), ("spine", "tile to spine")):
         if key not in least:
             misses.append(f"no class of the {kind} kind")
+        elif least[key][0] < options.spare:
+            misses.append(f"{kind} {least[key][0]:+.1f} ps ({least[key][1]}) under the {options.spare:g} ps spare")
 
     parts = []
     if "cover" in least:

@@ -29,7 +29,8 @@ set outside [at_mean_arrival clk]
 # cover that clock difference on the hold side. Every chain output is a register and a buffer, so each
 # gets 610 ps. The broadcast input is a register at the west edge and takes 400 ps, which the spine's
 # broadcast head needs to reach the chains' first tiles. The drain input passes the window logic before its
-# register and takes 315 ps, which with the broadcast output also covers the loop-back at a chain's end.
+# register and takes 325 ps, which leaves every drain hop and the loop-back at a chain's end 10 ps over
+# their sum. The placed tile of release 1.3 had 68 ps to spare on these paths.
 set chain_outputs [get_ports {bcast_out_* drain_out_*}]
 set_output_delay {*}$outside -max 610 $chain_outputs
 set_output_delay {*}$outside -min -10 $chain_outputs
@@ -37,7 +38,7 @@ set bcast_inputs [get_ports {bcast_in_*}]
 set_input_delay {*}$outside -max 400 $bcast_inputs
 set_input_delay {*}$outside -min 0 $bcast_inputs
 set drain_inputs [get_ports {drain_in_*}]
-set_input_delay {*}$outside -max 315 $drain_inputs
+set_input_delay {*}$outside -max 325 $drain_inputs
 set_input_delay {*}$outside -min 0 $drain_inputs
 
 # stall, reset and identity from the spine

@@ -255,9 +255,12 @@ receiver. The spine's broadcast head needs that share to reach the first tile of
 in row 2. A hop between neighbors crosses at most 12 um of channel, about 5 ps with the sender's port buffer
 driving it, and the two tiles' mean clock arrivals may differ by up to 10 ps (the neighbor skew target in Clock
 trees). So a hop's two budgets must add up to the period less the setup uncertainty plus 15 ps:
-``output + input >= 938 - 28 + 15 = 925 ps``. On the hold side each level keeps its own 8 ps of uncertainty, and
-the output's minimum of -10 ps makes the sender cover the neighbor clock difference too:
-``8 - (-10) - 0 = 18 ps >= 10 ps``.
+``output + input >= 938 - 28 + 15 = 925 ps``. Every hop keeps at least 5 ps on top of that sum. The broadcast hop
+has 610 + 400 = 1010 ps, 85 ps over it. Up to release 1.3 the drain hop had 610 + 315 = 925 ps and nothing to
+spare, so release 1.4 moves 10 ps to the drain input, 610 + 325 = 935 ps: the placed 1.3 tile met its drain
+input paths with 68 ps and its drain outputs with 77 ps to spare, so the input side can give up 10 ps. On the
+hold side each level keeps its own 8 ps of uncertainty, and the output's minimum of -10 ps makes the sender
+cover the neighbor clock difference too: ``8 - (-10) - 0 = 18 ps >= 10 ps``, 8 ps over.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +279,8 @@ the output's minimum of -10 ps makes the sender cover the neighbor clock differe
      - 300 ps
      - the wire and the next tile's input register
    * - ``drain_in_*``
-     - input 315 ps, 0
-     - 595 ps
+     - input 325 ps, 0
+     - 585 ps
      - the neighbor's output register, its buffer, the channel wire and the clock difference
    * - ``drain_out_*``
      - output 610 ps, -10 ps

@@ -28,7 +28,7 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["drain_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.315]
+input_ns = [0.0, 0.325]
 
 [[timing.port]]
 name = ["bcast_out_*", "drain_out_*", "scan_out*"]
