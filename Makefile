@@ -74,7 +74,7 @@ ci-checks: check-reset check-reset-case check-power-case formal
 # query tile
 QT ?= $(BUILD)/query_tile
 QT_FLOW := flow/query_tile
-QT_LIB_TCL := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl
+QT_LIB_TCL := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl flow/lib/clock_trim.tcl
 QT_SETUP := $(QT_FLOW)/setup.tcl $(QT_LIB_TCL)
 QUERY_TILE_RTL ?= rtl/knn_pkg.sv rtl/knn_clock_gate.sv rtl/knn_distance.sv rtl/knn_sorter.sv \
     rtl/knn_drain_window.sv rtl/knn_lane.sv rtl/query_tile.sv

@@ -3,6 +3,20 @@
 source [file dirname [info script]]/setup.tcl
 read_stage $::env(FLOW_IN)
 
+# gate input buffers
+# Every clock gate gets a buffer on its clock input before the tree is built. The builder sizes these
+# buffers with the rest of the tree, and every gated branch then holds the same number of cells. Without
+# them it hung the largest sorter gates straight on a first-level buffer, one cell short of the others.
+set gate_number 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate_name [get_full_name $gate]
+    if {[string match spare_* $gate_name]} continue
+    insert_buffer -buffer_cell $clock_gate_buffer -load_pins [get_pins $gate_name/CLK] \
+        -buffer_name clkbuf_gate_$gate_number -net_name clknet_gate_$gate_number
+    incr gate_number
+}
+detailed_placement
+
 # clock tree
 # The kit's clock estimate assumes thin wires; the tree is routed on M4 and M5, so it is priced by M5.
 set_wire_rc -clock -layer M5
@@ -15,12 +29,26 @@ spare_clock_flops
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# From here on the estimates follow the extraction rules, which put a leaf within about 1 ps of its
+# routed arrival, where the layer values alone were up to 3 ps off. The builder itself keeps the layer
+# values, because with the rules it built a tree of twice the skew.
+set_extraction_rules_file $platform/rcx_patterns.rules
+estimate_parasitics -placement
+
+# leaf trim
+trim_leaves {estimate_parasitics -placement}
+pad_lone_leaves {estimate_parasitics -placement}
+trim_leaves {estimate_parasitics -placement}
+detailed_placement
 estimate_parasitics -placement
 report_stage cts_tree ss
 
 # repair behind the tree
+# Setup is repaired to 30 ps so that the routed tile keeps the 25 ps of release 1.3. At 0 ps the
+# routed setup was 19 ps, and at 41 ps the repair stopped short at 15 ps.
 repair_design -case_ports
-repair_timing -setup
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -27,8 +27,22 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
     -droute_end_iter 64
 check_wiring
 
-# timing on extracted wires
+# hold on extracted wires
+# Hold repaired on global routes lost up to 3 ps in detailed routing, most of it on scan hops that run
+# from QN straight to the next SI, which ended at 9 ps against the 12 ps margin. Hold is repaired again
+# on the extracted wires, and only the nets that the repair touched are routed again.
 set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage route_first_fast ff
+global_route -start_incremental
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \
+    -droute_end_iter 64
+check_wiring
+
+# timing on extracted wires
 extract_parasitics -for_timing
 report_stage route ss
 report_stage route_fast ff

@@ -11,6 +11,7 @@ source [file dirname [info script]]/../lib/report.tcl
 source [file dirname [info script]]/../lib/pins.tcl
 source [file dirname [info script]]/../lib/scan.tcl
 source [file dirname [info script]]/../lib/spares.tcl
+source [file dirname [info script]]/../lib/clock_trim.tcl
 
 # outline
 # The core is sized from the frozen tile's cell area after clock tree synthesis and its repair, taps
@@ -69,7 +70,18 @@ set place_density 0.62
 # clock tree, built on M4 and M5 with strong buffers
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx12f_ASAP7_75t_L
+set clock_gate_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 40
+# Leaves are trimmed to 3.5 ps about the mean late arrival, which leaves 3.5 ps of the 10.5 ps aim for the
+# change from placement estimates to extracted wires. A step is one drive size, finer than the tree's
+# own cells, because a whole size (BUFx12f to BUFx6f) took long leaves from 3 to 8 ps off the mean.
+set clock_leaf_band 3.5
+set clock_leaf_sizes {
+    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+        BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+set clock_pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set hold_margin 5
 # Hold inside the tile reads a few ps worse in flat timing than alone, so routing repairs hold to a wider
 # margin. Its buffers come on top of the outline's 58%.
