@@ -10,7 +10,10 @@
 set neighbor_target 10.0
 set signoff_offset 3.1
 set neighbor_aim [expr {$neighbor_target - $signoff_offset}]
-set weaker {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set weaker {
+  BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+}
 set chains {
   {u_tile_1 u_tile_0} {u_tile_2 u_tile_3 u_tile_4} {u_tile_6 u_tile_5} {u_tile_7 u_tile_8 u_tile_9}
   {u_tile_12 u_tile_11 u_tile_10} {u_tile_13 u_tile_14 u_tile_15}

@@ -21,7 +21,10 @@ estimate_parasitics -global_routing
 report_stage global_route_before ss
 repair_design -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+
+# Hold is repaired to 20 ps because the spine's scan hops lose 4 to 5 ps in detailed routing. The hold
+# cells keep 80 ps of setup in hand, since on ports with wide budgets (rst_n) they took the setup of 1.3.
+repair_timing -hold -hold_margin 20 -setup_margin 80
 detailed_placement
 # The whole design is routed again after the repair, because an incremental pass over the repaired nets
 # left an edge over its adjusted capacity, and a full pass takes seconds here.
