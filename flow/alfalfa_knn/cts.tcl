@@ -32,9 +32,19 @@ report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency -include_internal_latency >> $reports/cts_skew.rpt
 report_stage cts_tree ss
 
+# main reset synchronizer
+# rst_n reaches the reset pipeline's first register, whose clock comes some 30 ps after the port's
+# reference register at FF, and the synchronous resets of config_receive's registers, clocked some 50 ps
+# before it at SS. Hold cells on the port's shared net took the second's setup, so the first gets a net
+# of its own, where the hold repair pads it alone.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins {u_reset_pipe.spine_rst_n$_DFF_P_/D}] \
+  -buffer_name hold_spine_rst_n -net_name spine_rst_n_hold
+
 # repair behind the tree
 repair_design -case_ports
-repair_timing -setup
+# Setup is repaired to 90 ps. Every port path of the spine pays about 37 ps of OCV on the 370 ps clock
+# insertion, and at 0 ps the port paths into u_list_out and u_config_receive ended at +62 ps.
+repair_timing -setup -setup_margin 90
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

@@ -20,7 +20,9 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route_before ss
 repair_design -case_ports
-repair_timing -setup
+# Setup is repaired to 90 ps. Every port path of the spine pays about 37 ps of OCV on the 370 ps clock
+# insertion, and at 0 ps the port paths into u_list_out and u_config_receive ended at +62 ps.
+repair_timing -setup -setup_margin 90
 
 # Hold is repaired to 20 ps because the spine's scan hops lose 4 to 5 ps in detailed routing. The hold
 # cells keep 80 ps of setup in hand, since on ports with wide budgets (rst_n) they took the setup of 1.3.
