@@ -117,6 +117,8 @@ All three streams use valid and ready. A beat is transferred at a rising edge of
 source must hold a beat and its valid until it is transferred, and the block holds ``list_valid``, ``list_data``
 and ``list_last`` likewise. ``cand_ready``, ``query_ready`` and ``list_valid`` are driven straight from registers.
 The block never makes ``query_ready`` or ``cand_ready`` depend on the valid in the same cycle.
+A source raises its valid without waiting for ready, so a sink may make its ready wait for valid (the list
+sink of the testbench does).
 
 Candidate beat
 ~~~~~~~~~~~~~~

@@ -14,8 +14,10 @@ run_sby = (cd $(dir $(1)) && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f $(notdir $(1)
     if grep -q 'DONE (PASS' $(3).log; then echo "PASS $(notdir $(3)): $$(grep -h 'summary: engine_0\|summary: successful' $(3).log | tail -n 1 | sed 's/.*summary: //')"; \
     else echo "FAIL $(notdir $(3)): $$(grep -h -m 1 'DONE (\|failed assertion' $(3).log | sed 's/.*summary: *//' || true) (see $(3).log)"; false; fi
 
-.PHONY: formal formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case
-formal: formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case
+.PHONY: formal formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case \
+    formal-bus-error-case formal-admission-none-case
+formal: formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case \
+    formal-bus-error-case formal-admission-none-case
 
 # configuration handshake: unbounded proof, bounded check at 300 steps, and covers that show both reach
 # captures across a reset of either domain
@@ -49,8 +51,12 @@ formal-handshake-case:
 # proof files: the sorter with entry 15's reset term taken out of its clock-gate enable, the tile with
 # the LIST term of its drain busy or drain command enable stuck at 1, and a lane whose distance pipeline
 # has the admission's beyond-the-limit term at 0 (admission_limit) or admits every candidate
-# (admission_every).
-FORMAL_MUTANT_PROOFS := window_idle ball_tail entry_reset drain_busy drain_command admission_limit admission_every
+# (admission_every). The register slave's BUS_ERROR mutants follow: a clear that wins over a set in the same
+# cycle (bus_error_clear), the set taken on the second ERROR cycle (bus_error_second) or from hresp
+# (bus_error_hresp), and no reset of the bit while error_first is high (bus_error_reset). The last is a lane
+# whose sorter never holds back a candidate for a full ball-query list (admission_none).
+FORMAL_MUTANT_PROOFS := window_idle ball_tail entry_reset drain_busy drain_command admission_limit admission_every \
+    bus_error_clear bus_error_second bus_error_hresp bus_error_reset admission_none
 
 # $(call formal_mutant_sources,FOLDER)
 formal_mutant_sources = rm -rf $(1) && mkdir -p $(1)/tb && cp -r rtl formal $(1)/ && cp -r tb/models $(1)/tb/ && \
@@ -78,7 +84,31 @@ formal_mutant_sources = rm -rf $(1) && mkdir -p $(1)/tb && cp -r rtl formal $(1)
     [ "$$(diff rtl/query_tile.sv $(1)/formal/mutants/query_tile_command.sv | grep -c '^>')" = 2 ] && \
     [ "$$(diff rtl/knn_distance.sv $(1)/formal/mutants/knn_distance_limit.sv | grep -c '^>')" = 2 ] && \
     [ "$$(diff rtl/knn_distance.sv $(1)/formal/mutants/knn_distance_every.sv | grep -c '^>')" = 2 ] && \
-    [ "$$(diff rtl/knn_lane.sv $(1)/formal/mutants/knn_lane_admit.sv | grep -c '^>')" = 2 ]
+    [ "$$(diff rtl/knn_lane.sv $(1)/formal/mutants/knn_lane_admit.sv | grep -c '^>')" = 2 ] && \
+    sed -e 's/^module knn_ahb_regs$$/module knn_ahb_regs_mutant/' \
+        -e 's/^    end else if (error_first) begin$$/    end else if (error_first \&\& !(write_status \&\& hwdata[4])) begin/' \
+        rtl/knn_ahb_regs.sv > $(1)/formal/mutants/knn_ahb_regs_clear.sv && \
+    sed -e 's/^module knn_ahb_regs$$/module knn_ahb_regs_mutant/' \
+        -e 's/^    end else if (error_first) begin$$/    end else if (error_second) begin/' \
+        rtl/knn_ahb_regs.sv > $(1)/formal/mutants/knn_ahb_regs_second.sv && \
+    sed -e 's/^module knn_ahb_regs$$/module knn_ahb_regs_mutant/' \
+        -e 's/^    end else if (error_first) begin$$/    end else if (hresp) begin/' \
+        rtl/knn_ahb_regs.sv > $(1)/formal/mutants/knn_ahb_regs_hresp.sv && \
+    sed -e 's/^module knn_ahb_regs$$/module knn_ahb_regs_mutant/' \
+        -e '/^    if (!hresetn) begin$$/{N;s/^    if (!hresetn) begin\n      bus_error <= 1'"'"'b0;$$/    if (!hresetn \&\& !error_first) begin\n      bus_error <= 1'"'"'b0;/}' \
+        rtl/knn_ahb_regs.sv > $(1)/formal/mutants/knn_ahb_regs_reset.sv && \
+    [ "$$(diff rtl/knn_ahb_regs.sv $(1)/formal/mutants/knn_ahb_regs_clear.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_ahb_regs.sv $(1)/formal/mutants/knn_ahb_regs_second.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_ahb_regs.sv $(1)/formal/mutants/knn_ahb_regs_hresp.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_ahb_regs.sv $(1)/formal/mutants/knn_ahb_regs_reset.sv | grep -c '^>')" = 2 ] && \
+    sed -e 's/^module knn_sorter$$/module knn_sorter_none/' \
+        -e 's/^  assign admit_none = (mode == MODE_BALL) & ~below_k;$$/  assign admit_none = (mode == MODE_BALL) \& 1'"'"'b0;/' \
+        rtl/knn_sorter.sv > $(1)/formal/mutants/knn_sorter_none.sv && \
+    sed -e 's/^module knn_lane$$/module knn_lane_admit/' \
+        -e 's/^  knn_sorter u_sorter ($$/  knn_sorter_none u_sorter (/' \
+        rtl/knn_lane.sv > $(1)/formal/mutants/knn_lane_none.sv && \
+    [ "$$(diff rtl/knn_sorter.sv $(1)/formal/mutants/knn_sorter_none.sv | grep -c '^>')" = 2 ] && \
+    [ "$$(diff rtl/knn_lane.sv $(1)/formal/mutants/knn_lane_none.sv | grep -c '^>')" = 2 ]
 
 # The proofs run four at a time.
 formal-mutants:
@@ -126,3 +156,50 @@ formal-admission-case:
 	    else echo "FAIL admission case, $$proof: the proof did not fail on the admission that is off by one (see $$folder.log)"; \
 	        status=1; fi; \
 	done; exit $$status
+
+# The BUS_ERROR proofs must fail where the rule or the logic that they rest on is taken away: the reset
+# proof with the minimum length of hresetn cut to one edge, and the second-cycle proof on a slave that takes
+# an address phase in the first ERROR cycle. Each case has its own copy of the sources.
+FORMAL_BUS_ERROR_CASE := $(FORMAL)/bus_error_case
+formal-bus-error-case:
+	@mkdir -p $(FORMAL_BUS_ERROR_CASE)
+	@$(call formal_mutant_sources,$(FORMAL_BUS_ERROR_CASE)/reset_src) && \
+	    $(call formal_mutant_sources,$(FORMAL_BUS_ERROR_CASE)/second_src) || \
+	    { echo "FAIL bus error case: a mutation no longer applies to the RTL"; exit 1; }
+	@sed -i 's/ -G RESET_MIN=8$$/ -G RESET_MIN=1/' $(FORMAL_BUS_ERROR_CASE)/reset_src/formal/mutants/bus_error_reset.sby
+	@sed -i 's/^  assign access = hsel && hready && htrans\[1\] && !error_first;$$/  assign access = hsel \&\& hready \&\& htrans[1];/' \
+	    $(FORMAL_BUS_ERROR_CASE)/second_src/rtl/knn_ahb_regs.sv \
+	    $(FORMAL_BUS_ERROR_CASE)/second_src/formal/mutants/knn_ahb_regs_second.sv
+	@grep -q 'RESET_MIN=1$$' $(FORMAL_BUS_ERROR_CASE)/reset_src/formal/mutants/bus_error_reset.sby && \
+	    grep -q -x '  assign access = hsel && hready && htrans\[1\];' $(FORMAL_BUS_ERROR_CASE)/second_src/rtl/knn_ahb_regs.sv && \
+	    grep -q -x '  assign access = hsel && hready && htrans\[1\];' \
+	        $(FORMAL_BUS_ERROR_CASE)/second_src/formal/mutants/knn_ahb_regs_second.sv || \
+	    { echo "FAIL bus error case: the case no longer applies to the sources"; exit 1; }
+	@status=0; \
+	for proof in reset second; do \
+	    folder=$(FORMAL_BUS_ERROR_CASE)/$$proof; \
+	    (cd $(FORMAL_BUS_ERROR_CASE)/$${proof}_src/formal/mutants && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f bus_error_$$proof.sby \
+	        -d $(abspath $(FORMAL_BUS_ERROR_CASE))/$$proof) > $$folder.log 2>&1 || true; \
+	    if grep -q 'DONE (FAIL' $$folder.log && grep -q 'failed assertion' $$folder.log; then \
+	        echo "PASS bus error case, $$proof: failed as expected, $$(grep -h -m 1 'failed assertion' $$folder.log | sed 's/.* at //')"; \
+	    else echo "FAIL bus error case, $$proof: the proof did not fail (see $$folder.log)"; status=1; fi; \
+	done; exit $$status
+
+# The proof of the sorter without its full-list hold-back must fail when that term is stuck at 1 instead,
+# which holds back every ball-query candidate after the clear. The bounded part needs 16 steps to reach it.
+FORMAL_ADMISSION_NONE_CASE := $(FORMAL)/admission_none_case
+formal-admission-none-case:
+	@mkdir -p $(FORMAL)
+	@$(call formal_mutant_sources,$(FORMAL_ADMISSION_NONE_CASE)) || { echo "FAIL admission none case: a mutation no longer applies to the RTL"; exit 1; }
+	@sed -i -e 's/^  assign admit_none = (mode == MODE_BALL) & 1'"'"'b0;$$/  assign admit_none = (mode == MODE_BALL) \& 1'"'"'b1;/' \
+	    $(FORMAL_ADMISSION_NONE_CASE)/formal/mutants/knn_sorter_none.sv
+	@sed -i -e 's/^depth 6$$/depth 16/' $(FORMAL_ADMISSION_NONE_CASE)/formal/mutants/admission_none.sby
+	@grep -q -x '  assign admit_none = (mode == MODE_BALL) & 1'"'"'b1;' $(FORMAL_ADMISSION_NONE_CASE)/formal/mutants/knn_sorter_none.sv && \
+	    grep -q -x 'depth 16' $(FORMAL_ADMISSION_NONE_CASE)/formal/mutants/admission_none.sby || \
+	    { echo "FAIL admission none case: the case no longer applies to the sources"; exit 1; }
+	@folder=$(FORMAL_ADMISSION_NONE_CASE)/admission_none; \
+	(cd $(FORMAL_ADMISSION_NONE_CASE)/formal/mutants && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f admission_none.sby \
+	    -d $(abspath $(FORMAL_ADMISSION_NONE_CASE))/admission_none) > $$folder.log 2>&1 || true; \
+	if grep -q 'DONE (FAIL' $$folder.log && grep -q 'failed assertion' $$folder.log; then \
+	    echo "PASS admission none case: failed as expected, $$(grep -h -m 1 'failed assertion' $$folder.log | sed 's/.* at //')"; \
+	else echo "FAIL admission none case: the proof did not fail on the term stuck at 1 (see $$folder.log)"; exit 1; fi

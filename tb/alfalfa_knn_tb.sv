@@ -1259,6 +1259,69 @@ module alfalfa_knn_tb;
     if (second != "") replay_case(second, 0, 0, 0);
     replay_case(first, 150, 200, 300);
     if (second != "") replay_case(second, 300, 100, 600);
+    waiting_sink();
+    window_tails();
+  endtask
+
+  // A sink that raises list_ready only while list_valid is high, which valid and ready allow, so list_valid
+  // must never wait for list_ready. Another process drives list_ready, so this sink forces it, 10 ps after
+  // each edge, from the list_valid that the edge launched.
+  bit sink_waits = 1'b0;
+
+  task automatic waiting_sink();
+    set_gaps(0, 0, 0);
+    configure(1'b1, K, 34'd0, 64);
+    settle();
+    sink_waits = 1'b1;
+    fork
+      while (sink_waits) begin
+        @(posedge clk);
+        #0.01;
+        if (list_valid === 1'b1) force list_ready = 1'b1;
+        else force list_ready = 1'b0;
+      end
+    join_none
+    push_random_pass(64, 4000, 1000, 0);
+    wait_passes(passes_done + 1, 2000);
+    sink_waits = 1'b0;
+    @(posedge clk);
+    #0.02;
+    release list_ready;
+  endtask
+
+  // Ball-query passes in which lists end in the fourth beat of their lane's window, past a group of four
+  // beat numbers. After a first count of 13, counts of 20 and 12 alternate, so every list of 20 starts at
+  // slot 5 of a beat whose number is 1 modulo 4. The first pass covers the odd lanes and the second the
+  // even lanes. Lane 0 is left out, because its list always starts at slot 0 of beat 0.
+  task automatic window_tails();
+    logic [63:0] beat;
+    int count;
+    configure(MODE_BALL, K, 34'd380250000, 20);
+    settle();
+    set_gaps(0, 0, 0);
+    for (int p = 0; p < 2; p++) begin
+
+      // query q at x = -1000 (20 - count) holds candidates 0 to count - 1 within a radius of 19,500
+      for (int q = 0; q < 32; q++) begin
+        if (q == 0) count = 13;
+        else if (p == 1 && q == 1) count = 0;
+        else if (q % 2 != p) count = 20;
+        else count = 12;
+        beat = {random_word(RNG_TEST), random_word(RNG_TEST)};
+        beat[48:0] = {1'b1, 16'd0, 16'd0, 16'(-1000 * (20 - count))};
+        query_queue.push_back(beat);
+      end
+
+      // candidates along the x axis, 1000 apart
+      for (int n = 0; n < 20; n++) begin
+        beat = '0;
+        beat[63:48] = 16'(random_word(RNG_TEST));
+        beat[15:0] = 16'(1000 * n);
+        cand_queue.push_back(beat);
+      end
+      cand_sizes.push_back(20);
+    end
+    wait_passes(passes_done + 2, 3000);
   endtask
 
   // the longest pass, with PASS_LEN written above its limit
@@ -1890,6 +1953,35 @@ module alfalfa_knn_tb;
     wait_passes(passes_done + 1, 8000);
     if (cfg_len[last_used_config] != 17'd4096) fail("the pass after hresetn did not use the reset values");
     reg_read(ADDR_STATUS, value);
+    main_reset_inside_fabric_reset();
+  endtask
+
+  // rst_n at its minimum length inside a long hresetn. The clk domain then holds no configuration, and none
+  // can be sent before hresetn rises, so neither stream port may be ready until then.
+  task automatic main_reset_inside_fabric_reset();
+    configure(1'b0, 6, 34'd120000, 48);
+    settle();
+    fabric_reset_request = 4 * FABRIC_RESET_MIN;
+    while (fabric_reset_left == 0) @(posedge hclk);
+    hclk_cycles(2);
+    main_reset(MAIN_RESET_MIN);
+    while (fabric_reset_left > 0) begin
+      @(posedge clk);
+      if (query_ready !== 1'b0 || cand_ready !== 1'b0) begin
+        fail($sformatf("query_ready %b cand_ready %b after rst_n while hresetn is still low", query_ready,
+                       cand_ready));
+        break;
+      end
+    end
+
+    // the reset values arrive, and then a commit reaches the next pass
+    wait_state(S_IDLE, 2000);
+    configure(1'b1, 3, 34'd0, 40);
+    settle();
+    set_points(2000, 1000, 0);
+    push_queries();
+    wait_passes(passes_done + 1, 3000);
+    if (cfg_len[last_used_config] != 17'd40) fail("the commit after both resets did not reach the next pass");
   endtask
 
   // Both resets are already low at time 0, so releasing them one edge short holds them for exactly their
