@@ -190,7 +190,7 @@ Not checked
 -----------
 
 * The waiting sink rests on the usual valid and ready rule that a source never waits for ready before it
-  raises valid. doc/interface.rst does not state it for ``list_valid`` yet.
+  raises valid, which the interface document (section Streams) states since this change.
 * The fourth ``BUS_ERROR`` mutant is equivalent only under the minimum length of ``hresetn``. A shorter pulse
   would show it, and the interface does not allow one.
 * The bench check (``--only bench``, with ``-j 3`` before and ``-j 4`` after) reported 41 s for all runs before
