@@ -20,6 +20,15 @@ synth = "$top/synth/alfalfa_knn.v"
 def = "$top/final/alfalfa_knn.def"
 gds = "$top/final/alfalfa_knn.gds"
 
+# Release 1.4 goals of the re-spin: the top's setup no worse than 1.3's +77.3 ps, hold at +10 ps at FF
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0773
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # hand-off views, committed for cluster integration and written afresh by make handoff
 [[rebuilt]]
 committed = "views/alfalfa_knn/*.lef"

@@ -78,6 +78,24 @@ reason = "no drain command kind sets bit 0"
 figure = "power_mw"
 max = 4.55
 
+# Release 1.4 goals of the re-spin: the tile's own skew at 1.1's 10.5 ps, setup at 1.1's +41.3 ps, hold at
+# +10 ps at FF, and the static drop at 0.20%
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0105
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0413
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.20
+
 # hand-off views, committed for cluster integration and written afresh by make handoff
 [[rebuilt]]
 committed = "views/query_tile/*.lef"
