@@ -36,9 +36,13 @@ report_stage cts_tree ss
 # rst_n reaches the reset pipeline's first register, whose clock comes some 30 ps after the port's
 # reference register at FF, and the synchronous resets of config_receive's registers, clocked some 50 ps
 # before it at SS. Hold cells on the port's shared net took the second's setup, so the first gets a net
-# of its own, where the hold repair pads it alone.
-insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins {u_reset_pipe.spine_rst_n$_DFF_P_/D}] \
-  -buffer_name hold_spine_rst_n -net_name spine_rst_n_hold
+# of its own, where the hold repair pads it alone. Timed flat, the port counts from a tile register that
+# shares less of the tree with it, and the path had 8 ps less hold than alone, so two delay cells go in
+# ahead of the repair.
+foreach stage {0 1} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins {u_reset_pipe.spine_rst_n$_DFF_P_/D}] \
+    -buffer_name hold_spine_rst_n_$stage -net_name spine_rst_n_hold_$stage
+}
 
 # repair behind the tree
 repair_design -case_ports
