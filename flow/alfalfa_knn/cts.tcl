@@ -14,7 +14,7 @@ file mkdir $reports
 # tile's clock-pin-to-register latency from its Liberty as insertion delay, so the spine's registers
 # come out delayed by as much. The trunk nets run 80 to 190 um to three or four loads, and BUFx16f and
 # BUFx24 drive them with sharper edges: the tile clock pins then spread 9.7 ps instead of 15.3 ps.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \

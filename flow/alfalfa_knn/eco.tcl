@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage eco_before ss
