@@ -8,6 +8,7 @@ R-29. The review of release 1.1 added R-30 and R-31, and a review of the spare-c
 reviewer with no part in the plan, given its section Spare cells and the requirements) the cases R-32 to R-37.
 The review of release 1.2 added R-38 to R-42, and a review of the spare mapping of metal revision 1 (by a
 reviewer with no part in it, given the plan's subsection Metal revision 1 and the requirements) the case R-43.
+The review of release 1.3 added R-44 to R-48, which release 1.4 answers.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
@@ -338,4 +339,38 @@ are named by their plusargs in the testbench (``test=NAME``).
      - note
      - The plan's wording is corrected.
      - sign-off ``equiv`` and ``rtl`` of the changed top; the testbench's PARAM and STATUS reads
-
+   * - R-44
+     - A ``--seed 2`` draw of mutants left five control survivors outside the register slave unanswered, and four
+       hand-made mutants of ``BUS_ERROR`` were answered by reasoning alone.
+     - major
+     - Three bench tests kill survivors 3, 15 and 33 (a main reset inside a fabric reset, a list sink that waits
+       for valid, window tails into a fourth beat). Proofs show survivor 109 (``admission_none``) and the four
+       ``BUS_ERROR`` mutants equal at the ports, the reset mutant under the minimum ``hresetn`` length; each
+       proof has a bad case. The interface states the valid and ready rule that the waiting sink relies on.
+     - ``test=knn``, ``test=ball``, ``test=reset_fabric``; ``make formal`` in CI; runs/, Mutant survivors
+       answered for release 1.4
+   * - R-45
+     - ``make views`` did not write a constraint view again when only the commit in its header would change, so a
+       stale view could be committed.
+     - minor
+     - Every text view depends on a stamp of its inputs' content and its header text.
+     - sign-off ``rebuilt`` in the recording and release runs; runs/, Release 1.4, section Views
+   * - R-46
+     - The flow judged the top's neighbor skew on its own extraction, which put a 1.2 pair 3 ps closer than
+       sign-off's, so the neighbor ECO passed a pair that sign-off failed.
+     - major
+     - A correlation of the flow's extraction with sign-off's on every top clock net and tile clock pin
+       (``make alfalfa_knn-clock-correlation``). The ECO aims 3.1 ps inside the 10 ps target, the widest offset
+       measured, and sizes every leaf by cost on the routed wires.
+     - flat skew check (neighbors 4.9 ps at sign-off); runs/, Release 1.4, section Top clock tree
+   * - R-47
+     - An own check claimed DRC windows beyond sign-off's draw from draws of another build.
+     - major
+     - A release without a metal change relies on sign-off's own draw, made by the run itself. The DRC window
+       check runs only when a metal revision is built, and then its extra draws come from that build.
+     - sign-off ``drc`` in the release run; DRC window check and its bad case
+   * - R-48
+     - Some records of 1.3 said who ran a step.
+     - note
+     - The records of release 1.4 are impersonal.
+     - runs/
