@@ -30,7 +30,10 @@ set spare_west [list {*}$spare_spine XOR2x1_ASAP7_75t_L]
 set spare_east [list {*}$spare_spine XNOR2x1_ASAP7_75t_L]
 set spare_islands [spare_grid spine $spine_x0 $keepout_y1 $spine_x1 $spine_y1 2 3]
 lappend spare_islands [list keepoutw [expr {($spine_x0 + $keepout_x0) / 2}] [expr {($keepout_y0 + $keepout_y1) / 2}]]
-lappend spare_islands [list keepoute [expr {($keepout_x1 + $spine_x1) / 2}] [expr {($keepout_y0 + $keepout_y1) / 2}]]
+# In release 1.4 the spine places no register beside the middle of the keep-out's east side, and the east
+# island's flop sat 11 um from the nearest one. That island stands three quarters of the way up the keep-out,
+# level with the broadcast head's lowest registers.
+lappend spare_islands [list keepoute [expr {($keepout_x1 + $spine_x1) / 2}] [expr {$keepout_y0 + ($keepout_y1 - $keepout_y0) * 3 / 4}]]
 foreach island $spare_islands {
   lassign $island name x y
   set cells [expr {[string match *c1 $name] || $name eq "keepoute" ? $spare_east : $spare_west}]
