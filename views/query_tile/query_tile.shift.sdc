@@ -5,7 +5,7 @@
 # source: constraints/query_tile.shift.sdc
 # database: build/query_tile/7_final.odb, parasitics build/query_tile/views/query_tile.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: 4dbf7f8fbfcce5c639933f3f9c873c14340ed922, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: f19312f657ba85e56c6e157afe63a252e549c2bc, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
