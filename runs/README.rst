@@ -493,4 +493,67 @@ each run decided.
      - 0
      - 0
      - tile 2,515.5, top 1,958.2 (sign-off's counts)
+   * - release 1.4 tile tree trials, from the placement of ``3d4349e`` (runs/, Query tile clock tree of release
+       1.4)
+     - about 30 clock tree and routing runs at 8 threads, ``signoff run signoff/query_tile.toml --only
+       slack,clocks`` into ``so_0`` to ``so_2``
+     - routing; sign-off slack and clocks
+     - +20.0 before, +48.5 after
+     - 0
+     - +9.9 before, +11.3 after
+     - 0
+     - 0
+     - utilization 57.97% before, 58.36% after
+   * - release 1.4 tile on the release sources: trial tree (``so_tile1``), lone-leaf pad and two-way trim
+       (``so_tile2``), straps every 2.7 um (``so_tile3``, with power and IR)
+     - ``make query_tile`` and ``signoff run signoff/query_tile.toml --only slack,clocks[,power,ir]``
+     - sign-off slack, clocks, power, IR
+     - +39.1, +49.5, +50.9
+     - 0
+     - +12.2, +11.2, +11.4
+     - 0
+     - 0
+     - skew 12.66, 9.37, 9.35 ps; IR 0.233% (east pair alone, ``so_tile_ir``), 0.117%
+   * - release 1.4 top trials on the new tile: hold margin and setup kept, reset synchronizer, setup to 90 ps,
+       leaf ECO by cost, clock on M6 and M7, clk inputs padded (``so_top1`` to ``so_top5``, flat checks
+       ``checks_2`` to ``checks_5``)
+     - ``make all``, ``signoff run signoff/alfalfa_knn.toml --only slack,clocks``, ``make check-flat-timing
+       check-clock-skew check-budgets`` on their outputs
+     - sign-off slack and clocks, flat checks
+     - top +63.3 to +134.3, flat +45.7 to +49.5
+     - 0
+     - top +16.1 to +17.1, flat 8.1 to 11.4
+     - 0
+     - 0
+     - worst-case skew 81.9, 79.6, 80.1, 76.2 ps
+   * - release 1.4 recording run, first
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` at ``3cd0c73``, 54 min
+     - SIGNOFF PASS at both levels (tile 28 checks, top 31); own checks passed but the final floorplan (spare
+       flop of island ``keepoute`` 11.0 um from its nearest register, reach 8 um)
+     - tile +50.9, top +114.2, flat +45.7
+     - 0
+     - tile +11.4, top +17.1, flat +11.4
+     - 0
+     - 0
+     - tile 2,565.9 (sign-off's count)
+   * - release 1.4 top with the island moved (``so_top6``, ``checks_6``)
+     - ``make all``, ``--only slack,clocks``, flat checks
+     - sign-off slack and clocks, flat checks
+     - top +102.4, flat +45.7
+     - 0
+     - top +16.5, flat +11.4
+     - 0
+     - 0
+     - worst-case skew 77.7 ps
 
+   * - release 1.4 recording run, on the final sources (``f19312f``), after the machine's restart emptied the
+       build folder
+     - ``make signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` at ``53d0214``, empty build folder,
+       49 min 55 s; ``make checks`` again alone on the same build (runs/checks_1.4.txt)
+     - SIGNOFF PASS at both levels (tile 28 checks, top 31), every own check passed
+     - tile +50.9, top +102.4, flat +45.7
+     - 0
+     - tile +11.4, top +16.5, flat +11.4
+     - 0
+     - 0
+     - tile 2,565.9, top 2,109.3 (sign-off's counts); the tile's figures equal the first recording run's

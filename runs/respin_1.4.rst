@@ -7,11 +7,13 @@ pin order. The fixes that 1.3 could not make in metal are designed in: the tile'
 straps, the top's clock tree without the open-ended branch, hold margins, and a spare on every chain hop. Every
 spare cell is free again.
 
-Figures are those of the recording run (``make signoff SIGNOFF_FLAGS=--record`` on ``3cd0c73``, runs/README.rst)
-unless a row names another run. Trial runs were made with ``signoff run ... --only slack,clocks`` (folders
-``so_tile*`` and ``so_top*``) and the flat checks on their outputs (``checks_*``), all under
-``/var/cache/alfalfa-knn/b14``. The last trials, ``so_tile3``, ``so_top5`` and ``checks_5``, ran on the
-layouts that the recording run signed off.
+Figures are those of the recording run (``make signoff SIGNOFF_FLAGS=--record`` on ``53d0214`` in an empty
+build folder, runs/README.rst) unless a row names another run. Trial runs were made with ``signoff run ...
+--only slack,clocks`` (folders ``so_tile*`` and ``so_top*``) and the flat checks on their outputs
+(``checks_*``), all under ``/var/cache/alfalfa-knn/b14``. The last tile trial, ``so_tile3``, ran on the tile
+that the recording run signed off. A first recording run on ``3cd0c73`` passed sign-off at both levels but
+failed the final floorplan check (a spare flop 11.0 um from its clock net, runs/README.rst); the island moved
+in ``f19312f``, which changed the top's placement and its figures (``so_top6``).
 
 Function
 --------
@@ -128,8 +130,8 @@ wires, because on routed wires a size's delay does not follow its drive. Neighbo
 above the spread of the pins. The open-ended branch of 1.3 is gone, and the router's wiring check counts no
 fault on the ECO's database.
 
-The flow's extraction against sign-off's on the top's clock nets (``make alfalfa_knn-clock-correlation`` on
-``so_top5``; the whole table is the target's report):
+The flow's extraction against sign-off's on the top's clock nets (``make alfalfa_knn-clock-correlation`` on the
+recording run; the whole table is the target's report):
 
 .. list-table::
    :header-rows: 1
@@ -137,18 +139,18 @@ The flow's extraction against sign-off's on the top's clock nets (``make alfalfa
    * - figure
      - flow
      - sign-off
-   * - capacitance of the 186 clock nets
+   * - capacitance of the 125 clock nets
      - 1
-     - 0.733 to 1.150 times the flow's
+     - 0.676 to 1.133 times the flow's
    * - tile clock pins, late arrival at SS
-     - 5.8 ps apart
-     - 6.7 ps apart, each pin 2.8 to 4.0 ps later
+     - 6.7 ps apart
+     - 8.4 ps apart, each pin 3.3 to 5.7 ps later
    * - chain neighbors, widest pair (``u_tile_13`` and ``u_tile_14``)
-     - 5.2 ps
-     - 5.2 ps; every pair within -0.2 to +1.0 ps of the flow's gap
+     - 4.5 ps
+     - 6.3 ps; every pair within -0.2 to +1.8 ps of the flow's gap
 
 In 1.2 the flow had put ``u_tile_7`` and ``u_tile_8`` 3.1 ps closer than sign-off. The ECO aims at
-10 - 3.1 = 6.9 ps, the widest offset measured, and sign-off's flat figure (4.9 ps) confirms the flow's.
+10 - 3.1 = 6.9 ps, the widest offset measured, and sign-off's flat figure (5.8 ps) confirms the flow's.
 
 .. list-table::
    :header-rows: 1
@@ -158,16 +160,16 @@ In 1.2 the flow had put ``u_tile_7`` and ``u_tile_8`` 3.1 ps closer than sign-of
      - 1.4
    * - spread of mean arrivals, every register
      - 29.2 ps
-     - 19.3 ps
+     - 18.9 ps
    * - worst case (latest late less earliest early, OCV in)
      - 85.3 ps
-     - 76.2 ps
+     - 77.7 ps
    * - tile clock pins
      - 11.8 ps
-     - 6.5 ps
+     - 7.8 ps
    * - chain neighbors
      - 8.4 ps
-     - 4.9 ps
+     - 5.8 ps
 
 Hold fixes, by cause
 --------------------
@@ -186,7 +188,7 @@ Hold fixes, by cause
    * - top scan hops of the spine
      - 4 to 5 ps lost in detailed routing
      - delay cells: repair at global route to 20 ps, keeping 80 ps of setup in hand
-     - top +8.0, +17.1 ps
+     - top +8.0, +16.5 ps
    * - ``rst_n`` into the reset pipeline's first register
      - port reference: hold cells on the port's shared net took the setup of ``u_config_receive``; timed flat,
        the port counts from a tile register that shares less of the tree
@@ -199,7 +201,7 @@ Hold fixes, by cause
      - flat +5.2, +11.4 ps
 
 The utilization bound holds on the tile's own cells (58.16%). Setup is better at every level: tile +50.9 ps,
-top +114.2 ps (repair to 90 ps after the tree and at global route, since every port path of the spine pays
+top +102.4 ps (repair to 90 ps after the tree and at global route, since every port path of the spine pays
 about 37 ps of OCV on the 370 ps insertion), flat +45.7 ps.
 
 Hop budgets
@@ -210,7 +212,7 @@ drain outputs with 77 ps to spare), so a drain hop or loop-back has 610 + 325 = 
 sum. The budget check now fails under a 5 ps spare::
 
     PASS port budgets: least tile-to-tile cover +8 ps (broadcast tile to tile, func), least spine-to-tile
-    spare +25.0 ps (rst_n spine to tile, func), least tile-to-spine slack 34.7 ps (drain tile to spine, func hold)
+    spare +55.1 ps (broadcast spine to tile, func), least tile-to-spine slack 35.2 ps (drain tile to spine, func hold)
 
 The least cover is the hold side of every chain hop, 8 - (-10) - 0 = 18 ps against 10 ps, as before.
 
@@ -231,16 +233,16 @@ Aims against figures
      - 0.117%
    * - neighbors 10 ps, tile pins 25 ps, by the tree
      - flat skew check
-     - 4.9 ps, 6.5 ps
+     - 5.8 ps, 7.8 ps
    * - worst-case block skew at most 80 ps
      - flat skew check (bad case ``skew_worst_case_wide``)
-     - 76.2 ps
+     - 77.7 ps
    * - hold at least +10 ps at FF: tile, top, flat
      - sign-off goals, flat timing check
-     - +11.4, +17.1, +11.4 ps
+     - +11.4, +16.5, +11.4 ps
    * - setup no worse than 1.3, aim at 1.1's
      - sign-off goals (tile 1.1's +41.3 ps, top 1.3's +77.3 ps), flat timing check (1.3's +25.0 ps)
-     - tile +50.9, top +114.2, flat +45.7 ps
+     - tile +50.9, top +102.4, flat +45.7 ps
    * - 5 ps spare on every hop
      - budget check (bad case ``budgets_no_spare``)
      - +8 ps least
