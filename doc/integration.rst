@@ -47,9 +47,9 @@ folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and 
      - ``alfalfa_knn.pins.rst``
      - ``query_tile.pins.rst``
    * - spare cells
-     - ``alfalfa_knn.spares.tsv``, with the spares that metal revision 1 uses marked
+     - ``alfalfa_knn.spares.tsv``, with any spares that a metal revision uses marked (none in 1.4)
      - ``query_tile.spares.tsv``
-   * - change list of the metal revision
+   * - change list, for a metal revision only
      - ``alfalfa_knn.change.tsv``: used spares, nets routed again and the layers whose shapes changed
      -
 
@@ -141,40 +141,40 @@ registers of the register block.
      - spread of the registers' means
      - earliest to latest with 5% OCV
    * - ``clk``, SS
-     - 353.9 ps
-     - 360.4 ps
-     - 29.3 ps
-     - 313.0 to 397.6 ps
+     - 373.1 ps
+     - 373.0 ps
+     - 17.7 ps
+     - 336.4 to 412.6 ps
    * - ``clk``, TT
-     - 265.5 ps
-     - 268.2 ps
-     - 24.4 ps
-     - 235.3 to 300.1 ps
+     - 282.2 ps
+     - 283.2 ps
+     - 13.4 ps
+     - 255.6 to 311.5 ps
    * - ``clk``, FF
-     - 216.1 ps
-     - 216.2 ps
-     - 23.3 ps
-     - 190.7 to 245.6 ps
+     - 230.9 ps
+     - 232.4 ps
+     - 15.3 ps
+     - 207.9 to 256.7 ps
    * - ``hclk``, SS
-     - 168.6 ps
-     - 168.6 ps
-     - 3.7 ps
-     - 154.8 to 183.9 ps
+     - 166.4 ps
+     - 166.4 ps
+     - 2.7 ps
+     - 152.2 to 180.9 ps
    * - ``hclk``, TT
-     - 129.5 ps
-     - 129.5 ps
-     - 3.8 ps
-     - 118.7 to 141.5 ps
+     - 129.8 ps
+     - 129.8 ps
+     - 3.2 ps
+     - 118.5 to 141.7 ps
    * - ``hclk``, FF
-     - 106.8 ps
-     - 106.8 ps
-     - 4.2 ps
-     - 97.6 to 117.0 ps
+     - 108.8 ps
+     - 108.8 ps
+     - 3.5 ps
+     - 99.3 to 119.1 ps
 
 All stream and AHB-Lite port registers are in the spine, and the port budgets count from the mean arrival at
 the spine's registers, which the constraints name as a reference pin. The cluster's tree must therefore deliver
 ``clk`` to the block's pin earlier than to its own registers on the block's interfaces by the block's insertion
-delay, about 360 ps at SS and 216 ps at FF, and likewise ``hclk`` by about 169 ps and 107 ps. The timing views
+delay, about 373 ps at SS and 232 ps at FF, and likewise ``hclk`` by about 166 ps and 109 ps. The timing views
 carry the block's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a tree
 builder that reads them balances the pin by itself. Any difference that remains between the cluster's interface
 registers and the block's mean arrival comes out of the port budgets for setup. For hold, every minimum budget is
@@ -274,8 +274,8 @@ Scan
 
 The block has 17 chains and shifts at 100 MHz (10 ns on both clocks). Chain ``i`` (0 to 15) runs from
 ``scan_in[i]`` through 124 or 125 of the spine's ``clk`` registers and then through both chains of tile ``i``
-(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 211 ``hclk`` registers of release 1.3 (210 in
-1.2). No chain crosses
+(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 211 ``hclk`` registers of releases 1.3 and 1.4
+(210 in 1.2). No chain crosses
 between the clocks.
 
 .. list-table:: Chains (H1)
@@ -319,34 +319,32 @@ clocked, on the clock net of their nearest flop, and on no scan chain until a fi
 The spares are fixed and inside the released outline, and their area (23.0 um2 a tile, 14.4 um2 at the top) is
 in the abstracts' obstructions like any cell.
 
-Metal revision 1 uses eight of the top's spares (above, and marked in ``alfalfa_knn.spares.tsv``); the
-others are as released. A metal-only fix is made by the block team on the released routed database, with the
-base layers frozen: it
+Every spare is free in release 1.4, at the counts, mix and places of release 1.2: the new register of metal
+revision 1 is an ordinary cell of the base now. A metal-only fix is made by the block team on the released
+routed database, with the base layers frozen: it
 lifts a spare's dont_touch, cuts the inputs it needs off the tie net, joins them and the output to the logic,
 and routes the touched nets and the island's tie net again. The plan (Spare cells, Using a spare) gives the
 rules for flops and clock gates. Such a fix changes no cell, place or pin of the abstract, and the release
 that carries it comes with new timing views, netlists and SPEF.
 
-Metal revision 1
-----------------
+Release 1.4
+-----------
 
-Release 1.3 is metal revision 1 of release 1.2. It adds ``STATUS.BUS_ERROR`` (bit 4, sticky, set by every
-ERROR response and cleared by a write of 1) and ``PARAM.REV`` (bits 31:24, reading 1) to the register block,
-as the interface document's section Registers gives them, and closes the 11.5 ps gap between the clock pins of
-``u_tile_7`` and ``u_tile_8``. Software reads ``PARAM.REV`` to know whether ``BUS_ERROR`` exists: releases up to
-1.2 read 0 there and 0 in ``STATUS`` bit 4.
+Release 1.4 is a new mask set of every layer. Its function is release 1.3's: ``STATUS.BUS_ERROR`` and
+``PARAM.REV``, which reads 1 in 1.3 and 1.4 alike, because ``REV`` counts changes of what software sees and a
+re-spin of the same function keeps it (the interface document, section Registers). Software that must tell
+the mask sets apart reads the chip's own identification.
 
-Every cell, place and fill cell of release 1.2 stays, and so do the pins, the pin order, the outline and the
-clock tree's cells and sinks. The tile is release 1.2's, unchanged. The change uses eight spares of the top's
-islands ``spiner0c1`` and ``spiner1c1`` and routes 25 nets again on M2 to M4 (``alfalfa_knn.change.tsv``).
-A re-spin of a release 1.2 wafer needs new masks for M1, V1, M2, V2, M3, V3 and M4 only. V4 to M9, the supply
-mesh on M8 and M9 included, and every base layer stay as release 1.2 made them, which sign-off's frozen check
-holds against the rebuilt 1.2 layout.
+For the integrator the block's outline, pins, pin order, keep-out and escape are release 1.3's, and so is the
+top's abstract but for its header. The tile's abstract, which the package also carries, gains supply shapes
+only: its M5 straps stand every 2.7 um instead of 5.4 um, ten more shapes on each of ``VDD`` and ``VSS``, with
+every signal pin and the obstructions as before. The open-ended clock branch of 1.3 is gone, the chain-neighbor
+and tile-pin skews are met by the top's tree, and the block's clock insertion, timing views, netlists, SPEF and
+constraints are new (figures below). Chain 16 holds the ``BUS_ERROR`` register in the order that the base
+layout gives (``alfalfa_knn.scan_order.tsv``).
 
-The abstract and the pin table are those of 1.2 but for the path in their header. The timing views, the
-netlist, the SPEF and the constraints' commit line change. Chain 16, the ``hclk`` chain, gains the new
-register: it holds 211 flops and inverts at ``scan_out[16]``, and ``alfalfa_knn.scan_order.tsv`` gives the new
-order and polarities.
+Release 1.3 remains metal revision 1 of release 1.2: it added the same function on eight spares of 1.2, with
+new masks for M1 to M4 and V1 to V3 only.
 
 Power
 -----
@@ -364,19 +362,19 @@ nine points 1.8 um apart along the strap.
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - 60.38 mW in all, the sixteen tiles included (release 1.1: 60.45 mW, release 1.0: 89.05 mW)
+     - 64.99 mW in all, the sixteen tiles included (release 1.3: 60.38 mW, release 1.0: 89.05 mW)
      - S2
    * - current at the workload, TT
-     - 86 mA at 0.70 V, about 1.4 mA for each VDD bump (release 1.0: 127 mA, 2.0 mA)
+     - 92.8 mA at 0.70 V
      - S2
    * - power of one tile at the workload
-     - 3.33 mW (release 1.1: 3.33 mW, release 1.0: 5.14 mW)
+     - 3.61 mW (release 1.3: 3.33 mW)
      - S1
    * - static IR drop, tile (share 1.0%)
-     - 0.23% on VDD, 0.25% on VSS (release 1.1: 0.25%, 0.30%; release 1.0: 0.22%)
+     - 0.117% (release 1.3: 0.248%), with M5 straps every 2.7 um
      - S1
    * - static IR drop, top (share 2.0%)
-     - 0.91% on VDD, 0.83% on VSS (release 1.1: 0.92%, 0.83%; release 1.0: 1.41%, 1.28%)
+     - 0.656% (release 1.3: 0.91%)
      - S2
 
 The 3% static drop of each rail is shared between the levels, 1.0% inside the tile and 2.0% in the top, because
@@ -404,36 +402,37 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
    * - check
      - worst slack (H1)
    * - setup, ``func``, SS
-     - +19.3 ps
+     - +40.6 ps
    * - hold, ``func``, FF
-     - +5.2 ps
+     - +12.1 ps
    * - setup, ``shift``, SS
-     - +773.1 ps
+     - +775.8 ps
    * - hold, ``shift``, FF
-     - +5.2 ps
+     - +12.1 ps
    * - stall register to every clock-gate enable of every tile (60 a tile, spare gates aside), SS
-     - +138.9 ps (``u_tile_10``)
+     - +241.2 ps (``u_tile_4``)
    * - hold of a hop between neighboring tiles, FF
-     - +64.8 ps (``u_tile_8`` to ``u_tile_7``, drain)
+     - +69.5 ps (``u_tile_14`` to ``u_tile_13``, drain)
    * - hold of a hop from a tile into the spine, FF
-     - +37.8 ps (``u_tile_6`` drain into the collector)
+     - +37.9 ps (``u_tile_1`` drain into the collector)
    * - skew over every ``clk`` register, SS
-     - 29.3 ps in mean arrivals, 84.6 ps worst case (latest late less earliest early, 5% OCV)
+     - 17.7 ps in mean arrivals, 76.2 ps worst case (latest late less earliest early, 5% OCV)
 
-The sign-off run's own flat timing, on sign-off's extraction, gave +25.0 ps of setup and +6.0 ps of hold (S2).
+The sign-off run's own flat timing, on sign-off's extraction, gave setup +45.7 ps at SS and hold +11.4 ps at FF in ``func`` (flat timing check) (S2).
 
 Known weaknesses
 ----------------
 
-* Hold margins are thin: +8.8 ps at FF in the tile's sign-off (S1), +8.0 ps in the top's (S2) and +6.0 ps in flat
-  timing (S2), at the top's ``scan_in[8]`` port.
-* The worst-case skew, which takes no credit for the common part of the tree, is 84.6 ps to 86.4 ps at SS, below
-  the 100 ps limit by less than a sixth.
+* Hold margins are +11.4 ps at FF in the tile's sign-off (S1), +16.5 ps in the top's (S2) and +11.4 ps in
+  flat timing (S2). The top's own flow pads its ``clk`` inputs for the flat view, in which they count from a tile
+  register.
+* The worst-case skew, which takes no credit for the common part of the tree, is 77.7 ps at SS, below the
+  100 ps limit by about a fifth.
 * A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
   as the interface document says.
-* Five control mutants survive the testbench. All five are proved to change no output, under facts of their
-  context that are stated rather than proved at the top level; the fifth admits every candidate to the sorter,
-  which costs power only.
+* Every surviving mutant of both levels is answered by a test or by a proof that it changes no output, the
+  proofs under facts of their context (and the minimum ``hresetn`` length) that are stated rather than proved
+  at the top level.
 * The handshake proof covers clock ratios of 2 to 3, and late synchronizer resolution is simulated, not proved.
 * The supply mesh on M8 and M9 passes over the keep-out and its escape, so the sensor's own wiring must stay on
   M7 or below.
@@ -452,12 +451,11 @@ Runs behind the figures
    * - label
      - run
    * - H1
-     - ``make handoff`` on the release 1.2 layouts of commit ``1225c1c`` (package built at ``443c86c``, whose
-       sources are the same), after their whole sign-off: tile 49.41 x 88.83 um with 15 spare islands, die
-       368.226 x 300.510 um with the keep-out's escape and 14 spare islands, the same abstracts and pins as
-       releases 1.1 and 1.0
+     - ``make handoff`` on the release 1.4 layouts of commit ``53d0214``, after the recording run (S1, S2) on
+       them in the same build: tile 49.41 x 88.83 um with 15 spare islands, die 368.226 x 300.510 um with the
+       keep-out's escape and 14 spare islands, the same pins and pin order as releases 1.3 to 1.0
    * - S1
-     - the tile's whole sign-off in ``make signoff SIGNOFF_FLAGS=--record`` on commit ``1225c1c``, SIGNOFF PASS
+     - the tile's whole sign-off in ``make signoff SIGNOFF_FLAGS=--record`` on commit ``53d0214`` in an empty
+       build folder, SIGNOFF PASS
    * - S2
-     - the top's whole sign-off and the project's checks in the same run, SIGNOFF PASS (flat timing passed on its
-       outputs after ``972be39``)
+     - the top's whole sign-off in the same run, and the project's checks on it, SIGNOFF PASS

@@ -356,21 +356,25 @@ from 40 um per rail, the two rails offset by half a pitch: 63 VDD bumps of about
 that each tile row's center line lies midway in a pair, because the tiles' 0.12 um M5 straps between that line
 and the nearest via stack carried most of the drop (runs/, Top supply grid at the tile centers).
 
+Inside the tile the M5 straps stand every 2.7 um (release 1.4), with one more pair two thirds into the gap that
+the regular pitch leaves at the east row ends. At 5.4 um the drop of the thin M1 and M2 rails midway between
+straps set the tile's worst node wherever the placer packed a busy pipeline, 0.23% on the 1.4 placement.
+
 .. list-table::
    :header-rows: 1
 
    * - level
      - share
-     - measured (VDD, VSS)
+     - measured, release 1.4 (recording runs)
    * - tile, M5 pins to cells
      - 1.0%
-     - 0.22%
+     - 0.117%
    * - top, bumps to tile pins and spine rails
      - 2.0%
-     - 1.49%, 1.35%
+     - 0.656%
    * - sum
      - 3.0%
-     - 1.71%
+     - 0.773%
 
 Pass latency
 ------------
@@ -753,33 +757,58 @@ extraction (runs/, Clock skew of release 1.2) put the pair at 8.4 ps at SS and 3
 branch, and ``u_tile_8`` and ``u_tile_9`` at 3.0 ps. The leaf's only load stays the tile's clock pin, so the
 clock tree's cells and sinks do not change.
 
+Metal revisions of release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 carries the function of metal revision 1 in rtl/ and is a full mask set, so its spares are all
+free again. A later fix in metal alone is made as 1.3 was made on 1.2, under a revision name such as ``rev2``:
+the RTL and bench changes as patches ``eco/rev2_rtl.patch`` and ``eco/rev2_tb.patch`` that make applies to a
+copy, the release 1.4 layout rebuilt and held to its digests (``eco/rev2_base.sha256``, copied from
+``eco/release_1.4.sha256``), the mapping on spares written here first, and then the edit file
+``eco/rev2.tcl`` that the ECO stage (``flow/alfalfa_knn/metal.tcl``, with the edit procedures of
+``metal_edits.tcl``) runs on the final database, routing only the touched nets on M2 to M4. The revision adds
+its own design file and floorplan targets, and is signed off with ``signoff/alfalfa_knn_metal.toml``, whose
+frozen table holds every base layer and V4 to M9. ``make METAL_REV=rev2 signoff`` then signs off the tile and
+the changed top.
+
 Clock trees
 -----------
 
 ``clk`` enters on the south edge beside the keep-out. The top's tree is built with each tile's clock pin taken
-at the tile's own insertion delay, which the tile's timing view gives (about 150 ps at SS), so the spine's
-registers are delayed to meet the tiles' registers rather than their pins. Each tile pin has a leaf buffer of its
-own, and a scripted ECO on the routed database weakens the earlier tile's leaf buffer of any chain pair that is
-more than 9 ps apart. Inside the tile the tree is built with its port registers balanced against the rest.
+at the tile's own insertion delay, which the tile's timing view gives (about 175 ps at SS in release 1.4), so
+the spine's registers are delayed to meet the tiles' registers rather than their pins. The trunks reach the
+tiles over nets of 80 to 190 um, so the tree uses BUFx16f and BUFx24 besides BUFx4 to BUFx12f, with a BUFx24
+at the root, and routes on M6 and M7 only. Each tile pin has a leaf buffer of its own. A scripted ECO on the
+routed database sizes these leaves: first so that no two neighbors on a chain lie more than 6.9 ps apart on
+the flow's extraction, then so that the tile pins spread least, every size timed, because the block's
+worst-case skew runs from the earliest tile's earliest register to the latest tile's latest. The 6.9 ps aim
+leaves 3.1 ps, the widest offset between the flow's extraction and sign-off's measured on a chain pair
+(release 1.2); ``make alfalfa_knn-clock-correlation`` gives the offsets of a layout after its sign-off run.
+
+Inside the tile, every clock gate gets a buffer on its clock input before the tree is built, so that no gate
+hangs straight on a first-level buffer. After the tree, each leaf whose registers reach past 3.5 ps of the
+mean on one side only is stepped one drive size, either way, and kept only if nearer the mean. The reset
+register, the only one with no gate above it, is alone on its branch, which gets a buffer ahead of its leaf
+of the size that brings it nearest the mean.
 
 .. list-table::
    :header-rows: 1
 
    * - skew
      - target
-     - final layout, slow corner (flat skew check of the whole sign-off of 33c6fdb)
+     - release 1.4, slow corner (flat skew check of the recording run)
    * - between neighbors on a chain
      - 10 ps
-     - 8.9 ps
+     - 4.9 ps
    * - across all tile clock pins
      - 25 ps
-     - 11.0 ps
+     - 6.5 ps
    * - inside a tile
-     - 40 ps
-     - within the 23.8 ps spread of mean arrivals over every tile register (hand-off package)
+     - 40 ps (release 1.4 aim: 10.5 ps, sign-off goal)
+     - 9.35 ps (tile sign-off)
    * - every register of both levels
-     - 100 ps (requirement)
-     - 25.8 ps in mean arrivals, 86.8 ps worst case (latest late less earliest early, with OCV)
+     - 100 ps (requirement; release 1.4 aim 80 ps in the worst case)
+     - 19.3 ps in mean arrivals, 76.2 ps worst case (latest late less earliest early, with OCV)
 
 ``hclk`` has a tree of its own from the east edge to the 210 registers of the register block, with 29 ps of
 spread. The SDCs set no maximum transition on clock paths, so no clock-slew check of our own is needed beyond
