@@ -1,7 +1,7 @@
 CI time on a clean clone
 ========================
 
-CI runs ``make ci`` on a clean checkout and aims at 20 minutes. We timed it part by part on two clean clones of
+CI runs ``make ci`` on a clean checkout and aims at 20 minutes. It was timed part by part on two clean clones of
 85d1130, running the targets that ``ci`` expands to in make's order, each under ``/usr/bin/time`` with an empty
 HOME and CI=true. The machine was shared with other work, so each run also sampled the cores busy outside the
 clone (second run only) and the one-minute load, which includes CI's own processes.
@@ -65,7 +65,7 @@ these two parts alone take 16 minutes.
 Change
 ------
 
-``make ci`` now runs its four parts side by side (``make -j 4`` with output grouped by target). Our first
+``make ci`` now runs its four parts side by side (``make -j 4`` with output grouped by target). The first
 attempt did this at equal priority, and the simulations of both levels slowed the proofs, whose
 ``FORMAL_TIMEOUT_S`` of 600 s counts wall time::
 
@@ -145,3 +145,17 @@ CI now runs the function checks of the changed top (``signoff/alfalfa_knn_rev1.t
 the RTL and testbench) in place of the 1.2 top's, and the skew targets' bad case. ``.ci/run`` on a clean clone of
 ``22ef262`` with an empty HOME passed in 10 min 27 s alone on the machine (1.2: 9 min 47 s on ``3b2d00f``), and
 in 13 min 38 s on ``4f8e832`` while the release run shared the machine.
+
+Release 1.4
+-----------
+
+CI runs the function checks of the top on the ordinary sources again (release 1.3 ran those of the changed
+top's patched copy), the new mutant proofs (``bus_error_clear``, ``bus_error_second``, ``bus_error_hresp``,
+``bus_error_reset``, ``admission_none``) and the new bad cases of the own checks. ``.ci/run`` on a clean clone of
+the release commit ``b3b36e2`` with an empty HOME passed in 10 min 53 s (653 s) alone on the machine, against
+1.3's 10 min 27 s::
+
+    ci: 4 passed, 0 failed (function checks of both levels, tile flow, top flow, own checks)
+
+The top's function checks were the longest part: its mutants ended at 574 s of that run (the tile's at
+342 s). The clone stood where no locked copy lies beside it, so the lock check was not applicable in CI.
