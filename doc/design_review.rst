@@ -5,9 +5,9 @@ The plan was reviewed before design work started, by reading it against the requ
 cases through it. A second review of the plan added the cases R-14 to R-17, and a review of the first
 signed-off layouts the cases R-18 to R-25, and a review of the power changes of release 1.1 the cases R-26 to
 R-29. The review of release 1.1 added R-30 and R-31, and a review of the spare-cell plan of release 1.2 (by a
-reviewer with no part in the plan, given its section Spare cells and the requirements) the cases R-32 to R-37.
+separate review pass with no part in the plan, given only its section Spare cells and the requirements) the cases R-32 to R-37.
 The review of release 1.2 added R-38 to R-42, and a review of the spare mapping of metal revision 1 (by a
-reviewer with no part in it, given the plan's subsection Metal revision 1 and the requirements) the case R-43.
+separate review pass with no part in it, given only the plan's subsection Metal revision 1 and the requirements) the case R-43.
 The review of release 1.3 added R-44 to R-48, which release 1.4 answers.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
@@ -334,7 +334,7 @@ are named by their plusargs in the testbench (``test=NAME``).
    * - R-43
      - The plan said that ``hrdata[4]`` and ``hrdata[24]`` read 0 for ``STATUS`` and ``PARAM`` in 1.2, but bit 4 of
        ``PARAM`` reads 1 (``K`` = 20). The mapping is right only because the ``STATUS`` term is 0 on a ``PARAM``
-       read. The reviewer found no fault in the function, clocking, reset, scan or timing of the mapping
+       read. The review found no fault in the function, clocking, reset, scan or timing of the mapping
        (16,384 input values through the gate equations against the patched RTL).
      - note
      - The plan's wording is corrected.

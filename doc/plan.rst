@@ -349,7 +349,7 @@ M5 supply pins to its cells, and 2.0% in the top, from the M9 bumps to the tiles
 
 The bump pitch comes from the workload's power. At the workload a tile takes 5.38 mW and the top's own cells
 7.21 mW (typical corner), so the block takes about 16 x 5.38 + 7.2 = 93 mW, or 0.82 W/mm2 over its 0.113 mm2.
-That is half the density at which a 50 um pitch read 2.7% with one point a bump on ASAP7's thin M9, so we start
+That is half the density at which a 50 um pitch read 2.7% with one point a bump on ASAP7's thin M9, so the grid starts
 from 40 um per rail, the two rails offset by half a pitch: 63 VDD bumps of about 1.5 mA each. Each bump is a
 16 um pad on an M9 strap of its own rail, and sign-off takes it as nine points along that strap. The M9 mesh is
 1.6 um straps on a 20 um pitch, and the M8 straps run in VDD and VSS pairs on a tenth of the row pitch, placed so
@@ -534,8 +534,8 @@ Keep-out escape
 The thermal sensor and the process monitor in the keep-out need a way to the cluster that does not pass through
 the block's own routing. A channel runs from the keep-out's south edge straight down to the die's south edge and
 holds none of the block's cells and none of its wires on M1 to M7, supply rails and straps included: the rows
-stop 1.08 um short of it on both sides, and M1 to M7 are barred over it, as over the keep-out itself. We assume
-the sensor and monitor need 24 signal wires and a supply pair of 1 um wires. On M7 (64 nm pitch), with the
+stop 1.08 um short of it on both sides, and M1 to M7 are barred over it, as over the keep-out itself. The plan assumes
+that the sensor and monitor need 24 signal wires and a supply pair of 1 um wires. On M7 (64 nm pitch), with the
 signals on every other track, that is about 3.1 um plus 3 um for the pair and its spacing, so the channel is 14
 x-grid steps of 0.432 um, 6.048 um wide. The clock, reset and scan pins stay in the spine strips west and east of
 it, so no pin and no clock entry wire crosses it.
@@ -811,7 +811,7 @@ of the size that brings it nearest the mean.
      - 19.3 ps in mean arrivals, 76.2 ps worst case (latest late less earliest early, with OCV)
 
 ``hclk`` has a tree of its own from the east edge to the 210 registers of the register block, with 29 ps of
-spread. The SDCs set no maximum transition on clock paths, so no clock-slew check of our own is needed beyond
+spread. The SDCs set no maximum transition on clock paths, so no clock-slew check of the project's own is needed beyond
 sign-off's 60 ps at the typical corner.
 
 Scan

@@ -17,7 +17,7 @@ edge. The spine is placed at its own low fill (14%), which spreads its logic ove
 kept the list registers near their pins. The repair then strung thirteen buffers up the channel beside the
 spine, because the fence kept them out of the spine itself (360 ps from register to pin).
 
-We made three changes to the placement:
+Three changes were made to the placement:
 
 * The list output registers are fenced into a strip at the north end of the spine, as tall as their area
   needs at the spine's fill (20 um). Their port paths still cross tile (2,2), about 110 um, which is what the
@@ -30,7 +30,7 @@ We made three changes to the placement:
 
 Global routing first reduced every layer by 0.25 and left a few gcells over their reduced capacity, all on
 one row along an M8 strap over tiles (0,1) and (1,1), where the via stacks to the tiles' M5 straps leave one
-M6 track. The detailed router cleared them, but we want it to start from a route without overflow. At 0.15
+M6 track. The detailed router cleared them, but the flow should hand it a route without overflow. At 0.15
 one edge stayed over, and at 0.10 none did. The route after repair is now a full one, since the incremental
 pass over the repaired nets brought the overflow back.
 

@@ -1,7 +1,7 @@
 Top-level sign-off
 ==================
 
-We ran the whole sign-off of the top (both modes, ``signoff run signoff/alfalfa_knn.toml -j 4 --record``) on
+The whole sign-off of the top ran (both modes, ``signoff run signoff/alfalfa_knn.toml -j 4 --record``) on
 the routed top with the ``K`` = 20 tile. It took 57 minutes and ended in FAIL, with 22 checks passed. Timing,
 clocks, electrical limits, routing, LVS, power and IR drop passed at the first try::
 
@@ -34,12 +34,12 @@ The stack's cut arrays ran the whole 1.6 um width of the M8 strap (20 rows on V5
 M6 patches 1.536 um tall and the end cuts of V7 flush with their M7 patch. With the stacks stopped at six rows
 (``-max_rows 6``) the M6 patch was 0.444 um tall, and V6 and V7 had the same rows, which gives V7 its 11 nm of
 M7 at both ends. A sign-off run on that layout found neither rule in the 95 of 236 windows that it finished
-before we stopped it, where the whole run had 245 and 56 markers in the same windows. But the static drop rose
+before it was stopped, where the whole run had 245 and 56 markers in the same windows. But the static drop rose
 from 0.72% to 3.70%, since the tiles draw their current through these stacks. Eight rows (an M6 patch of
 0.600 um) and M8 straps at half the pitch, so twice as many stacks, brought it to 2.33% (VDD) and 2.43% (VSS),
 still over the top's 2.0% share, though with the tile's own 0.27% the sum stays under the 3% that the
 requirements set. An M8 pitch of 5 um left 121 markers after detailed routing, since the stacks then took too
-many M6 and M7 tracks, so we kept 10 um. The layout handed on has eight-row stacks, and its DRC was not run
+many M6 and M7 tracks, so 10 um stayed. The layout handed on has eight-row stacks, and its DRC was not run
 again.
 
 ``mutants`` failed before any mutant ran: the testbench's ``knn`` test does not pass on the RTL as Yosys reads

@@ -25,7 +25,7 @@ With the pads, the drop is 1.49% (10.5 mV at ``u_tile_4``) and 1.35% (9.4 mV at 
 tile's own 0.22%, the sum is 1.7%, against the requirements' 3%.
 
 A bump array that also covers the die's east and north strips for VDD (80 points, single points) gave 1.68% on
-VDD and left VSS at 2.00%, so we kept the array as it was.
+VDD and left VSS at 2.00%, so the array stayed as it was.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +50,7 @@ The flow's setup slack at the slow corner moved from +86.2 to +39.0 ps with the 
 fast corner stayed at +9.8 ps. The floorplan checks passed.
 
 DRC on a sample of the new layout (``signoff run ... --only drc``) ran at about four windows a minute beside
-other jobs, so we stopped it after 27 of its 236 windows to start the whole run. Those 27 held no M6.W.2 and no
+other jobs, so it was stopped after 27 of its 236 windows to start the whole run. Those 27 held no M6.W.2 and no
 V7.M7.EN.1 marker.
 
 The whole sign-off on this layout (``signoff run signoff/alfalfa_knn.toml -j 6 --record``) passed all 29 of

@@ -1,7 +1,7 @@
 Top level on the K = 16 trial tile
 ==================================
 
-We took the top from synthesis to a routed, filled and merged layout on the views of the ``K`` = 16 trial tile
+The top went from synthesis to a routed, filled and merged layout on the views of the ``K`` = 16 trial tile
 (45.738 x 82.350 um), before the ``K`` = 20 tile existed, to shake out the new stages: scan stitching at the
 top, the clock trees, routing, fill and the GDS merge. The whole flow takes under two minutes on four
 threads, because the top's own logic is only about 7,400 cells beside the sixteen tile macros.
@@ -18,7 +18,7 @@ own ``scan_in[1]`` is not timed in either mode. And ``drain_out_kind[0]`` is tie
 no arc either, so the drain input of its upstream neighbor is left open in the ten tiles that are not at a
 chain's far end.
 
-We now write the tile's timing views at the top (``flow/alfalfa_knn/tile_views.tcl``) from the tile's final
+The flow now writes the tile's timing views at the top (``flow/alfalfa_knn/tile_views.tcl``) from the tile's final
 database with extracted wires, without driving cells and without the case analysis. Their clock-tree latency
 agrees with the tile's own views, and ``scan_out`` gets its arcs from ``clk`` and ``scan_en``. The top's
 constraints hold ``u_tile_*/drain_out_kind[0]`` at 0, which is what the tile drives. The early run then

@@ -158,5 +158,5 @@ passed.
      - 89.05 mW
 
 The tile's utilization after the tree is 58.3% against the specification's 58%: the outline is the one that
-58% gives on the frozen RTL's 2,458 um2, and synthesis under the final budgets maps 14 um2 more, which we did
-not take out of the layout. The utilization check's limit of 58.5% allows for that.
+58% gives on the frozen RTL's 2,458 um2, and synthesis under the final budgets maps 14 um2 more, which was
+not taken out of the layout. The utilization check's limit of 58.5% allows for that.

@@ -10,7 +10,7 @@ BUS_ERROR mutants
 -----------------
 
 The bit is set by ``error_first`` and cleared by a legal write to ``STATUS`` with bit 4 set, and the set wins.
-We wrote each mutant as a one-line change of that register, in the slave's own signals:
+Each mutant is written as a one-line change of that register, in the slave's own signals:
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ RTL as the mutation reader flattens it::
         BENCH FAIL at 2833.279 ns, clk cycle 3020: list beat 1 of 56 is 009300fd010200e7003b001f011200a6 ...
 
 The knn, ball, ahb, random and reset_fabric runs failed the same way, with wrong list contents, while the same
-bench passed on the RTL itself. We compared tile 0 lane 0 of the two elaborations cycle by cycle. The sorter
+bench passed on the RTL itself. Tile 0 lane 0 of the two elaborations was compared cycle by cycle. The sorter
 entries agreed, so the per-entry clock gates were not racing. The first register to differ was the lane's
 distance: for a candidate 0xFFFF away on all three axes the RTL gives 0x2_FFFA_0003 (3 x 0xFFFE_0001) and the
 flattened design 0x1_FFFA_0003. The reader had narrowed each squarer to a product of two 16-bit operands, and the
@@ -17,7 +17,7 @@ simulator computes such a product in a signed 32-bit integer, so a square at or 
 46,341 or more) turned negative and shifted ones into the top bits.
 
 The squarer now builds the quarter of the square directly: with delta = 2h + b, the quarter is h * h + b * h,
-which stays below 2^30 in every elaboration. We checked the identity for all 65,536 deltas. The tile was taken
+which stays below 2^30 in every elaboration. The identity was checked for all 65,536 deltas. The tile was taken
 through layout again on the new squarer, and its whole sign-off passed.
 
 .. list-table::

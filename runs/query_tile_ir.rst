@@ -42,8 +42,8 @@ The average drop fell with the power (VDD 0.144 to 0.106 mV).
 Which cells draw there
 ----------------------
 
-We summed the cell power of every instance east of the last VDD strap (x over 44.23 um, 9.5% of the row
-length) and split it by unit with the rules of ``checks/power_breakdown.py``, in uW:
+The cell power of every instance east of the last VDD strap (x over 44.23 um, 9.5% of the row
+length) was summed and split by unit with the rules of ``checks/power_breakdown.py``, in uW:
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ candidate, fill the east and south-east of the tile (see the power maps below). 
 x = 44.3 um the VSS followpins carry 0.60 mA in 1.1 against 0.15 mA in 1.0, and the worst one (y = 39.42 um)
 carries 37 uA against 16 uA for the worst one there in 1.0.
 
-We checked the other candidates, and none explains the rise on its own:
+The other candidates were checked, and none explains the rise on its own:
 
 - Local density is not higher. Within 5 um of the worst node, cells draw 240 uW in 1.0 and 149 uW (VDD) or
   154 uW (VSS) in 1.1. The worst row segment draws 35 uW in 1.0 and 23 to 26 uW in 1.1.
@@ -164,9 +164,9 @@ DRC and the electrical checks from ``--only drc,electrical`` (``so_fix_drc``), a
 With the pair in place the worst node of each rail is back in the interior, between two regular pairs, and no
 node of the east band drops more than 0.82 mV. Placement is unchanged up to the clock tree, which came out 2 cells and
 0.1 um2 smaller. Routing then changed, and power rose by 0.026 mW (0.8%). Most of that is the internal power of
-flops spread over the tile (21.6 uW), not of cells in the band, so we take it for the usual difference between
-two routings, though we did not trace it further. The tile stays under its 4.55 mW goal. DRC found no
-violation, and the markers in the rules that stock blocks break rose by 538 (4%), which we did not sort by
+flops spread over the tile (21.6 uW), not of cells in the band, so it is taken for the usual difference between
+two routings, though it was not traced further. The tile stays under its 4.55 mW goal. DRC found no
+violation, and the markers in the rules that stock blocks break rose by 538 (4%), which were not sorted by
 place.
 
 Release 1.2
@@ -206,17 +206,17 @@ all panels. They were drawn with::
 
 where REL10 and REL11 are the build folders of the two releases. The script also prints each worst node, its
 distance to the nearest strap and, with ``--east``, the power east of that x. It exits 1 on a folder that it
-cannot read, which we saw on an empty ``VDD.voltage.csv`` and on a ``--run`` without a label.
+cannot read, as seen on an empty ``VDD.voltage.csv`` and on a ``--run`` without a label.
 
 Not checked
 -----------
 
 - The top was not rebuilt on the tile with the new pair. Its grid will add M5 to M8 via stacks on the new
   straps, and the top's routing, DRC and IR were not run with them.
-- Of the fix's sign-off we ran only power, IR, slack, grid, routing, DRC and electrical checks, not the whole
+- Of the fix's sign-off only power, IR, slack, grid, routing, DRC and electrical checks ran, not the whole
   sign-off, LVS, antennas or the record. DRC saw the default draw of 36 windows only. The fix was not built at
   8 threads, the thread count of the recorded runs.
 - The placer's reason for moving the distance pipelines east in 1.1 was not looked into. The fix does not
   depend on it.
 - Centering the nine pairs in the core (an offset of about 2.5 um) would also shorten the east feed, but it
-  moves every supply pin. We did not try it.
+  moves every supply pin. It was not tried.

@@ -2,8 +2,8 @@ Query tile outline at K = 20
 ============================
 
 The specification measures tile utilization on the placed cells after the clock tree and its repair, taps
-included and fill left out, so we took the ``K`` = 20 tile through the clock tree at a provisional outline and
-sized the final one from what it placed. The provisional core came from 2,450 um2, which is the synthesized
+included and fill left out, so the ``K`` = 20 tile went through the clock tree at a provisional outline, and
+the final one was sized from what it placed. The provisional core came from 2,450 um2, which is the synthesized
 2,045 um2 grown by the 19.6% that the ``K`` = 16 trial added between synthesis and the clock tree.
 
 ::
@@ -16,7 +16,7 @@ sized the final one from what it placed. The provisional core came from 2,450 um
 
 The trial placed 2,484.9 um2 after the clock tree, 0.8 points over the target. On the ``K`` = 16 trial, repair
 at global route then added another 0.8% of area (57.8% after the tree, 58.3% routed), which would have put the
-routed tile over 58% even at an outline sized exactly for 58%. We therefore size the core for 2,485 um2 at 58%
+routed tile over 58% even at an outline sized exactly for 58%. The core is therefore sized for 2,485 um2 at 58%
 with 1.2% of room for that growth, which is the default in the tile's settings (``tile_cell_area`` and
 ``route_growth``). The aspect stays at the plan's 105 to 58 and the margins at 10 sites and 2 rows.
 

@@ -1,8 +1,8 @@
 Query tile routing and sign-off at K = 20
 =========================================
 
-We took the ``K`` = 20 tile through routing, fill and its views at the frozen outline (49.896 x 89.910 um) and
-signed it off in both modes. Timing was met at every stage with no repair beyond the flow's own, so no ECO round
+The ``K`` = 20 tile went through routing, fill and its views at the frozen outline (49.896 x 89.910 um) and
+was signed off in both modes. Timing was met at every stage with no repair beyond the flow's own, so no ECO round
 was needed. The squarer's adder tree is the critical path at the slow corner, and the worst hold paths at the
 fast corner are scan shift hops between neighboring flops inside the tile.
 
@@ -24,7 +24,7 @@ over its reduced capacity, near (16.5, 47.3) um in the first lane's squarer.
     [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
     comment: capacity:15 usage:16 congestion:1
 
-Detailed routing cleared it with no marker, but we want detailed routing to start from a congestion-free
+Detailed routing cleared it with no marker, but detailed routing should start from a congestion-free
 global route, so the reduction is now 0.20. The global route then has no overflow, and routing and timing moved
 by under 1 ps. The routing stage now deletes the previous congestion report before it routes, so a report
 that is present belongs to the run that wrote it.
@@ -34,7 +34,7 @@ Hold margin
 
 Before the squarer change, the fast corner's hold slack was 6.7 ps with the flow's 5 ps margin. A run with a
 10 ps margin raised it to 9.1 ps for 20 um2 of hold buffers, which put the routed tile at 58.03%, over the
-specification's 58%. We kept 5 ps. The worst hold paths are scan hops between neighboring flops inside the
+specification's 58%. 5 ps were kept. The worst hold paths are scan hops between neighboring flops inside the
 tile, and flat timing with the top level must watch them, since hold inside a block can read a few picoseconds
 worse there than in the block alone.
 

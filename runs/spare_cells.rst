@@ -119,7 +119,7 @@ in 1.1 (``delta`` to ``square_quarter``), 16 ps closer to the clock. The worst o
 cells, none of them an island's, and its nearest island is 4.6 um away, so the loss comes from how that
 squarer was placed and repaired, not from a detour round a spare. The thinnest hold is a top-level port path,
 ``scan_in[8]`` into the first spine flop of chain 8 (6.0 ps in flat timing, 8.0 ps in the top's sign-off). The
-skews rose with the new trees, and we did not trace them further. Power stayed within 0.2% of 1.1.
+skews rose with the new trees, and were not traced further. Power stayed within 0.2% of 1.1.
 
 Not checked
 -----------

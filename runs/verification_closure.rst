@@ -58,7 +58,7 @@ on smtbmc with z3, with the invariants it needs written as assertions and proved
      - a lane's drain window is zero unless COUNT or LIST is on its drain input
      - under 1 s
 
-The proofs rest on these facts of their context, which we state rather than prove at the top level:
+The proofs rest on these facts of their context, which are stated rather than proved at the top level:
 
 * The spine sends a CONFIG beat ahead of the first query after every reset, and its ``k`` is 1 to ``K``
   (``ball_tail`` assumes this at the tile's broadcast input, since the ``K`` register clamps every write).
@@ -86,8 +86,8 @@ random initialization (``+verilator+rand+reset+2 +verilator+seed+N``) seeds. A r
 initialization draws a fixed sequence.
 
 Both bench sections now set the define. Sign-off's bench check runs only those sections, not
-``[[extra_bench]]`` entries, and a section holds twelve runs at most. We therefore folded the commit test and
-the both-resets test into one run, ``test=crossing``, which runs three times per level with its own seed:
+``[[extra_bench]]`` entries, and a section holds twelve runs at most. The commit test and the both-resets test were
+therefore folded into one run, ``test=crossing``, which runs three times per level with its own seed:
 
 .. list-table::
    :header-rows: 1
