@@ -557,3 +557,23 @@ each run decided.
      - 0
      - 0
      - tile 2,565.9, top 2,109.3 (sign-off's counts); the tile's figures equal the first recording run's
+   * - release 1.4 release run (runs/release_1.4.txt)
+     - ``make release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of ``b3b36e2`` beside the locked copy, empty
+       build folder and HOME, 62 min 8 s
+     - SIGNOFF PASS under the release bars at both levels (tile 29 checks, top 32, lock and record included,
+       goals met), every own check passed, layouts equal to ``eco/release_1.4.sha256``
+     - tile +50.9, top +102.4, flat +45.7
+     - 0
+     - tile +11.4, top +16.5, flat +11.4
+     - 0
+     - 0
+     - every sign-off figure equal to the recording run's but ``rtl_simulation_s``
+   * - release 1.3 rebuilt from its own commit
+     - ``make alfalfa_knn_rev1 THREADS=8`` on a fresh clone of ``4f8e832``, empty HOME, 1 min 48 s
+     - 1.2 base equal to its release digests, revision ECO stage to the final layout; no sign-off run
+     - top +71.6 (flow)
+     - 0
+     - top +7.2 (flow, FF)
+     - 0
+     - 0
+     - as release 1.3

@@ -270,4 +270,13 @@ Not checked
 * The flow's hold repair pads the top's clk inputs against -12 ps, a figure from one flat run. A later layout
   could need more.
 * The bench took 48 s in a run on a shared machine against the 40 s that sign-off gives a run (the record run
-  reports ``rtl_simulation_s``).
+  reports ``rtl_simulation_s``). In the recording run on ``53d0214`` it took 33.0 s at the top, and 48.3 s in
+  the release run, where the top's sign-off ran its checks eight at a time; sign-off passed the bench in both.
+
+Release run
+-----------
+
+``make release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of the release commit ``b3b36e2``, beside the
+locked copy, with an empty build folder and HOME, ended with SIGNOFF PASS at both levels in 62 min 8 s
+(runs/release_1.4.txt). Its sign-off figures equal the recording run's but the bench's wall time, its own
+checks print the same lines, and its layouts match ``eco/release_1.4.sha256``.
