@@ -2,14 +2,15 @@
 include = "signoff/query_tile.limits.toml"
 design = "designs/query_tile.json"
 
-# where make handoff writes the package, which -D can point elsewhere
+# the tile's build folder and where make handoff writes the package, which -D can point elsewhere
 [vars]
+tile = "build/query_tile"
 handoff = "build/handoff"
 
 [files]
-synth = "build/query_tile/synth/query_tile.v"
-def = "build/query_tile/views/query_tile.def"
-gds = "build/query_tile/views/query_tile.gds"
+synth = "$tile/synth/query_tile.v"
+def = "$tile/views/query_tile.def"
+gds = "$tile/views/query_tile.gds"
 
 [[mode]]
 name = "func"
