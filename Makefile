@@ -291,17 +291,11 @@ signoff: signoff-query_tile $(SIGNOFF_TOP)
 include checks/checks.mk
 include formal/formal.mk
 
-# top-level timing views for cluster integration, one corner a session, with the tiles by their view of the
-# same corner
-ALFALFA_KNN_VIEW_FILES := $(foreach corner,ss tt ff,$(AK)/final/alfalfa_knn_$(corner).lib)
+# top-level timing views for cluster integration: both levels at each speed grade and corner, one corner a
+# session, written from the final layouts into the hand-off package's work folder by its own rules
 .PHONY: alfalfa_knn-views
-alfalfa_knn-views: $(ALFALFA_KNN_VIEW_FILES)
+alfalfa_knn-views: handoff-timing-views
 all: alfalfa_knn-views
-$(AK)/final/alfalfa_knn_%.lib: $(AK)/final/alfalfa_knn.def flow/alfalfa_knn/timing_view.tcl $(ALFALFA_KNN_FUNC_SDC) \
-    $(AK_TILE_FINAL_VIEWS)/query_tile_%.lib
-	PLATFORM_DIR=$(KIT) TILE_LEF=$(AK_TILE_LEF) VIEW_CORNER=$* VIEW_TILE_LIB=$(AK_TILE_FINAL_VIEWS)/query_tile_$*.lib \
-	    VIEW_DEF=$< VIEW_SDC=$(ALFALFA_KNN_FUNC_SDC) VIEW_OUT=$(@D) \
-	    $(PNR_RUN) flow/alfalfa_knn/timing_view.tcl $(call logged,$(@D)/view_$*.log)
 
 include flow/handoff/handoff.mk
 

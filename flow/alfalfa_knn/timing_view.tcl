@@ -1,7 +1,7 @@
-# Alfalfa-KNN top timing view of one corner, for cluster integration
-# Each corner is written in a session of its own, with the tiles by their view of the same corner, since with
-# several corners loaded a view takes the slow corner's clock-to-output. The constraints are read without
-# their driving cells, which would otherwise be counted into every arc of the view.
+# Alfalfa-KNN top timing view of one speed grade and corner, for cluster integration
+# Each corner is written in a session of its own, with the tiles by their view of the same grade and corner,
+# since with several corners loaded a view takes the slow corner's clock-to-output. The grade's constraints are
+# read without their driving cells, which would otherwise be counted into every arc of the view.
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)

@@ -1,12 +1,12 @@
-# Hand-off package for cluster integration: both levels' views, standalone constraints, scan chains,
-# flat timing, clock insertion and a manifest
+# Hand-off package for cluster integration: both levels' layouts and views, the constraints and timing
+# views of each speed grade, scan chains, flat timing, clock insertion and a manifest
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF)-work
 HANDOFF_FLOW := flow/handoff
 HANDOFF_TILE := $(HANDOFF)/query_tile
 HANDOFF_TOP := $(HANDOFF)/alfalfa_knn
-HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_VIEWS := $(HANDOFF_WORK)/views
 HANDOFF_TEXT := python3 $(HANDOFF_FLOW)/package.py
 HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/package.py $(HANDOFF_FLOW)/handoff.mk
 
@@ -33,29 +33,81 @@ handoff_commit = $(or $(shell git log -1 --format=%H -- $(HANDOFF_SOURCES) 2>/de
     change rtl, constraints, flow, tools or the Makefile$(if $(shell git status --porcelain -- $(HANDOFF_SOURCES) \
     2>/dev/null),$(handoff_comma) which have uncommitted changes)
 
-HANDOFF_TILE_TEXT := $(HANDOFF_TILE)/query_tile.lef $(foreach corner,ss tt ff,$(HANDOFF_TILE)/query_tile_$(corner).lib) \
-    $(foreach mode,func shift,$(HANDOFF_TILE)/query_tile.$(mode).sdc)
-HANDOFF_TOP_TEXT := $(HANDOFF_TOP)/alfalfa_knn.lef $(foreach corner,ss tt ff,$(HANDOFF_TOP)/alfalfa_knn_$(corner).lib) \
-    $(foreach mode,func shift,$(HANDOFF_TOP)/alfalfa_knn.$(mode).sdc) $(HANDOFF_TOP)/alfalfa_knn.pins.rst
+# speed grades
+# One layout serves both grades, so each level has one layout, abstract, netlist, parasitics, pin table,
+# chain list and spare list. Constraints, timing views and flat timing come once for each grade. The
+# 1,066 MHz grade's files keep the names of release 1.4, which cluster integration reads, and the
+# 1,200 MHz grade's add _1200 to the design's name (query_tile_1200.func.sdc, alfalfa_knn_1200_ss.lib).
+HANDOFF_GRADES := 1066 1200
+HANDOFF_SUFFIX_1066 :=
+HANDOFF_SUFFIX_1200 := _1200
+HANDOFF_GRADE_TEXT_1066 := speed grade 1,066 MHz
+HANDOFF_GRADE_TEXT_1200 := speed grade 1,200 MHz
+HANDOFF_TIMING := $(HANDOFF)/timing
+HANDOFF_TIMING_FOLDERS := $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_TIMING)$(HANDOFF_SUFFIX_$(grade)))
+
+# grade and corner of a rule's stem (ss, 1200_ss, _1200.func, timing_1200), and a design's name in each grade
+handoff_grade = $(if $(findstring 1200,$(1)),1200,1066)
+handoff_suffix = $(HANDOFF_SUFFIX_$(call handoff_grade,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_names = $(foreach grade,$(HANDOFF_GRADES),$(1)$(HANDOFF_SUFFIX_$(grade)))
+
+# source constraints by name and mode (both grades share the shift mode)
+HANDOFF_SDC_query_tile.func := $(QUERY_TILE_FUNC_SDC)
+HANDOFF_SDC_query_tile.shift := $(QUERY_TILE_SHIFT_SDC)
+HANDOFF_SDC_query_tile_1200.func := $(QUERY_TILE_1200_FUNC_SDC)
+HANDOFF_SDC_query_tile_1200.shift := $(QUERY_TILE_SHIFT_SDC)
+HANDOFF_SDC_alfalfa_knn.func := $(ALFALFA_KNN_FUNC_SDC)
+HANDOFF_SDC_alfalfa_knn.shift := $(ALFALFA_KNN_SHIFT_SDC)
+HANDOFF_SDC_alfalfa_knn_1200.func := $(ALFALFA_KNN_1200_FUNC_SDC)
+HANDOFF_SDC_alfalfa_knn_1200.shift := $(ALFALFA_KNN_SHIFT_SDC)
+handoff_source = $(HANDOFF_SDC_$(1)$(call handoff_suffix,$(2)).$(3))
+
+handoff_text = $(foreach name,$(call handoff_names,$(1)),$(foreach corner,ss tt ff,$(2)/$(name)_$(corner).lib) \
+    $(foreach mode,func shift,$(2)/$(name).$(mode).sdc))
+HANDOFF_TILE_TEXT := $(HANDOFF_TILE)/query_tile.lef $(call handoff_text,query_tile,$(HANDOFF_TILE))
+HANDOFF_TOP_TEXT := $(HANDOFF_TOP)/alfalfa_knn.lef $(call handoff_text,alfalfa_knn,$(HANDOFF_TOP)) \
+    $(HANDOFF_TOP)/alfalfa_knn.pins.rst
 HANDOFF_TILE_FILES := $(HANDOFF_TILE_TEXT) $(addprefix $(HANDOFF_TILE)/query_tile.,gds v spef pins.rst) \
     $(addprefix $(HANDOFF_TILE)/query_tile.,scan.tsv scan_order.tsv spares.tsv)
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_TEXT) $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,gds v spef) \
     $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,scan.tsv scan_order.tsv spares.tsv) \
     $(if $(AK_RELEASED_CHANGE),$(HANDOFF_TOP)/alfalfa_knn.change.tsv)
-HANDOFF_TIMING_FILES := $(HANDOFF_TIMING)/flat_timing.rpt $(foreach corner,ss tt ff,$(HANDOFF_TIMING)/clock_$(corner).tsv)
+HANDOFF_TIMING_FILES := $(foreach folder,$(HANDOFF_TIMING_FOLDERS),$(folder)/flat_timing.rpt \
+    $(foreach corner,ss tt ff,$(folder)/clock_$(corner).tsv))
+HANDOFF_VIEW_FILES := $(foreach name,$(call handoff_names,query_tile) $(call handoff_names,alfalfa_knn), \
+    $(foreach corner,ss tt ff,$(HANDOFF_VIEWS)/$(name)_$(corner).lib))
 
 # Each text view depends on a stamp of its inputs' content and of the text of its header, so it is
 # written again when either changes, and never for a date alone. The constraints' header names a
-# commit, which changes with no input file.
+# commit, which changes with no input file. The timing views that the package copies have stamps too.
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
-HANDOFF_STAMP_FILES := $(foreach view,$(notdir $(HANDOFF_TILE_TEXT) $(HANDOFF_TOP_TEXT)),$(HANDOFF_STAMPS)/$(view))
+HANDOFF_STAMP_FILES := $(foreach view,$(notdir $(HANDOFF_TILE_TEXT) $(HANDOFF_TOP_TEXT)),$(HANDOFF_STAMPS)/$(view)) \
+    $(foreach view,$(notdir $(HANDOFF_VIEW_FILES)),$(HANDOFF_STAMPS)/work_$(view))
 .SECONDARY: $(HANDOFF_STAMP_FILES)
 
-.PHONY: handoff handoff-query_tile-views handoff-alfalfa_knn-views handoff-timing views
+.PHONY: handoff handoff-query_tile-views handoff-alfalfa_knn-views handoff-timing handoff-timing-views views
 handoff: $(HANDOFF)/manifest.tsv
 handoff-query_tile-views: $(HANDOFF_TILE_TEXT)
 handoff-alfalfa_knn-views: $(HANDOFF_TOP_TEXT)
 handoff-timing: $(HANDOFF_TIMING_FILES)
+handoff-timing-views: $(HANDOFF_VIEW_FILES)
+
+# what sets one grade's files apart from the other's: the constraints, and for the top the tile views
+# that it reads
+define handoff_grade_inputs
+$(foreach corner,ss tt ff,$(HANDOFF_STAMPS)/work_query_tile$(1)_$(corner).lib): $(HANDOFF_SDC_query_tile$(1).func)
+$(foreach corner,ss tt ff,$(HANDOFF_STAMPS)/work_alfalfa_knn$(1)_$(corner).lib): $(HANDOFF_SDC_alfalfa_knn$(1).func)
+$(HANDOFF_STAMPS)/query_tile$(1).func.sdc: $(HANDOFF_SDC_query_tile$(1).func)
+$(HANDOFF_STAMPS)/query_tile$(1).shift.sdc: $(HANDOFF_SDC_query_tile$(1).shift)
+$(HANDOFF_STAMPS)/alfalfa_knn$(1).func.sdc: $(HANDOFF_SDC_alfalfa_knn$(1).func)
+$(HANDOFF_STAMPS)/alfalfa_knn$(1).shift.sdc: $(HANDOFF_SDC_alfalfa_knn$(1).shift)
+$(foreach mode,func shift,$(HANDOFF_STAMPS)/alfalfa_knn$(1).$(mode).sdc): \
+    $(HANDOFF_VIEWS)/query_tile$(1)_ss.lib $(HANDOFF_VIEWS)/query_tile$(1)_ff.lib
+$(HANDOFF_TIMING)$(1)/flat_timing.rpt: $(HANDOFF_SDC_alfalfa_knn$(1).func) $(HANDOFF_SDC_alfalfa_knn$(1).shift)
+$(foreach corner,ss tt ff,$(HANDOFF_TIMING)$(1)/clock_$(corner).tsv): $(HANDOFF_TOP)/alfalfa_knn$(1).func.sdc
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_grade_inputs,$(HANDOFF_SUFFIX_$(grade)))))
 
 # abstracts
 $(HANDOFF_STAMPS)/query_tile.lef: $(QUERY_TILE_LEF) $(HANDOFF_SCRIPTS) FORCE
@@ -66,61 +118,87 @@ $(HANDOFF_TILE)/query_tile.lef: $(HANDOFF_STAMPS)/query_tile.lef
 	    --header "query_tile abstract" \
 	    --header "Written by make handoff from $(QUERY_TILE_LEF), the abstract of the final layout."
 
-# The top writes its views beside the final database, which stands for all of them here.
 $(HANDOFF_STAMPS)/alfalfa_knn.lef: $(AK_RELEASED)/alfalfa_knn.lef $(HANDOFF_SCRIPTS) FORCE
-	$(call content_stamp,$(AK_RELEASED))
+	$(call content_stamp,$(AK_RELEASED)/alfalfa_knn.lef)
 $(HANDOFF_TOP)/alfalfa_knn.lef: $(HANDOFF_STAMPS)/alfalfa_knn.lef
 	@mkdir -p $(@D)
 	$(HANDOFF_TEXT) view --kind lef --source $(AK_RELEASED)/alfalfa_knn.lef --out $@ $(HANDOFF_FORBID) \
 	    --header "alfalfa_knn abstract" \
 	    --header "Written by make handoff from $(AK_RELEASED)/alfalfa_knn.lef, the abstract of the final layout."
 
-# timing views
-# The tile's views are those that the top level is signed off with, written with scan_en free so that
-# they hold the arcs of both modes.
-$(HANDOFF_STAMPS)/query_tile_%.lib: $(AK_TILE_TIMING)/query_tile_%.lib $(HANDOFF_SCRIPTS) FORCE
-	$(call content_stamp,$(AK_TILE_TIMING))
+# timing views of each grade and corner, from the final layouts
+# Each view is written in a session with only its corner loaded, from its grade's constraints without their
+# driving cells. The tile's views are written with scan_en free, as the top reads them, so that they hold
+# the arcs of both modes, and the top's views read the tiles by their view of the same grade and corner.
+$(HANDOFF_STAMPS)/work_query_tile_%.lib: $(QT)/7_final.odb $(AK_FLOW)/tile_views.tcl FORCE
+	$(call content_stamp,$(PNR_VERSION) $(KIT))
+$(HANDOFF_VIEWS)/query_tile_%.lib: $(HANDOFF_STAMPS)/work_query_tile_%.lib
+	rm -rf $(HANDOFF_VIEWS)/query_tile_$*
+	mkdir -p $(HANDOFF_VIEWS)/query_tile_$*
+	TILE_DB=$(QT)/7_final.odb TILE_SDC=$(call handoff_source,query_tile,$*,func) TILE_EXTRACT=1 \
+	    TILE_VIEWS_OUT=$(HANDOFF_VIEWS)/query_tile_$* TILE_VIEW_CORNER=$(call handoff_corner,$*) \
+	    PLATFORM_DIR=$(KIT) TOP_THREADS=$(THREADS) \
+	    $(PNR_RUN) $(AK_FLOW)/tile_views.tcl $(call logged,$(HANDOFF_VIEWS)/query_tile_$*/session.log)
+	cp $(HANDOFF_VIEWS)/query_tile_$*/query_tile_$(call handoff_corner,$*).lib $@
+
+$(HANDOFF_STAMPS)/work_alfalfa_knn_%.lib: $(AK_RELEASED)/alfalfa_knn.def $(AK_TILE_LEF) $(HANDOFF_VIEWS)/query_tile_%.lib \
+    flow/alfalfa_knn/timing_view.tcl FORCE
+	$(call content_stamp,$(PNR_VERSION) $(KIT))
+$(HANDOFF_VIEWS)/alfalfa_knn_%.lib: $(HANDOFF_STAMPS)/work_alfalfa_knn_%.lib
+	rm -rf $(HANDOFF_VIEWS)/alfalfa_knn_$*
+	mkdir -p $(HANDOFF_VIEWS)/alfalfa_knn_$*
+	VIEW_DEF=$(AK_RELEASED)/alfalfa_knn.def VIEW_SDC=$(call handoff_source,alfalfa_knn,$*,func) \
+	    VIEW_TILE_LIB=$(HANDOFF_VIEWS)/query_tile_$*.lib VIEW_CORNER=$(call handoff_corner,$*) \
+	    VIEW_OUT=$(HANDOFF_VIEWS)/alfalfa_knn_$* PLATFORM_DIR=$(KIT) TILE_LEF=$(AK_TILE_LEF) \
+	    $(PNR_RUN) flow/alfalfa_knn/timing_view.tcl $(call logged,$(HANDOFF_VIEWS)/alfalfa_knn_$*/session.log)
+	cp $(HANDOFF_VIEWS)/alfalfa_knn_$*/alfalfa_knn_$(call handoff_corner,$*).lib $@
+
+$(HANDOFF_STAMPS)/query_tile_%.lib: $(HANDOFF_VIEWS)/query_tile_%.lib $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(HANDOFF_VIEWS) $(call handoff_source,query_tile,$*,func))
 $(HANDOFF_TILE)/query_tile_%.lib: $(HANDOFF_STAMPS)/query_tile_%.lib
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) view --kind lib --source $(AK_TILE_TIMING)/query_tile_$*.lib --out $@ $(HANDOFF_FORBID) \
-	    --header "query_tile timing view, corner $*" \
-	    --header "Written by make handoff from $(AK_TILE_TIMING)/query_tile_$*.lib, which was written from the final layout" \
-	    --header "with extracted wires and scan_en free, in a session with only this corner loaded."
-$(HANDOFF_STAMPS)/alfalfa_knn_%.lib: $(AK_RELEASED)/alfalfa_knn_%.lib $(HANDOFF_SCRIPTS) FORCE
-	$(call content_stamp,$(AK_RELEASED))
+	$(HANDOFF_TEXT) view --kind lib --source $(HANDOFF_VIEWS)/query_tile_$*.lib --out $@ $(HANDOFF_FORBID) \
+	    --header "query_tile timing view, $(HANDOFF_GRADE_TEXT_$(call handoff_grade,$*)), corner $(call handoff_corner,$*)" \
+	    --header "Written by make handoff from $(HANDOFF_VIEWS)/query_tile_$*.lib, which was written from the" \
+	    --header "final layout with extracted wires, scan_en free and $(call handoff_source,query_tile,$*,func)," \
+	    --header "in a session with only this corner loaded."
+$(HANDOFF_STAMPS)/alfalfa_knn_%.lib: $(HANDOFF_VIEWS)/alfalfa_knn_%.lib $(HANDOFF_SCRIPTS) FORCE
+	$(call content_stamp,$(HANDOFF_VIEWS) $(call handoff_source,alfalfa_knn,$*,func))
 $(HANDOFF_TOP)/alfalfa_knn_%.lib: $(HANDOFF_STAMPS)/alfalfa_knn_%.lib
 	@mkdir -p $(@D)
-	$(HANDOFF_TEXT) view --kind lib --source $(AK_RELEASED)/alfalfa_knn_$*.lib --out $@ $(HANDOFF_FORBID) \
-	    --header "alfalfa_knn timing view, corner $*" \
-	    --header "Written by make handoff from $(AK_RELEASED)/alfalfa_knn_$*.lib, which was written from the final layout" \
-	    --header "with extracted wires and the tiles by their view of this corner, in a session with only this" \
-	    --header "corner loaded."
+	$(HANDOFF_TEXT) view --kind lib --source $(HANDOFF_VIEWS)/alfalfa_knn_$*.lib --out $@ $(HANDOFF_FORBID) \
+	    --header "alfalfa_knn timing view, $(HANDOFF_GRADE_TEXT_$(call handoff_grade,$*)), corner $(call handoff_corner,$*)" \
+	    --header "Written by make handoff from $(HANDOFF_VIEWS)/alfalfa_knn_$*.lib, which was written from the" \
+	    --header "final layout with extracted wires, $(call handoff_source,alfalfa_knn,$*,func) and the tiles by" \
+	    --header "their view of this grade and corner, in a session with only this corner loaded."
 
-# standalone constraints: $(call handoff_sdc,DESIGN,DATABASE,PARASITICS,SLOW_EXTRA,FAST_EXTRA)
+# standalone constraints: $(call handoff_sdc,DESIGN,DATABASE,PARASITICS,SLOW_EXTRA,FAST_EXTRA) for the
+# view $@, whose name gives the grade and mode
+handoff_mode = $(subst .,,$(suffix $(basename $(@F))))
 handoff_sdc = mkdir -p $(@D) $(HANDOFF_WORK) && \
-    HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) HANDOFF_SDC=constraints/$(1).$*.sdc HANDOFF_OUT=$(HANDOFF_WORK)/$(1).$*.sdc \
+    HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) HANDOFF_SDC=$(HANDOFF_SDC_$(basename $(@F))) HANDOFF_OUT=$(HANDOFF_WORK)/$(@F) \
     HANDOFF_LIBS_SLOW="$(call handoff_libs,SS) $(4)" HANDOFF_LIBS_FAST="$(call handoff_libs,FF) $(5)" \
-    $(PNR_RUN) $(HANDOFF_FLOW)/sdc.tcl $(call logged,$(HANDOFF_WORK)/$(1).$*.sdc.log) && \
-    $(HANDOFF_TEXT) view --kind sdc --source $(HANDOFF_WORK)/$(1).$*.sdc --out $@ $(HANDOFF_FORBID) \
-    --header "$(1) constraints, mode $*" \
+    $(PNR_RUN) $(HANDOFF_FLOW)/sdc.tcl $(call logged,$(HANDOFF_WORK)/$(@F).log) && \
+    $(HANDOFF_TEXT) view --kind sdc --source $(HANDOFF_WORK)/$(@F) --out $@ $(HANDOFF_FORBID) \
+    --header "$(1) constraints, $(HANDOFF_GRADE_TEXT_$(call handoff_grade,$(@F))), mode $(handoff_mode)" \
     --header "Written by make handoff ($(HANDOFF_FLOW)/sdc.tcl) after the clock tree. Each port budget counts" \
     --header "from a fixed register clock pin, the one nearest the mean clock arrival at both corners, and the" \
     --header "driving cells name no library, so the file stands alone and serves every corner." \
-    --header "source: constraints/$(1).$*.sdc" \
+    --header "source: $(HANDOFF_SDC_$(basename $(@F)))" \
     --header "database: $(2), parasitics $(3)" \
     --header "corners: ss and ff, both loaded to choose the reference pins" \
     --header "commit: $(handoff_commit)"
 
-$(HANDOFF_STAMPS)/query_tile.%.sdc: $(QT)/7_final.odb $(QUERY_TILE_SPEF) constraints/query_tile.%.sdc \
-    $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS) FORCE
+$(HANDOFF_STAMPS)/query_tile%.sdc: $(QT)/7_final.odb $(QUERY_TILE_SPEF) $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS) FORCE
 	$(call content_stamp,$(PNR_VERSION) $(handoff_commit))
-$(HANDOFF_TILE)/query_tile.%.sdc: $(HANDOFF_STAMPS)/query_tile.%.sdc
+$(HANDOFF_TILE)/query_tile%.sdc: $(HANDOFF_STAMPS)/query_tile%.sdc
 	$(call handoff_sdc,query_tile,$(QT)/7_final.odb,$(QUERY_TILE_SPEF))
-$(HANDOFF_STAMPS)/alfalfa_knn.%.sdc: $(AK_RELEASED)/alfalfa_knn.odb $(AK_RELEASED)/alfalfa_knn.spef \
-    constraints/alfalfa_knn.%.sdc $(AK_TILE_LIB_SLOW) $(AK_TILE_LIB_FAST) $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS) FORCE
+$(HANDOFF_STAMPS)/alfalfa_knn%.sdc: $(AK_RELEASED)/alfalfa_knn.odb $(AK_RELEASED)/alfalfa_knn.spef \
+    $(HANDOFF_FLOW)/sdc.tcl $(HANDOFF_SCRIPTS) FORCE
 	$(call content_stamp,$(PNR_VERSION) $(AK_RELEASED) $(handoff_commit))
-$(HANDOFF_TOP)/alfalfa_knn.%.sdc: $(HANDOFF_STAMPS)/alfalfa_knn.%.sdc
-	$(call handoff_sdc,alfalfa_knn,$(AK_RELEASED)/alfalfa_knn.odb,$(AK_RELEASED)/alfalfa_knn.spef,$(AK_TILE_LIB_SLOW),$(AK_TILE_LIB_FAST))
+$(HANDOFF_TOP)/alfalfa_knn%.sdc: $(HANDOFF_STAMPS)/alfalfa_knn%.sdc
+	$(call handoff_sdc,alfalfa_knn,$(AK_RELEASED)/alfalfa_knn.odb,$(AK_RELEASED)/alfalfa_knn.spef, \
+	    $(HANDOFF_VIEWS)/query_tile$(call handoff_suffix,$*)_ss.lib,$(HANDOFF_VIEWS)/query_tile$(call handoff_suffix,$*)_ff.lib)
 
 # pin tables
 $(HANDOFF_TILE)/query_tile.pins.rst: $(HANDOFF_STAMPS)/query_tile.lef
@@ -169,46 +247,51 @@ $(addprefix $(HANDOFF_TOP)/alfalfa_knn.,v spef): $(HANDOFF_TOP)/%: $(AK_RELEASED
 	@mkdir -p $(@D)
 	cp $(AK_RELEASED)/$* $@
 
-# flat timing of both levels, on the package's netlists and parasitics
+# flat timing of both levels for each grade, on the package's netlists and parasitics, with the grade's
+# constraints of the top
 # Each level's one SPEF serves both corners, since the kit has one set of extraction rules. The check
 # gets every file by its own variable, and the files are also linked into folders laid out as sign-off's
 # (layout/final.v, parasitics/SS.spef and FF.spef), so that its default paths point to them as well.
-HANDOFF_FLAT := $(HANDOFF_WORK)/flat_inputs
-HANDOFF_CHECKS := $(HANDOFF_WORK)/checks
-handoff_flat_level = mkdir -p $(HANDOFF_FLAT)/$(1)/layout $(HANDOFF_FLAT)/$(1)/parasitics && \
-    ln -sfn $(abspath $(2)) $(HANDOFF_FLAT)/$(1)/layout/final.v && \
-    ln -sfn $(abspath $(3)) $(HANDOFF_FLAT)/$(1)/parasitics/SS.spef && \
-    ln -sfn $(abspath $(3)) $(HANDOFF_FLAT)/$(1)/parasitics/FF.spef
-$(HANDOFF_TIMING)/flat_timing.rpt: $(HANDOFF_TOP)/alfalfa_knn.v $(HANDOFF_TOP)/alfalfa_knn.spef \
-    $(HANDOFF_TILE)/query_tile.v $(HANDOFF_TILE)/query_tile.spef checks/flat_timing.tcl checks/flat_timing.py \
-    checks/clock_skew.py $(ALFALFA_KNN_FUNC_SDC) $(ALFALFA_KNN_SHIFT_SDC) $(HANDOFF_FLOW)/handoff.mk
-	rm -rf $(HANDOFF_FLAT) $(HANDOFF_CHECKS) $(HANDOFF_TIMING)/flat
-	$(call handoff_flat_level,alfalfa_knn,$(HANDOFF_TOP)/alfalfa_knn.v,$(HANDOFF_TOP)/alfalfa_knn.spef)
-	$(call handoff_flat_level,query_tile,$(HANDOFF_TILE)/query_tile.v,$(HANDOFF_TILE)/query_tile.spef)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k CHECKS=$(HANDOFF_CHECKS) \
-	    CHECKS_TOP_OUT=$(HANDOFF_FLAT)/alfalfa_knn CHECKS_TILE_OUT=$(HANDOFF_FLAT)/query_tile \
+handoff_flat_level = mkdir -p $(1)/$(2)/layout $(1)/$(2)/parasitics && \
+    ln -sfn $(abspath $(3)) $(1)/$(2)/layout/final.v && \
+    ln -sfn $(abspath $(4)) $(1)/$(2)/parasitics/SS.spef && \
+    ln -sfn $(abspath $(4)) $(1)/$(2)/parasitics/FF.spef
+
+# The 1,200 MHz grade is held to positive setup, as in the project's checks of that grade, since release
+# 1.4's 25 ps aim was set at 938 ps.
+HANDOFF_FLAT_AIMS_1200 := CHECKS_FLAT_SETUP_AIM=0.0
+$(addsuffix /flat_timing.rpt,$(HANDOFF_TIMING_FOLDERS)): $(HANDOFF)/%/flat_timing.rpt: $(HANDOFF_TOP)/alfalfa_knn.v \
+    $(HANDOFF_TOP)/alfalfa_knn.spef $(HANDOFF_TILE)/query_tile.v $(HANDOFF_TILE)/query_tile.spef \
+    checks/flat_timing.tcl checks/flat_timing.py checks/clock_skew.py $(HANDOFF_FLOW)/handoff.mk
+	rm -rf $(HANDOFF_WORK)/$*/flat_inputs $(HANDOFF_WORK)/$*/checks $(@D)/flat
+	$(call handoff_flat_level,$(HANDOFF_WORK)/$*/flat_inputs,alfalfa_knn,$(HANDOFF_TOP)/alfalfa_knn.v,$(HANDOFF_TOP)/alfalfa_knn.spef)
+	$(call handoff_flat_level,$(HANDOFF_WORK)/$*/flat_inputs,query_tile,$(HANDOFF_TILE)/query_tile.v,$(HANDOFF_TILE)/query_tile.spef)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k CHECKS=$(HANDOFF_WORK)/$*/checks \
+	    CHECKS_FUNC_SDC=$(call handoff_source,alfalfa_knn,$*,func) \
+	    CHECKS_SHIFT_SDC=$(call handoff_source,alfalfa_knn,$*,shift) $(HANDOFF_FLAT_AIMS_$(call handoff_grade,$*)) \
+	    CHECKS_TOP_OUT=$(HANDOFF_WORK)/$*/flat_inputs/alfalfa_knn CHECKS_TILE_OUT=$(HANDOFF_WORK)/$*/flat_inputs/query_tile \
 	    CHECKS_TOP_NETLIST=$(HANDOFF_TOP)/alfalfa_knn.v CHECKS_TILE_NETLIST=$(HANDOFF_TILE)/query_tile.v \
 	    CHECKS_TOP_SPEF_SLOW=$(HANDOFF_TOP)/alfalfa_knn.spef CHECKS_TOP_SPEF_FAST=$(HANDOFF_TOP)/alfalfa_knn.spef \
 	    CHECKS_TILE_SPEF_SLOW=$(HANDOFF_TILE)/query_tile.spef CHECKS_TILE_SPEF_FAST=$(HANDOFF_TILE)/query_tile.spef \
-	    check-flat-timing check-clock-skew || touch $(HANDOFF_CHECKS)/failed
-	for session in $(HANDOFF_CHECKS)/flat/*/; do \
-	    mkdir -p $(HANDOFF_TIMING)/flat/$$(basename $$session); \
-	    cp $$session/*.rpt $$session/figures.tsv $(HANDOFF_TIMING)/flat/$$(basename $$session)/; \
+	    check-flat-timing check-clock-skew || touch $(HANDOFF_WORK)/$*/checks/failed
+	for session in $(HANDOFF_WORK)/$*/checks/flat/*/; do \
+	    mkdir -p $(@D)/flat/$$(basename $$session); \
+	    cp $$session/*.rpt $$session/figures.tsv $(@D)/flat/$$(basename $$session)/; \
 	done
-	cp $(HANDOFF_CHECKS)/flat/clock_skew.rpt $(HANDOFF_TIMING)/clock_skew.rpt
-	cp $(HANDOFF_CHECKS)/flat/flat_timing.rpt $@
-	@! test -e $(HANDOFF_CHECKS)/failed || { echo "handoff: flat timing failed, see $(HANDOFF_TIMING)"; exit 1; }
+	cp $(HANDOFF_WORK)/$*/checks/flat/clock_skew.rpt $(@D)/clock_skew.rpt
+	cp $(HANDOFF_WORK)/$*/checks/flat/flat_timing.rpt $@
+	@! test -e $(HANDOFF_WORK)/$*/checks/failed || { echo "handoff: flat timing failed, see $(@D)"; exit 1; }
 
-# clock insertion at each corner, both levels flat, read with the package's own constraints
-$(HANDOFF_TIMING)/clock_%.tsv: $(HANDOFF_TOP)/alfalfa_knn.v $(HANDOFF_TOP)/alfalfa_knn.spef \
-    $(HANDOFF_TILE)/query_tile.v $(HANDOFF_TILE)/query_tile.spef $(HANDOFF_TOP)/alfalfa_knn.func.sdc \
-    $(HANDOFF_FLOW)/clock.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_CORNER=$* HANDOFF_THREADS=$(THREADS) HANDOFF_LIBS="$(call handoff_libs,$(call handoff_kit_corner,$*))" \
+# clock insertion at each corner, both levels flat, read with the package's own constraints of the grade
+$(filter %.tsv,$(HANDOFF_TIMING_FILES)): $(HANDOFF)/%.tsv: $(HANDOFF_TOP)/alfalfa_knn.v $(HANDOFF_TOP)/alfalfa_knn.spef \
+    $(HANDOFF_TILE)/query_tile.v $(HANDOFF_TILE)/query_tile.spef $(HANDOFF_FLOW)/clock.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/$(*D)
+	HANDOFF_CORNER=$(call handoff_corner,$(*F)) HANDOFF_THREADS=$(THREADS) \
+	    HANDOFF_LIBS="$(call handoff_libs,$(call handoff_kit_corner,$(call handoff_corner,$(*F))))" \
 	    HANDOFF_TOP_NETLIST=$(HANDOFF_TOP)/alfalfa_knn.v HANDOFF_TILE_NETLIST=$(HANDOFF_TILE)/query_tile.v \
 	    HANDOFF_TOP_SPEF=$(HANDOFF_TOP)/alfalfa_knn.spef HANDOFF_TILE_SPEF=$(HANDOFF_TILE)/query_tile.spef \
-	    HANDOFF_SDC=$(HANDOFF_TOP)/alfalfa_knn.func.sdc HANDOFF_OUT=$@ \
-	    $(PNR_RUN) $(HANDOFF_FLOW)/clock.tcl $(call logged,$(HANDOFF_WORK)/clock_$*.log)
+	    HANDOFF_SDC=$(HANDOFF_TOP)/alfalfa_knn$(call handoff_suffix,$(*D)).func.sdc HANDOFF_OUT=$@ \
+	    $(PNR_RUN) $(HANDOFF_FLOW)/clock.tcl $(call logged,$(HANDOFF_WORK)/$*.log)
 	head -n 3 $@
 
 # manifest, rewritten on every call since the state of the checkout can change without any file
