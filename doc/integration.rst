@@ -3,12 +3,15 @@ Alfalfa-KNN integration notes
 
 Alfalfa-KNN is one hard macro, ``alfalfa_knn``, that already holds its sixteen query tiles (``query_tile``,
 ``u_tile_0`` to ``u_tile_15``) around the spine logic of the top level. A cluster places one block. It is built on
-ASAP7, runs its datapath on ``clk`` at 938 ps and its AHB-Lite registers on ``hclk`` at 2.5 ns, and has two
-sign-off modes, ``func`` and ``shift``. The ports, registers and protocols are specified in the Alfalfa-KNN
-interface document. This page gives what integration receives and what the cluster must provide.
+ASAP7, runs its AHB-Lite registers on ``hclk`` at 2.5 ns, and has two sign-off modes, ``func`` and ``shift``. One
+layout is signed off in two speed grades, which differ only in the datapath clock ``clk``: 938 ps in the
+1,066 MHz grade and 833 ps in the 1,200 MHz grade. The ports, registers and protocols are specified in the
+Alfalfa-KNN interface document. This page gives what integration receives and what the cluster must provide.
+Budgets and figures are those of the 1,066 MHz grade, and section Speed grade 1,200 MHz gives what changes in a
+cluster that runs ``clk`` at 1.2 GHz.
 
-Figures that follow a layout run carry the label of that run (H1, S1, S2), and Runs behind the figures at the end
-says which run each label stands for.
+Figures that follow a layout run carry the label of that run (H1, S1 and S2 for release 1.4, H2, S3 and S4 for
+the 1,200 MHz grade), and Runs behind the figures at the end says which run each label stands for.
 
 Hand-off package
 ----------------
@@ -28,18 +31,24 @@ folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and 
    * - abstract
      - ``alfalfa_knn.lef``
      - ``query_tile.lef``
-   * - timing views
+   * - timing views, 1,066 MHz
      - ``alfalfa_knn_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``query_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+   * - timing views, 1,200 MHz
+     - ``alfalfa_knn_1200_ss.lib``, ``_1200_tt.lib``, ``_1200_ff.lib``
+     - ``query_tile_1200_ss.lib``, ``_1200_tt.lib``, ``_1200_ff.lib``
    * - final netlist, scan stitched
      - ``alfalfa_knn.v`` (instantiates ``query_tile``)
      - ``query_tile.v``
    * - parasitics
      - ``alfalfa_knn.spef``
      - ``query_tile.spef``
-   * - constraints
+   * - constraints, 1,066 MHz
      - ``alfalfa_knn.func.sdc``, ``alfalfa_knn.shift.sdc``
      - ``query_tile.func.sdc``, ``query_tile.shift.sdc``
+   * - constraints, 1,200 MHz
+     - ``alfalfa_knn_1200.func.sdc``, ``alfalfa_knn_1200.shift.sdc``
+     - ``query_tile_1200.func.sdc``, ``query_tile_1200.shift.sdc``
    * - scan chains
      - ``alfalfa_knn.scan.tsv``, ``alfalfa_knn.scan_order.tsv``
      - ``query_tile.scan.tsv``, ``query_tile.scan_order.tsv``
@@ -53,23 +62,30 @@ folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and 
      - ``alfalfa_knn.change.tsv``: used spares, nets routed again and the layers whose shapes changed
      -
 
-``timing/`` holds the flat timing of both levels (``flat_timing.rpt``, ``clock_skew.rpt`` and, for each mode and
-corner, ``flat/MODE_CORNER/`` with the worst paths, the stall paths and the worst path of each hop class), and
-the clock insertion at each corner (``clock_ss.tsv``, ``clock_tt.tsv``, ``clock_ff.tsv``). ``manifest.tsv`` lists
-every file with its size and SHA-256, and the commit that the package was built from, with any uncommitted
-change.
+Both grades are one layout, so the layout, abstract, netlist, parasitics, scan chains, pin table and spare
+cells serve both. The constraints and timing views come once for each grade. The 1,066 MHz grade's files keep
+the names of release 1.4, and the 1,200 MHz grade's carry ``_1200`` after the design's name. Both grades have
+the same shift mode, so their ``shift`` constraints differ only in the header.
 
-Each timing view is written in a session that has only its own corner loaded, because with several corners
-loaded the fast view takes the slow corner's clock-to-output and hides hold misses. The tile's views are the ones
-that the top is signed off with, written with ``scan_en`` free so that they hold the arcs of both modes. The
-constraints stand alone. They were written after the clock tree, with every port budget counted from a named
-register clock pin (the one nearest the mean clock arrival at SS and FF), so they source no file of the
-sign-off installation, and their driving cells name no library, so they serve every corner. Their header gives
-the source SDC, the database, the corners and the commit.
+``timing/`` holds the flat timing of both levels in the 1,066 MHz grade (``flat_timing.rpt``, ``clock_skew.rpt``
+and, for each mode and corner, ``flat/MODE_CORNER/`` with the worst paths, the stall paths and the worst path of
+each hop class), and the clock insertion at each corner (``clock_ss.tsv``, ``clock_tt.tsv``, ``clock_ff.tsv``).
+``timing_1200/`` holds the same reports of the 1,200 MHz grade, timed with that grade's constraints of the top.
+``manifest.tsv`` lists every file with its size and SHA-256, and the commit that the package was built from, with
+any uncommitted change.
 
-The text views of both levels (abstracts, timing views, constraints and the top's pin table) are also committed
-under ``views/``. ``make views`` copies them there from a package, and sign-off compares the committed copies
-with the ones just built. The GDS, netlists and SPEF are built, not committed.
+Each timing view is written in a session that has only its own corner loaded, because with several corners loaded
+the fast view takes the slow corner's clock-to-output and hides hold misses. A grade's views are written from that
+grade's constraints. The tile's views are written with ``scan_en`` free, as the top reads the tile when it is
+signed off, so that they hold the arcs of both modes, and the top's views read the tiles by their view of the same
+grade and corner. The constraints stand alone. They were written after the clock tree, with every port budget
+counted from a named register clock pin (the one nearest the mean clock arrival at SS and FF), so they source no
+file of the sign-off installation, and their driving cells name no library, so they serve every corner. Their
+header gives the source SDC, the database, the corners and the commit.
+
+The text views of both levels and both grades (abstracts, timing views, constraints and the top's pin table) are
+also committed under ``views/``. ``make views`` copies them there from a package, and sign-off compares the
+committed copies with the ones just built. The GDS, netlists and SPEF are built, not committed.
 
 Placement and pins
 ------------------
@@ -266,8 +282,8 @@ registers. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output car
 
 In ``func`` both clocks run at their own periods, and in ``shift`` both run at 10 ns with 75 ps of setup
 uncertainty. Inside the block every path between ``clk`` and ``hclk`` goes through the configuration handshake
-or a status synchronizer, and is bounded to 938 ps with no hold relation, so the cluster must not relate the two
-clocks.
+or a status synchronizer, and is bounded to one ``clk`` period with no hold relation, so the cluster must not
+relate the two clocks. The ``clk`` budgets of the 1,200 MHz grade are given in section Speed grade 1,200 MHz.
 
 Scan
 ----
@@ -420,6 +436,148 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
 
 The sign-off run's own flat timing, on sign-off's extraction, gave setup +45.7 ps at SS and hold +11.4 ps at FF in ``func`` (flat timing check) (S2).
 
+Speed grade 1,200 MHz
+---------------------
+
+The 1,200 MHz grade is the same layout, signed off a second time under the limits of the faster clock
+(``query_tile_1200`` and ``alfalfa_knn_1200``). Function, outline, pins, pin order, keep-out, scan chains,
+resets and the AHB-Lite side are those of the 1,066 MHz grade, so the block takes the same place in the cluster.
+Every ``clk`` budget of this grade leaves the block less time than the 1,066 MHz one, so a die that meets this
+grade's timing meets the other's as well. A cluster that runs ``clk`` at 1.2 GHz reads the ``_1200`` files of
+the package (section Hand-off package) and gives the block the budgets below.
+
+``clk`` runs at 833 ps with the same uncertainty (28 ps setup, 8 ps hold), and ``hclk`` stays at 2.5 ns. The
+ratio of the two periods is then 3.0 instead of 2.67, and one ``hclk`` level (1.25 ns) can span four ``clk``
+edges. The configuration handshake is proved for ``hclk`` levels that last two to four half ``clk`` periods at
+any phase, which covers both grades (Alfalfa-KNN plan, section Verification). Paths between the two clocks are
+bounded to 833 ps in this grade, still with no hold relation, and the cluster must not relate the clocks. Scan
+shift runs at 10 ns as before. The block's clock tree does not change with the grade, so ``timing_1200/`` gives
+the same insertion delays as ``timing/``.
+
+A pass takes the same number of cycles in both grades (4,239 at k = 20 for 32 queries against 4,096
+candidates), so it finishes in 3.53 us instead of 3.98 us.
+
+Block budgets
+~~~~~~~~~~~~~
+
+The point buffer, the gather unit and the reset controller are closed for 1.2 GHz too, so each keeps about the
+same share of the shorter cycle (420/938 of 833 ps is 373 ps). The ``hclk`` ports, the shift mode and every
+minimum budget (0) are unchanged.
+
+.. list-table:: Budgets outside the block in ``func``, counted from the mean clock arrival at the spine's registers
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - 1,066 MHz
+     - 1,200 MHz
+   * - ``cand_valid``, ``cand_data``, ``query_valid``, ``query_data``, ``rst_n``
+     - ``clk``
+     - input 420 ps
+     - input 375 ps
+   * - ``scan_in[15:0]``
+     - ``clk``
+     - input 420 ps
+     - input 375 ps
+   * - ``list_ready``
+     - ``clk``
+     - input 470 ps
+     - input 420 ps
+   * - ``cand_ready``, ``query_ready``, ``list_valid``, ``list_data``, ``list_last``
+     - ``clk``
+     - output 470 ps
+     - output 420 ps
+   * - AHB-Lite inputs and ``hresetn``, ``scan_in[16]``
+     - ``hclk``
+     - input 1.1 ns
+     - input 1.1 ns
+   * - ``hreadyout``, ``hrdata``, ``hresp``
+     - ``hclk``
+     - output 1.1 ns
+     - output 1.1 ns
+
+The point buffer must therefore stay against the west edge, and the gather unit's paths to and from the north
+edge must fit in 420 ps.
+
+Tile budgets
+~~~~~~~~~~~~
+
+The tiles are inside the block, and their budgets matter only to a team that times a tile by itself with
+``query_tile_1200.func.sdc``. The drain input passes the window logic before its register, so the 105 ps that the
+shorter cycle takes from each chain hop come mostly out of the sending tile, whose chain outputs are a register and
+a buffer. A hop's output and input budgets must add up to at least the period less the setup uncertainty, plus
+15 ps for the channel wire and the clock difference between neighbors, which is 820 ps at 833 ps. A drain hop
+has 580 + 250 = 830 ps, and a broadcast hop 580 + 400 = 980 ps.
+
+.. list-table:: Tile budgets in ``func``, maximum (the minimum is 0 on inputs and -10 ps on outputs)
+   :header-rows: 1
+
+   * - ports
+     - 1,066 MHz
+     - 1,200 MHz
+   * - ``bcast_out_*``, ``drain_out_*``, ``scan_out*``
+     - output 610 ps
+     - output 580 ps
+   * - ``drain_in_*``
+     - input 325 ps
+     - input 250 ps
+   * - ``bcast_in_*``, ``scan_in*``
+     - input 400 ps
+     - input 400 ps
+   * - ``stall``
+     - input 490 ps
+     - input 490 ps
+   * - ``rst_n``, ``tile_id*``
+     - input 450 ps
+     - input 450 ps
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The flat timing of this grade, on the package's netlists and SPEF with every tile copy annotated, is in
+``timing_1200/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack (H2)
+   * - setup, ``func``, SS
+     - [[FIGURE: flat setup slack, func, SS, from timing_1200/flat_timing.rpt]]
+   * - hold, ``func``, FF
+     - [[FIGURE: flat hold slack, func, FF, from timing_1200/flat_timing.rpt]]
+   * - stall register to every clock-gate enable of every tile, SS
+     - [[FIGURE: worst stall slack and its tile, from timing_1200/flat_timing.rpt]]
+   * - skew over every ``clk`` register, SS
+     - [[FIGURE: spread of mean arrivals and worst case, from timing_1200/clock_skew.rpt]]
+
+At the same activity per cycle the block's dynamic power rises with the clock, by 938/833 (12.6%), and the SLVT
+cells that close the shorter cycle add leakage. The power goals of release 1.1 apply to this grade too: 4.55 mW a
+tile and 80.0 mW for the block at the workload. The bumps, the 3% static drop and its shares between the levels
+(1.0% in the tile, 2.0% in the top) are unchanged.
+
+.. list-table:: Power at 833 ps
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at the workload, TT (0.70 V)
+     - [[FIGURE: block power at the workload at 833 ps, sixteen tiles included, mW]]
+     - S4
+   * - current at the workload, TT
+     - [[FIGURE: block current at the workload at 833 ps, mA at 0.70 V]]
+     - S4
+   * - power of one tile at the workload
+     - [[FIGURE: tile power at the workload at 833 ps, mW]]
+     - S3
+   * - static IR drop, tile (share 1.0%)
+     - [[FIGURE: tile static IR drop at 833 ps, %]]
+     - S3
+   * - static IR drop, top (share 2.0%)
+     - [[FIGURE: top static IR drop at 833 ps, %]]
+     - S4
+
 Known weaknesses
 ----------------
 
@@ -433,7 +591,8 @@ Known weaknesses
 * Every surviving mutant of both levels is answered by a test or by a proof that it changes no output, the
   proofs under facts of their context (and the minimum ``hresetn`` length) that are stated rather than proved
   at the top level.
-* The handshake proof covers clock ratios of 2 to 3, and late synchronizer resolution is simulated, not proved.
+* The handshake proof covers ``hclk`` levels of two to four half ``clk`` periods, which is ``hclk`` at 2 to 4
+  times the period of ``clk``, and late synchronizer resolution is simulated, not proved.
 * The supply mesh on M8 and M9 passes over the keep-out and its escape, so the sensor's own wiring must stay on
   M7 or below.
 * The abstract obstructs the whole outline on every layer except the keep-out and its escape on M1 to M7. It
@@ -459,3 +618,9 @@ Runs behind the figures
        build folder, SIGNOFF PASS
    * - S2
      - the top's whole sign-off in the same run, and the project's checks on it, SIGNOFF PASS
+   * - H2
+     - [[FIGURE: the make handoff run on the release 2.0 layouts: commit, build and the recording run behind it]]
+   * - S3
+     - [[FIGURE: the tile's whole sign-off under query_tile_1200 in the recording run: commit and verdict]]
+   * - S4
+     - [[FIGURE: the top's whole sign-off under alfalfa_knn_1200 in the recording run: commit and verdict]]
