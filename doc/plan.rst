@@ -951,10 +951,17 @@ edge. The draws come from the run's random-initialization seed.
 
 The configuration handshake's no-tear rule is proved in ``formal/`` (``make formal``, which CI runs): the
 holding set is stable from request to acknowledge, and the ``clk`` side captures only after a synchronized
-request. Both clocks run on one global clock, ``hclk`` at 2 to 3 times the period of ``clk`` at any phase, with
-both resets at their minimum lengths. The proof is unbounded (abc pdr), with a bounded check to 300 steps and
-covers of a capture after a request cut by either reset. It fails on the committed case in which the holding
-register loads at every commit.
+request. Both clocks run on one global clock, and each ``hclk`` level lasts two to four half periods of ``clk``,
+chosen level by level. That covers ``hclk`` at 2 to 4 times the period of ``clk`` at any phase and duty cycle,
+which contains both speed grades (2.67 at 938 ps, 3.0 at 833 ps, where one ``hclk`` level can span four ``clk``
+edges). Each reset lasts at least its minimum length. The proof is unbounded (abc pdr), with a bounded check to
+300 steps, covers of a capture after a request cut by either reset, and a cover of a capture with every ``hclk``
+level four half periods long. It fails on two committed cases: the holding register loading at every commit,
+and a minimum ``rst_n`` of 8 ``clk`` cycles. The second case passes when levels last at most three half periods.
+With four, an acknowledge that ``rst_n`` cut short reaches the ``hclk`` side so late that its request is still
+high when the ``clk`` side leaves reset. The ``clk`` side then captures the old request again, and the ``hclk``
+side loads the next set at that capturing edge. The proof also fails with 9 cycles and passes with 10, so the
+32 ``clk`` cycles that the interface document requires (section Resets) leave room.
 
 Coverage over all runs is 100% of lines and branches at both levels, and the mutants caught are 30 of 30 and
 17 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The four surviving control mutants change

@@ -19,8 +19,8 @@ run_sby = (cd $(dir $(1)) && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f $(notdir $(1)
 formal: formal-handshake formal-handshake-case formal-mutants formal-mutants-case formal-admission-case \
     formal-bus-error-case formal-admission-none-case
 
-# configuration handshake: unbounded proof, bounded check at 300 steps, and covers that show both reach
-# captures across a reset of either domain
+# configuration handshake: unbounded proof, bounded check at 300 steps, and covers that show captures across
+# a reset of either domain and with every hclk level four steps long
 formal-handshake:
 	@rm -rf $(FORMAL)/handshake
 	@mkdir -p $(FORMAL)/handshake
@@ -29,22 +29,31 @@ formal-handshake:
 	    $(call run_sby,formal/handshake.sby,$$task,$(FORMAL)/handshake/$$task) || status=1; \
 	done; exit $$status
 
-# The proof must fail on the register block whose holding register loads at every commit.
+# The proof must fail on the register block whose holding register loads at every commit (hold_on_commit),
+# and with a minimum rst_n of 8 clk cycles (main_reset_short). Eight cycles were enough while an hclk level
+# lasted at most three half clk periods. With levels of four, an acknowledge that rst_n cut short reaches the
+# hclk side so late that the request is still high when the clk side leaves reset, and the hclk side loads the
+# next set at the edge where the clk side captures the old request again. Each case runs on its own patched
+# copy of the sources.
 FORMAL_HANDSHAKE_CASE := $(FORMAL)/handshake_case
+FORMAL_HANDSHAKE_CASES := hold_on_commit main_reset_short
 formal-handshake-case:
 	@rm -rf $(FORMAL_HANDSHAKE_CASE)
 	@mkdir -p $(FORMAL_HANDSHAKE_CASE)
-	@cp -r rtl formal $(FORMAL_HANDSHAKE_CASE)/
-	@patch -s -p1 -d $(FORMAL_HANDSHAKE_CASE) < tests/cases/handshake_hold_on_commit.patch
 	@status=0; \
-	for task in prove bmc; do \
-	    folder=$(FORMAL_HANDSHAKE_CASE)/$$task; \
-	    (cd $(FORMAL_HANDSHAKE_CASE)/formal && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f handshake.sby $$task \
-	        -d $(abspath $(FORMAL_HANDSHAKE_CASE))/$$task) > $$folder.log 2>&1 || true; \
-	    if grep -q 'DONE (FAIL' $$folder.log && grep -q 'failed assertion' $$folder.log; then \
-	        echo "PASS handshake case, $$task: failed as expected, $$(grep -h -m 1 'failed assertion' $$folder.log | sed 's/.* at //')"; \
-	    else echo "FAIL handshake case, $$task: the proof did not fail on the holding register loaded at a commit (see $$folder.log)"; \
-	        status=1; fi; \
+	for case in $(FORMAL_HANDSHAKE_CASES); do \
+	    sources=$(abspath $(FORMAL_HANDSHAKE_CASE))/$$case; \
+	    mkdir -p $$sources && cp -r rtl formal $$sources/ && \
+	        patch -s -p1 -d $$sources < tests/cases/handshake_$$case.patch || \
+	        { echo "FAIL handshake case, $$case: the patch no longer applies to the sources"; status=1; continue; }; \
+	    for task in prove bmc; do \
+	        (cd $$sources/formal && timeout $(FORMAL_TIMEOUT_S) $(SBY) -f handshake.sby $$task -d $$sources/$$task) \
+	            > $$sources/$$task.log 2>&1 || true; \
+	        if grep -q 'DONE (FAIL' $$sources/$$task.log && grep -q 'failed assertion' $$sources/$$task.log; then \
+	            echo "PASS handshake case, $$case, $$task: failed as expected, $$(grep -h -m 1 'failed assertion' $$sources/$$task.log | sed 's/.* at //')"; \
+	        else echo "FAIL handshake case, $$case, $$task: the proof did not fail (see $$sources/$$task.log)"; \
+	            status=1; fi; \
+	    done; \
 	done; exit $$status
 
 # Equivalent mutants. Each proof runs on a copy of the sources with the mutated modules written beside the

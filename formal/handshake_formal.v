@@ -2,7 +2,8 @@
 
 module handshake_formal #(
   parameter MAIN_RESET_MIN = 32,
-  parameter FABRIC_RESET_MIN = 8
+  parameter FABRIC_RESET_MIN = 8,
+  parameter HCLK_LEVEL_MAX = 4
 ) (
   input        hclk_toggle,
   input        rst_n,
@@ -20,25 +21,26 @@ module handshake_formal #(
 
   localparam CONFIG_W = 57;
 
-  // Clocks. A global step is half a clk period. hclk holds each level for two or three steps, so its
-  // period is 2 to 3 clk periods (2.67 in operation) at any phase.
+  // Clocks. A global step is half a clk period. hclk holds each level for two to four steps, chosen
+  // level by level, so its period is 2 to 4 clk periods (2.67 at 938 ps, 3.0 at 833 ps) at any phase and
+  // duty cycle. At 833 ps the ratio is just above 3, so one hclk level can span four clk edges.
   reg clk = 1'b0;
   reg hclk;
-  reg [1:0] hclk_level = 2'd1;
+  reg [2:0] hclk_level = 3'd1;
 
   always @($global_clock) begin
     clk <= !clk;
     if (hclk_toggle) begin
       hclk <= !hclk;
-      hclk_level <= 2'd1;
-    end else if (hclk_level != 2'd3) begin
-      hclk_level <= hclk_level + 2'd1;
+      hclk_level <= 3'd1;
+    end else if (hclk_level != HCLK_LEVEL_MAX) begin
+      hclk_level <= hclk_level + 3'd1;
     end
   end
 
   always @(*) begin
-    assume (!hclk_toggle || hclk_level >= 2'd2);
-    assume (hclk_toggle || hclk_level != 2'd3);
+    assume (!hclk_toggle || hclk_level >= 3'd2);
+    assume (hclk_toggle || hclk_level != HCLK_LEVEL_MAX);
   end
 
   reg clk_past = 1'b0;
@@ -131,24 +133,28 @@ module handshake_formal #(
       // the holding set changes only while the hclk side is idle and out of reset
       if (hold != hold_past) assert (!request_past && !acknowledge_sync_past && hresetn_past);
 
-      // the clk side captures a set whose request it has synchronized, and which has not changed since
-      if (capture) assert ((request_seen || request_rise) && edges_since_request >= 2'd2 &&
-                           hold == (request_rise ? hold : hold_at_request));
+      // out of reset, the clk side captures a set whose request it has synchronized, and which has not
+      // changed since
+      if (capture && rst_n) assert ((request_seen || request_rise) && edges_since_request >= 2'd2 &&
+                                    hold == (request_rise ? hold : hold_at_request));
 
       // nor does it change at the capturing edge
-      if (capture_past && clk_edge) assert (hold == hold_past);
+      if (capture_past && clk_edge && rst_n_past) assert (hold == hold_past);
     end
   end
 
-  // The proof must reach a capture, a request cut by either reset, and a capture after that.
+  // The proof must reach a capture, a request cut by either reset, and a capture after that, and a capture
+  // with every hclk level four steps long since the start.
   reg captured = 1'b0;
   reg fabric_cut = 1'b0;
   reg main_cut = 1'b0;
   reg captured_after_fabric_cut = 1'b0;
   reg captured_after_main_cut = 1'b0;
+  reg longest_levels_only = 1'b1;
   wire captures_now = capture_past && clk_edge && rst_n_past;
 
   always @($global_clock) begin
+    if (hclk_toggle && hclk_level != HCLK_LEVEL_MAX) longest_levels_only <= 1'b0;
     if (captures_now) captured <= 1'b1;
     if (captured && request && !hresetn) fabric_cut <= 1'b1;
     if (captured && request && !rst_n) main_cut <= 1'b1;
@@ -159,6 +165,7 @@ module handshake_formal #(
   always @(*) begin
     cover (captured_after_fabric_cut);
     cover (captured_after_main_cut);
+    cover (captures_now && longest_levels_only);
   end
 
 endmodule
