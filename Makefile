@@ -80,6 +80,11 @@ QUERY_TILE_RTL ?= rtl/knn_pkg.sv rtl/knn_clock_gate.sv rtl/knn_distance.sv rtl/k
     rtl/knn_drain_window.sv rtl/knn_lane.sv rtl/query_tile.sv
 QUERY_TILE_FUNC_SDC := constraints/query_tile.func.sdc
 QUERY_TILE_SHIFT_SDC := constraints/query_tile.shift.sdc
+QUERY_TILE_1200_FUNC_SDC := constraints/query_tile_1200.func.sdc
+# One layout serves both speed grades. It is closed under the 1,200 MHz grade's constraints, whose every
+# budget leaves the tile less time than the 1,066 MHz grade's.
+QUERY_TILE_FLOW_SDC ?= $(QUERY_TILE_1200_FUNC_SDC)
+QUERY_TILE_SYNTH_SDC ?= $(QUERY_TILE_FLOW_SDC)
 QT_STAMP_TEXT = $(PNR_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(KIT) $(FLOW_TILE_CELL_AREA)
 
 # views of the placed and routed tile, for the top level
@@ -103,13 +108,13 @@ $(QT)/%: export FLOW_THREADS := $(THREADS)
 $(QT)/%: export FLOW_LIBS_SLOW := $(SLOW_LIBS)
 $(QT)/%: export FLOW_LIBS_TYPICAL := $(TYPICAL_LIBS)
 $(QT)/%: export FLOW_LIBS_FAST := $(FAST_LIBS)
-$(QT)/%: export FLOW_SDC := $(QUERY_TILE_FUNC_SDC)
+$(QT)/%: export FLOW_SDC := $(QUERY_TILE_FLOW_SDC)
 $(QT)/%: export FLOW_SHIFT_SDC := $(QUERY_TILE_SHIFT_SDC)
 $(QT)/%: export FLOW_TILE_CELL_AREA := $(FLOW_TILE_CELL_AREA)
 
 .PHONY: query_tile query_tile-synth query_tile-floorplan query_tile-scan query_tile-global_place \
     query_tile-place query_tile-cts query_tile-route query_tile-final query_tile-check query_tile-equiv \
-    query_tile-early query_tile-eco query_tile-picture ci-tile signoff-query_tile check-cases
+    query_tile-early query_tile-eco query_tile-picture ci-tile signoff-query_tile signoff-query_tile_1200 check-cases
 query_tile: $(QUERY_TILE_VIEW_FILES)
 query_tile-synth: $(QT)/synth/query_tile.v
 query_tile-floorplan: $(QT)/1_floorplan.odb
@@ -130,37 +135,37 @@ query_tile-picture: $(QT)/pictures/placed.png $(QT)/pictures/routed.png
 ci-tile: query_tile-check query_tile-equiv query_tile-early check-cases
 
 # synthesis
-$(QT)/synth.stamp: $(QUERY_TILE_RTL) $(QUERY_TILE_FUNC_SDC) $(SYNTH_SCRIPT) FORCE
+$(QT)/synth.stamp: $(QUERY_TILE_RTL) $(QUERY_TILE_SYNTH_SDC) $(SYNTH_SCRIPT) FORCE
 	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))
 $(QT)/synth/query_tile.v: $(QT)/synth.stamp
 	rm -rf $(@D)
-	$(SYNTH_RUN) query_tile $(@D) $(QUERY_TILE_FUNC_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) -- $(QUERY_TILE_RTL) \
+	$(SYNTH_RUN) query_tile $(@D) $(QUERY_TILE_SYNTH_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) -- $(QUERY_TILE_RTL) \
 	    $(call logged,$(QT)/synth.log)
 	grep -h -E '^(cells|registers|area|worst|total|logic)' $(@D)/results.rpt
 
 # floorplan, pins, taps and supply grid
 $(QT)/1_floorplan.stamp: $(QT)/synth/query_tile.v $(QT_FLOW)/floorplan.tcl $(QT_FLOW)/pdn.tcl $(QT_SETUP) \
-    $(QUERY_TILE_FUNC_SDC) FORCE
+    $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/1_floorplan.odb: $(QT)/1_floorplan.stamp
 	FLOW_NETLIST=$(QT)/synth/query_tile.v FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/floorplan.tcl \
 	    $(call logged,$(QT)/1_floorplan.log)
 
 # scan swap
-$(QT)/2_scan.stamp: $(QT)/1_floorplan.odb $(QT_FLOW)/scan.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+$(QT)/2_scan.stamp: $(QT)/1_floorplan.odb $(QT_FLOW)/scan.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/2_scan.odb: $(QT)/2_scan.stamp
 	FLOW_IN=$(QT)/1_floorplan.odb FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/scan.tcl $(call logged,$(QT)/2_scan.log)
 
 # global placement and scan stitching
-$(QT)/3_global_place.stamp: $(QT)/2_scan.odb $(QT_FLOW)/global_place.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+$(QT)/3_global_place.stamp: $(QT)/2_scan.odb $(QT_FLOW)/global_place.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/3_global_place.odb $(QUERY_TILE_SCAN_CHAINS) &: $(QT)/3_global_place.stamp
 	FLOW_IN=$(QT)/2_scan.odb FLOW_OUT=$(QT)/3_global_place.odb $(PNR_RUN) $(QT_FLOW)/global_place.tcl \
 	    $(call logged,$(QT)/3_global_place.log)
 
 # placement repair and legalization
-$(QT)/4_place.stamp: $(QT)/3_global_place.odb $(QT_FLOW)/place.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+$(QT)/4_place.stamp: $(QT)/3_global_place.odb $(QT_FLOW)/place.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/4_place.odb $(QT)/4_place.def $(QT)/4_place.v &: $(QT)/4_place.stamp
 	FLOW_IN=$(QT)/3_global_place.odb FLOW_OUT=$(QT)/4_place.odb FLOW_DEF=$(QT)/4_place.def \
@@ -168,7 +173,7 @@ $(QT)/4_place.odb $(QT)/4_place.def $(QT)/4_place.v &: $(QT)/4_place.stamp
 	head -n 1 $(QT)/reports/place.rpt
 
 # clock tree and its timing repair
-$(QT)/5_cts.stamp: $(QT)/4_place.odb $(QT_FLOW)/cts.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) \
+$(QT)/5_cts.stamp: $(QT)/4_place.odb $(QT_FLOW)/cts.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) \
     $(QUERY_TILE_SHIFT_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/5_cts.odb: $(QT)/5_cts.stamp
@@ -176,7 +181,7 @@ $(QT)/5_cts.odb: $(QT)/5_cts.stamp
 	head -n 1 $(QT)/reports/cts.rpt
 
 # routing
-$(QT)/6_route.stamp: $(QT)/5_cts.odb $(QT_FLOW)/route.tcl $(QT_SETUP) $(QUERY_TILE_FUNC_SDC) FORCE
+$(QT)/6_route.stamp: $(QT)/5_cts.odb $(QT_FLOW)/route.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/6_route.odb: $(QT)/6_route.stamp
 	FLOW_IN=$(QT)/5_cts.odb FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/route.tcl $(call logged,$(QT)/6_route.log)
@@ -184,7 +189,7 @@ $(QT)/6_route.odb: $(QT)/6_route.stamp
 
 # fill, final database and the tile's views
 $(QT)/7_final.stamp: $(QT)/6_route.odb $(QT_FLOW)/views.tcl $(QT_FLOW)/timing_view.tcl $(QT_SETUP) \
-    $(QUERY_TILE_FUNC_SDC) FORCE
+    $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT) $(TYPICAL_LIBS))
 $(QT)/7_final.odb $(QUERY_TILE_VIEW_FILES) &: $(QT)/7_final.stamp
 	mkdir -p $(QUERY_TILE_VIEWS)
@@ -216,6 +221,16 @@ $(QT)/8_eco.odb: $(QT)/eco.stamp
 	FLOW_IN=$(QT)/7_final.odb FLOW_OUT=$@ FLOW_ECO=$(QUERY_TILE_ECO) $(PNR_RUN) $(QT_FLOW)/eco.tcl \
 	    $(call logged,$(QT)/8_eco.log)
 	head -n 1 $(QT)/reports/eco.rpt
+
+# SLVT trial of the 1,200 MHz grade: the cells of this tile's paths under 105 ps of slack at its own clock
+# swapped to SLVT, and the tile timed at 833 ps
+QT_TRIAL_SLACK := 105
+.PHONY: query_tile-slvt-trial
+query_tile-slvt-trial: $(QT)/slvt_trial.log
+$(QT)/slvt_trial.log: $(QT)/5_cts.odb flow/query_tile/slvt_trial.tcl $(QT_SETUP) $(QUERY_TILE_1200_FUNC_SDC)
+	FLOW_IN=$< FLOW_TRIAL_SLACK=$(QT_TRIAL_SLACK) FLOW_TRIAL_SDC=$(QUERY_TILE_1200_FUNC_SDC) \
+	    $(PNR_RUN) flow/query_tile/slvt_trial.tcl $(call logged,$@.log) && mv $@.log $@
+	grep -h -E '^(slvt_trial|slvt trial)' $@
 
 # floorplan and scan targets
 $(QT)/check.stamp: $(QT)/4_place.odb $(QUERY_TILE_SCAN_CHAINS) flow/check/floorplan.tcl \
@@ -269,6 +284,21 @@ $(QT)/early/passed: $(QT)/early.stamp
 signoff-query_tile: $(QUERY_TILE_VIEW_FILES) handoff-query_tile-views
 	signoff run signoff/query_tile.toml -D handoff=$(HANDOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# worst setup slack by path class of the tile after the tree (cts, placement estimates) or routed (route,
+# extracted wires), under the layout's constraints or those given in QT_CLASSES_SDC
+QT_CLASSES_SDC ?= $(QUERY_TILE_FLOW_SDC)
+.PHONY: query_tile-path-classes
+query_tile-path-classes: $(QT)/reports/path_classes_cts.log $(QT)/reports/path_classes_route.log
+	grep -h '^class' $^
+$(QT)/reports/path_classes_cts.log: $(QT)/5_cts.odb flow/query_tile/path_classes.tcl $(QT_CLASSES_SDC) FORCE
+	FLOW_IN=$< FLOW_SDC=$(QT_CLASSES_SDC) $(PNR_RUN) flow/query_tile/path_classes.tcl $(call logged,$@)
+$(QT)/reports/path_classes_route.log: $(QT)/6_route.odb flow/query_tile/path_classes.tcl $(QT_CLASSES_SDC) FORCE
+	FLOW_IN=$< FLOW_SDC=$(QT_CLASSES_SDC) FLOW_ROUTED=1 $(PNR_RUN) flow/query_tile/path_classes.tcl $(call logged,$@)
+
+# the same tile under the 1,200 MHz grade's limits
+signoff-query_tile_1200: $(QUERY_TILE_VIEW_FILES) handoff-query_tile-views
+	signoff run signoff/query_tile_1200.toml -D handoff=$(HANDOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 # The floorplan check must fail on each of its bad cases, with the failure that the case expects.
 FLOOR_CASES := $(sort $(patsubst %/targets,%,$(wildcard tests/cases/floorplan_*/targets)))
 check-cases:
@@ -284,9 +314,10 @@ check-cases:
 
 -include flow/alfalfa_knn/alfalfa_knn.mk
 
-# the whole sign-off of both levels: the tile and the released top
+# the whole sign-off of both levels under both speed grades' limits: the tile and the released top
 SIGNOFF_TOP ?= signoff-alfalfa_knn
-signoff: signoff-query_tile $(SIGNOFF_TOP)
+SIGNOFF_1200 ?= signoff-query_tile_1200 signoff-alfalfa_knn_1200
+signoff: signoff-query_tile $(SIGNOFF_TOP) $(SIGNOFF_1200)
 
 include checks/checks.mk
 include formal/formal.mk

@@ -8,8 +8,12 @@ ALFALFA_KNN_RTL ?= rtl/knn_pkg.sv rtl/knn_sync.sv rtl/knn_reset_pipe.sv rtl/knn_
     rtl/knn_regs.sv rtl/knn_intake.sv rtl/knn_pass_ctrl.sv rtl/knn_stall.sv rtl/knn_bcast_head.sv \
     rtl/knn_drain_collect.sv rtl/knn_prefix_sum.sv rtl/knn_list_out.sv rtl/alfalfa_knn.sv
 ALFALFA_KNN_FUNC_SDC := constraints/alfalfa_knn.func.sdc
+ALFALFA_KNN_1200_FUNC_SDC := constraints/alfalfa_knn_1200.func.sdc
+# The layout is closed under the 1,200 MHz grade's constraints, which serve the 1,066 MHz grade too.
+ALFALFA_KNN_FLOW_SDC ?= $(ALFALFA_KNN_1200_FUNC_SDC)
 ALFALFA_KNN_SHIFT_SDC := constraints/alfalfa_knn.shift.sdc
 ALFALFA_KNN_SIGNOFF := signoff/alfalfa_knn.toml signoff/alfalfa_knn.common.toml signoff/alfalfa_knn.limits.toml \
+    signoff/alfalfa_knn.grade_1066.toml \
     designs/alfalfa_knn.json
 
 # The top reads the tile as a hardened block, by its LEF and GDS and by timing views of its final
@@ -28,11 +32,11 @@ AK_STAMP_TEXT = $(PNR_VERSION) $(KIT) $(AK_TILE_LEF) $(AK_TILE_LIB_SLOW) $(AK_TI
 
 # timing views of a tile database, one corner a session: $(call ak_tile_views,DATABASE,FOLDER[,extract])
 ak_tile_views = mkdir -p $(2) && for corner in ss tt ff; do \
-    TILE_DB=$(1) TILE_SDC=$(QUERY_TILE_FUNC_SDC) TILE_VIEWS_OUT=$(2) TILE_VIEW_CORNER=$$corner \
+    TILE_DB=$(1) TILE_SDC=$(QUERY_TILE_FLOW_SDC) TILE_VIEWS_OUT=$(2) TILE_VIEW_CORNER=$$corner \
     PLATFORM_DIR=$(KIT) TOP_THREADS=$(THREADS) $(if $(3),TILE_EXTRACT=1) \
     $(PNR_RUN) $(AK_FLOW)/tile_views.tcl $(call logged,$(2)/$$corner.log); done
 AK_TILE_TIMING_FILES := $(foreach corner,ss tt ff,$(AK_TILE_FINAL_VIEWS)/query_tile_$(corner).lib)
-$(AK_TILE_TIMING_FILES) &: $(QT)/7_final.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FUNC_SDC)
+$(AK_TILE_TIMING_FILES) &: $(QT)/7_final.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FLOW_SDC)
 	$(call ak_tile_views,$(QT)/7_final.odb,$(AK_TILE_FINAL_VIEWS),extract)
 
 $(AK)/%: export PLATFORM_DIR := $(KIT)
@@ -40,7 +44,7 @@ $(AK)/%: export TOP_RESULTS := $(AK)
 $(AK)/%: export TOP_THREADS := $(THREADS)
 $(AK)/%: export TOP_FLOW_DIR := $(AK_FLOW)
 $(AK)/%: export TOP_NETLIST := $(AK)/synth/alfalfa_knn.v
-$(AK)/%: export TOP_SDC := $(ALFALFA_KNN_FUNC_SDC)
+$(AK)/%: export TOP_SDC := $(ALFALFA_KNN_FLOW_SDC)
 $(AK)/%: export TILE_LEF := $(AK_TILE_LEF)
 $(AK)/%: export TILE_LIB_SLOW := $(AK_TILE_LIB_SLOW)
 $(AK)/%: export TILE_LIB_FAST := $(AK_TILE_LIB_FAST)
@@ -58,17 +62,17 @@ alfalfa_knn-check: $(AK)/check/passed
 alfalfa_knn-early: $(AK)/early/passed
 
 # synthesis, with the tile as a macro by its slow Liberty view, read last
-$(AK)/synth.stamp: $(ALFALFA_KNN_RTL) $(ALFALFA_KNN_FUNC_SDC) $(SYNTH_SCRIPT) $(AK_TILE_LIB_SLOW) FORCE
+$(AK)/synth.stamp: $(ALFALFA_KNN_RTL) $(ALFALFA_KNN_FLOW_SDC) $(SYNTH_SCRIPT) $(AK_TILE_LIB_SLOW) FORCE
 	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(ALFALFA_KNN_RTL))
 $(AK)/synth/alfalfa_knn.v: $(AK)/synth.stamp
 	rm -rf $(@D)
-	$(SYNTH_RUN) alfalfa_knn $(@D) $(ALFALFA_KNN_FUNC_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) $(AK_TILE_LIB_SLOW) \
+	$(SYNTH_RUN) alfalfa_knn $(@D) $(ALFALFA_KNN_FLOW_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) $(AK_TILE_LIB_SLOW) \
 	    -- $(ALFALFA_KNN_RTL) $(call logged,$(AK)/synth.log)
 	grep -h -E '^(cells|registers|area|worst|total)' $(@D)/results.rpt
 
 # slot grid, keep-out, tiles, rows, taps, pins and supply mesh
 $(AK)/floorplan.stamp: $(AK)/synth/alfalfa_knn.v $(AK_FLOW)/floorplan.tcl $(AK_FLOW)/power.tcl $(AK_SCRIPTS) \
-    $(AK_FLOW)/pin_plan.tsv $(ALFALFA_KNN_FUNC_SDC) $(AK_TILE_LEF) FORCE
+    $(AK_FLOW)/pin_plan.tsv $(ALFALFA_KNN_FLOW_SDC) $(AK_TILE_LEF) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_floorplan.odb: $(AK)/floorplan.stamp
 	$(PNR_RUN) $(AK_FLOW)/floorplan.tcl $(call logged,$(AK)/floorplan.log)
@@ -76,7 +80,7 @@ $(AK)/alfalfa_knn_floorplan.odb: $(AK)/floorplan.stamp
 
 # spine placement in its fence, repair, plain gaps
 $(AK)/place.stamp: $(AK)/alfalfa_knn_floorplan.odb $(AK_FLOW)/place.tcl $(AK_FLOW)/gaps.tcl $(AK_SCRIPTS) \
-    flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/spares.tcl $(AK_TILE_SCAN_CHAINS) $(ALFALFA_KNN_FUNC_SDC) FORCE
+    flow/lib/scan.tcl flow/lib/scan_top.tcl flow/lib/spares.tcl $(AK_TILE_SCAN_CHAINS) $(ALFALFA_KNN_FLOW_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_placed.odb $(AK)/alfalfa_knn_placed.def $(AK)/scan_chains.txt &: $(AK)/place.stamp
 	$(PNR_RUN) $(AK_FLOW)/place.tcl $(call logged,$(AK)/place.log)
@@ -133,7 +137,7 @@ alfalfa_knn-final: $(AK)/final/alfalfa_knn.def
 
 # clock trees and the repair behind them
 $(AK)/cts.stamp: $(AK)/alfalfa_knn_placed.odb $(AK_FLOW)/cts.tcl $(AK_FLOW)/clocks.tcl $(AK_SCRIPTS) \
-    flow/lib/report.tcl flow/lib/spares.tcl $(ALFALFA_KNN_FUNC_SDC) FORCE
+    flow/lib/report.tcl flow/lib/spares.tcl $(ALFALFA_KNN_FLOW_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 	$(PNR_RUN) $(AK_FLOW)/cts.tcl $(call logged,$(AK)/cts.log)
@@ -142,7 +146,7 @@ $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 
 # global and detailed routing
 $(AK)/route.stamp: $(AK)/alfalfa_knn_cts.odb $(AK_FLOW)/route.tcl $(AK_SCRIPTS) flow/lib/report.tcl \
-    $(ALFALFA_KNN_FUNC_SDC) FORCE
+    $(ALFALFA_KNN_FLOW_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_route.odb: $(AK)/route.stamp
 	$(PNR_RUN) $(AK_FLOW)/route.tcl $(call logged,$(AK)/route.log)
@@ -218,10 +222,18 @@ signoff-alfalfa_knn: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds han
 	signoff run signoff/alfalfa_knn.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
 	    -D top=$(AK) -D handoff=$(HANDOFF) -j $(AK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# the same top under the 1,200 MHz grade's limits
+.PHONY: signoff-alfalfa_knn_1200
+signoff-alfalfa_knn_1200: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds handoff-alfalfa_knn-views
+	signoff run signoff/alfalfa_knn_1200.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
+	    -D top=$(AK) -D handoff=$(HANDOFF) -j $(AK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # Within make signoff the top's run waits for the tile's, since it checks that the tile has passed a
-# whole run on the GDS that it places.
+# whole run on the GDS that it places, and the grades run one after the other.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-alfalfa_knn: | signoff-query_tile
+signoff-query_tile_1200: | signoff-alfalfa_knn
+signoff-alfalfa_knn_1200: | signoff-query_tile_1200
 endif
 
 # CI: the top through placement on views of the placed tile, held to its floorplan targets and judged
@@ -229,7 +241,7 @@ endif
 AK_CI ?= $(BUILD)/alfalfa_knn/ci
 AK_CI_VIEWS := $(AK_CI)/tile_views
 AK_CI_VIEW_FILES := $(foreach view,query_tile.lef query_tile_ss.lib query_tile_tt.lib query_tile_ff.lib,$(AK_CI_VIEWS)/$(view))
-$(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FUNC_SDC)
+$(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FLOW_SDC)
 	$(call ak_tile_views,$(QT)/4_place.odb,$(AK_CI_VIEWS))
 ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \

@@ -45,11 +45,12 @@ estimate_parasitics -placement
 report_stage cts_tree ss
 
 # repair behind the tree
-# Setup is repaired to 30 ps so that the routed tile keeps the 25 ps of release 1.3. At 0 ps the
-# routed setup was 19 ps, and at 41 ps the repair stopped short at 15 ps.
+# Setup is repaired to 0 ps at 833 ps, with slack beyond it given back for area. A margin of 30 ps, as at
+# 938 ps, took the tile to 59.3% after the tree, and 10 ps to 58.7%, over the 58.5% bound.
 repair_design -case_ports
-repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin $hold_margin
+set_opt_config -spend_slack 1
+repair_timing -setup -setup_margin 0
+repair_hold $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -16,6 +16,9 @@ estimate_parasitics -placement
 report_stage repair_design ss
 
 # setup repair
+# Slack beyond the target is given back for area, since the tile at 833 ps closes with little area to
+# spare under its utilization bound.
+set_opt_config -spend_slack 1
 repair_timing -setup
 detailed_placement
 check_placement

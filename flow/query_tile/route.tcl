@@ -15,11 +15,22 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -case_ports
 repair_timing -setup
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# leaf trim on global routes
+# The leaves trimmed on placement estimates drift by up to 3 ps once the repairs at 833 ps have moved
+# cells, so they are trimmed again on the global routes, which are nearer the final wires.
+set trimmed [trim_leaves {estimate_parasitics -global_routing}]
+if {[llength $trimmed]} {
+    detailed_placement
+    global_route -start_incremental
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 report_stage global_route ss
 
 # detailed route
@@ -35,7 +46,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage route_first_fast ff
 global_route -start_incremental
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 \

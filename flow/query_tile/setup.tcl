@@ -72,10 +72,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx12f_ASAP7_75t_L
 set clock_gate_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew 40
-# Leaves are trimmed to 3.5 ps about the mean late arrival, which leaves 3.5 ps of the 10.5 ps aim for the
-# change from placement estimates to extracted wires. A step is one drive size, finer than the tree's
-# own cells, because a whole size (BUFx12f to BUFx6f) took long leaves from 3 to 8 ps off the mean.
-set clock_leaf_band 3.5
+# Leaves are trimmed to 2.5 ps about the mean late arrival, which leaves 5.5 ps of the 10.5 ps aim for the
+# change from placement estimates to extracted wires. At 833 ps the repairs behind the tree move more
+# cells, and with a band of 3.5 ps the routed tile read 12.5 ps. A step is one drive size, finer than the
+# tree's own cells, because a whole size (BUFx12f to BUFx6f) took long leaves from 3 to 8 ps off the mean.
+set clock_leaf_band 2.5
 set clock_leaf_sizes {
     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
         BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -83,6 +84,10 @@ set clock_leaf_sizes {
 }
 set clock_pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set hold_margin 5
+# Hold is repaired with the kit's delay cells, which the general list bars with every other weak cell.
+# On the scan hops, where most hold repair lands, they give the delay in less area than a BUFx2, and the
+# tile at 833 ps has only about 11 um2 left under its utilization bound after the tree.
+set hold_cells HB*xp67_ASAP7_75t_*
 # Hold inside the tile reads a few ps worse in flat timing than alone, so routing repairs hold to a wider
 # margin. Its buffers come on top of the outline's 58%.
 set route_hold_margin 12
@@ -96,6 +101,12 @@ proc read_libraries {} {
     define_corners ss ff
     foreach library $::slow_libraries { read_liberty -corner ss $library }
     foreach library $::fast_libraries { read_liberty -corner ff $library }
+}
+
+proc repair_hold {margin} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $margin
+    set_dont_use [get_lib_cells $::hold_cells]
 }
 
 proc read_kit_lefs {} {
@@ -115,4 +126,7 @@ proc read_stage {database} {
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    # Repairs that give slack back for area also take out port buffers that gain no time, and sign-off
+    # wants a buffer between every port and the logic.
+    set_opt_config -keep_port_buffers 1
 }
