@@ -63,8 +63,8 @@ $(CHECKS_FLAT)/%/figures.tsv: FORCE
 
 # Besides its verdict the flat check shows the stall to each tile and each hop class in its own mode. The
 # release 1.4 aims for the worst slack across both levels: setup no worse than 1.3's 25.0 ps, hold 10 ps.
-CHECKS_FLAT_SETUP_AIM := 25.0
-CHECKS_FLAT_HOLD_AIM := 10.0
+CHECKS_FLAT_SETUP_AIM ?= 25.0
+CHECKS_FLAT_HOLD_AIM ?= 10.0
 flat_aims = --setup-aim $(CHECKS_FLAT_SETUP_AIM) --hold-aim $(CHECKS_FLAT_HOLD_AIM)
 check-flat-timing: $(CHECKS_FLAT_FIGURES)
 	@python3 checks/flat_timing.py $(CHECKS_FLAT) $(flat_aims) > $(CHECKS_FLAT)/flat_timing.rpt \
@@ -301,9 +301,20 @@ check-scan-case: $(CHECKS_CELL_MODELS)
 	    echo "PASS scan case: failed as expected, $$($(call scan_line,$(CHECKS_SCAN_CASE)))"; \
 	else echo "FAIL scan case: not the expected failure, see $(CHECKS_SCAN_CASE)/scan.log"; exit 1; fi
 
+# the same checks under the 1,200 MHz grade: the same layouts, read with that grade's constraints and sign-off
+# runs, and aimed at positive setup and the grade's hold aim
+CHECKS_1200 := $(BUILD)/checks_1200
+.PHONY: checks-1200
+checks-1200:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k CHECKS=$(CHECKS_1200) \
+	    CHECKS_TILE_OUT=$(BUILD)/signoff/query_tile_1200 CHECKS_TOP_OUT=$(BUILD)/signoff/alfalfa_knn_1200 \
+	    CHECKS_FUNC_SDC=$(ALFALFA_KNN_1200_FUNC_SDC) CHECKS_TILE_FUNC_SDC=$(QUERY_TILE_1200_FUNC_SDC) \
+	    CHECKS_FLAT_SETUP_AIM=0.0 RESET_CLK_PERIOD_PS=833 $(CHECK_TARGETS)
+
 # Within make signoff the checks read what the sign-off runs have just written.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 checks $(CHECK_TARGETS) $(CHECKS_FLAT_FIGURES) $(CHECKS_SKEW_CASE)/func_slow/figures.tsv \
     $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile $(SIGNOFF_TOP)
+checks-1200: | $(SIGNOFF_1200)
 endif
-signoff: checks
+signoff: checks checks-1200

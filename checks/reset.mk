@@ -6,7 +6,9 @@ RESET_VARIANTS := both main fabric
 
 # four-state reset simulation of the RTL
 # $(call run_reset,FOLDER,FILES,VARIANT)
-run_reset = $(SIM_RUN) $(2) checks/reset_x_tb.sv --top reset_x_tb --seed 1 +variant=$(3) > $(1)/$(3).log 2>&1
+RESET_CLK_PERIOD_PS ?= 938
+run_reset = $(SIM_RUN) $(2) checks/reset_x_tb.sv --top reset_x_tb --seed 1 +variant=$(3) \
+    +clk_period_ps=$(RESET_CLK_PERIOD_PS) > $(1)/$(3).log 2>&1
 reset_line = { grep -h '^four-state reset' $(1)/$(2).log || echo "four-state reset, $(2): no result"; \
     grep -h -m 1 -A 1 '^ERROR' $(1)/$(2).log || true; echo "(see $(1)/$(2).log)"; } | tr -s ' \n' ' '
 

@@ -1,6 +1,6 @@
 // Four-state reset check: no control output is unknown once its domain's reset has been held for its minimum length
 
-`timescale 1ps / 1ps
+`timescale 1ps / 100fs
 
 module reset_x_tb;
 
@@ -37,7 +37,13 @@ module reset_x_tb;
   logic         hresp;
   logic [16:0]  scan_out;
 
-  always #469 clk = ~clk;
+  // clk runs at 938 ps unless the test names another period (833 ps for the 1,200 MHz grade)
+  real clk_period_ps = 938.0;
+  initial begin
+    if ($value$plusargs("clk_period_ps=%f", clk_period_ps)) begin
+    end
+    forever #(clk_period_ps / 2.0) clk = ~clk;
+  end
   always #1250 hclk = ~hclk;
 
   // Every input is known, so any unknown output comes from a register left out of reset.
@@ -222,8 +228,8 @@ module reset_x_tb;
   initial begin
     wait (main_released && fabric_released);
     repeat (MAIN_CYCLES_AFTER) @(posedge clk);
-    $display("four-state reset, %s: %0d of %0d clk samples and %0d of %0d hclk samples unknown after rst_n for %0d and hresetn for %0d cycles, %0d query beats, %0d list beats, %0d commits",
-             variant, unknown_main, main_samples, unknown_fabric, fabric_samples, MAIN_RESET_CYCLES,
+    $display("four-state reset, %s, clk %0.0f ps: %0d of %0d clk samples and %0d of %0d hclk samples unknown after rst_n for %0d and hresetn for %0d cycles, %0d query beats, %0d list beats, %0d commits",
+             variant, clk_period_ps, unknown_main, main_samples, unknown_fabric, fabric_samples, MAIN_RESET_CYCLES,
              FABRIC_RESET_CYCLES, query_beats, list_beats, commits);
     if (unknown_main != 0 || unknown_fabric != 0) begin
       $error("control outputs unknown after reset");
