@@ -10,6 +10,9 @@ from collections import defaultdict
 from pathlib import Path
 
 CLASSES = ("clock", "register", "combinational", "leakage")
+KINDS = ("switching", "internal", "leakage")
+FLAVOURS = (("SLVT", re.compile(r"_ASAP7_75t_SL$")), ("LVT", re.compile(r"_ASAP7_75t_L$")),
+            ("RVT", re.compile(r"_ASAP7_75t_R$")))
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL|ENDCAP|BOUNDARY|WELLTAP)")
 ANONYMOUS = re.compile(r"_\d+_$")
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
@@ -319,7 +322,10 @@ def read_instances(path):
 def read_figures(path):
     try:
         figures = json.loads(Path(path).read_text())["figures"]
-        return {key: float(figures[key]) for key in REPORT_FIGURES}
+        found = {key: float(figures[key]) for key in REPORT_FIGURES}
+        found.update({f"{kind}_power_mw": float(figures[f"{kind}_power_mw"]) for kind in KINDS
+                      if f"{kind}_power_mw" in figures})
+        return found
     except (OSError, ValueError) as error:
         raise Unreadable(f"cannot read {path} ({error})")
     except (KeyError, TypeError) as error:
@@ -569,6 +575,7 @@ def row_misses(rows, netlist, physical):
 class Breakdown:
     def __init__(self):
         self.power = defaultdict(lambda: dict.fromkeys(CLASSES, 0.0))
+        self.kinds = defaultdict(lambda: defaultdict(float))
         self.named = defaultdict(int)
         self.traced = defaultdict(float)
         self.unattributed = defaultdict(list)
@@ -594,9 +601,11 @@ class Breakdown:
             if unit is not None:
                 left -= share
                 self.charge(unit, design.power_class(instance, unit), internal + switching, leakage, share, traced)
+                self.charge_kinds(unit, row, share)
         if left > 1e-9:
             self.unattributed[reason].append((instance, cell, total * left))
             self.charge(None, design.power_class(instance, None), internal + switching, leakage, left, traced)
+            self.charge_kinds(None, row, left)
 
     def add_physical(self, instance, row):
         cell, internal, switching, leakage, total = row
@@ -606,6 +615,7 @@ class Breakdown:
         if total:
             self.unattributed["fill or tap cell with power"].append((instance, cell, total))
             self.charge(None, "combinational", internal + switching, leakage, 1.0, False)
+            self.charge_kinds(None, row, 1.0)
 
     def charge(self, unit, power_class, dynamic, leakage, share, traced):
         self.power[unit][power_class] += dynamic * share
@@ -614,6 +624,19 @@ class Breakdown:
             self.traced[unit] += share
         else:
             self.named[unit] += 1
+
+    # Traced cells count by their shares here too, so a unit's cell count can be fractional.
+    def charge_kinds(self, unit, row, share):
+        cell, internal, switching, leakage, _ = row
+        key = (unit[0], None) if unit else None
+        flavour = next((name for name, regex in FLAVOURS if regex.search(cell)), "other")
+        kinds = self.kinds[key]
+        kinds["switching"] += switching * share * 1e3
+        kinds["internal"] += internal * share * 1e3
+        kinds["leakage"] += leakage * share * 1e3
+        kinds[f"leakage {flavour}"] += leakage * share * 1e3
+        kinds[f"cells {flavour}"] += share
+        kinds["cells"] += share
 
     def merged(self):
         """Units with their lanes added up, in mW."""
@@ -649,6 +672,28 @@ def print_rules(rules, macros):
     print("  named cells are counted whole, traced cells by their shares")
 
 
+def print_kinds(kinds, order, figures):
+    flavours = [name for name, _ in FLAVOURS] + ["other"]
+    flavours = [name for name in flavours if any(kinds[unit][f"cells {name}"] for unit in order)]
+    widths = max([len(unit_label(unit)) for unit in order] + [24])
+    print("By kind, in mW, with leakage and cells by threshold voltage")
+    print(f"  {'unit':<{widths}} " + " ".join(f"{name:>10}" for name in KINDS)
+          + "".join(f" {'leak ' + name:>10}" for name in flavours)
+          + f" {'cells':>8}" + "".join(f" {name:>7}" for name in flavours))
+    rows = [(unit_label(unit), kinds[unit]) for unit in order]
+    total = defaultdict(float)
+    for _, row in rows:
+        for key, figure in row.items():
+            total[key] += figure
+    for label, row in rows + [("total", total)]:
+        print(f"  {label:<{widths}} " + " ".join(f"{row[name]:>10.4f}" for name in KINDS)
+              + "".join(f" {row['leakage ' + name]:>10.4f}" for name in flavours)
+              + f" {row['cells']:>8.1f}" + "".join(f" {row['cells ' + name]:>7.1f}" for name in flavours))
+    reported = [f"{name} {figures[name + '_power_mw']:.4f}" for name in KINDS if name + "_power_mw" in figures]
+    if reported:
+        print("  report: " + ", ".join(reported))
+
+
 def print_lanes(lanes):
     numbers = sorted({lane for _, lane in lanes}, key=int)
     print(f"  {'by lane':<24}" + "".join(f" {'lane ' + number:>9}" for number in numbers))
@@ -668,6 +713,8 @@ def main():
     parser.add_argument("--compare", type=Path)
     parser.add_argument("--limit", type=float, default=5.0)
     parser.add_argument("--tolerance", type=float, default=0.5)
+    parser.add_argument("--kinds", action="store_true", help="also split each unit into switching, internal and "
+                        "leakage power, with leakage and cells by threshold voltage")
     options = parser.parse_args()
     rules = LEVELS[options.level]
 
@@ -717,6 +764,9 @@ def main():
     if lanes:
         print()
         print_lanes(lanes)
+    if options.kinds:
+        print()
+        print_kinds(breakdown.kinds, order, figures)
     print()
     if breakdown.macros:
         copies = ", ".join(f"{count} x {cell}" for cell, count in sorted(breakdown.macros.items()))
