@@ -124,6 +124,19 @@ $(AK)/early/passed: $(AK)/alfalfa_knn_placed.def $(ALFALFA_KNN_SIGNOFF) $(ALFALF
 	tail -n 1 $(AK)/early.log
 	touch $@
 
+# the same under the 1,200 MHz grade's configuration
+ALFALFA_KNN_1200_SIGNOFF := signoff/alfalfa_knn_1200.toml signoff/alfalfa_knn.common.toml \
+    signoff/alfalfa_knn_1200.limits.toml designs/alfalfa_knn_1200.json
+.PHONY: alfalfa_knn-early-1200
+alfalfa_knn-early-1200: $(AK)/early_1200/passed
+$(AK)/early_1200/passed: $(AK)/alfalfa_knn_placed.def $(ALFALFA_KNN_1200_SIGNOFF) $(ALFALFA_KNN_1200_FUNC_SDC) \
+    $(ALFALFA_KNN_SHIFT_SDC)
+	rm -f $@
+	signoff run signoff/alfalfa_knn_1200.toml --early $< -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
+	    -D top=$(AK) --out $(AK)/early_1200 -j $(THREADS) $(call logged,$(AK)/early_1200.log)
+	tail -n 1 $(AK)/early_1200.log
+	touch $@
+
 # clock arrivals, one corner a session: $(call ak_clocks,DATABASE,STAGE[,extract])
 ak_clocks = $(foreach corner,ss ff,CLOCK_DB=$(1) TOP_CORNER=$(corner) CLOCK_REPORT=$(AK)/reports/clocks_$(2)_$(corner).rpt \
     $(if $(3),CLOCK_EXTRACT=1) $(PNR_RUN) $(AK_FLOW)/clocks.tcl $(call logged,$(AK)/clocks_$(2)_$(corner).log) && \
@@ -145,9 +158,13 @@ $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 	head -n 1 $(AK)/reports/cts.rpt $(AK)/reports/cts_fast.rpt
 
 # global and detailed routing
+# The hold repair pads the clk inputs by this minimum input delay (ps) against the top's own clock
+# reference, and the flat timing check fails where the flat reference lies earlier than the pad covers.
+AK_CLK_INPUT_HOLD_PAD := -12
+$(AK)/alfalfa_knn_route.odb: export TOP_CLK_INPUT_HOLD_PAD := $(AK_CLK_INPUT_HOLD_PAD)
 $(AK)/route.stamp: $(AK)/alfalfa_knn_cts.odb $(AK_FLOW)/route.tcl $(AK_SCRIPTS) flow/lib/report.tcl \
     $(ALFALFA_KNN_FLOW_SDC) FORCE
-	$(call content_stamp,$(AK_STAMP_TEXT))
+	$(call content_stamp,$(AK_STAMP_TEXT) $(AK_CLK_INPUT_HOLD_PAD))
 $(AK)/alfalfa_knn_route.odb: $(AK)/route.stamp
 	$(PNR_RUN) $(AK_FLOW)/route.tcl $(call logged,$(AK)/route.log)
 	head -n 1 $(AK)/reports/global_route.rpt $(AK)/reports/route.rpt $(AK)/reports/route_fast.rpt
@@ -246,5 +263,6 @@ $(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_
 ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
 	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early \
+	    alfalfa_knn-early-1200 \
 	    alfalfa_knn-bumps-check alfalfa_knn-pins-check
 include flow/alfalfa_knn/metal.mk

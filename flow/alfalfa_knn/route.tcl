@@ -27,13 +27,14 @@ repair_timing -setup -setup_margin 90
 # Hold is repaired to 20 ps because the spine's scan hops lose 4 to 5 ps in detailed routing. The hold
 # cells keep 80 ps of setup in hand, since on ports with wide budgets (rst_n) they took the setup of 1.3.
 # Timed flat, the clk inputs count from a tile register nearest the mean, which shares only the tree's
-# first levels with the spine's input registers, and they had up to 11 ps less hold than in the top alone
-# (the intake's port registers). So the repair pads them against a minimum input delay of -12 ps, and
-# the constraints are read again afterwards with the specification's 0.
+# first levels with the spine's input registers, so they have less hold than in the top alone. The
+# repair pads them against a negative minimum input delay, which the flat timing check holds against the
+# offset that it measures between the two references, and the constraints are read again afterwards with
+# the specification's 0.
 set clk_inputs [get_ports {rst_n cand_valid cand_data[*] query_valid query_data[*] list_ready scan_in[0] scan_in[1]
   scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
   scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set_input_delay {*}[at_mean_arrival clk] -min -12 $clk_inputs
+set_input_delay {*}[at_mean_arrival clk] -min $::env(TOP_CLK_INPUT_HOLD_PAD) $clk_inputs
 repair_timing -hold -hold_margin 20 -setup_margin 80
 read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
