@@ -61,14 +61,16 @@ CHECKS_FLAT_FIGURES := $(foreach session,$(CHECKS_SESSIONS),$(CHECKS_FLAT)/$(ses
 $(CHECKS_FLAT)/%/figures.tsv: FORCE
 	@$(call flat_session,$(@D),$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
 
-# Besides its verdict the flat check shows the stall to each tile and each hop class in its own mode. The
-# release 1.4 aims for the worst slack across both levels: setup no worse than 1.3's 25.0 ps, hold 10 ps.
+# Besides its verdict the flat check shows the stall to each tile, each hop class in its own mode and the
+# reference of the clk inputs against the pad of the top's hold repair. The release 1.4 aims for the worst
+# slack across both levels: setup no worse than 1.3's 25.0 ps, hold 10 ps.
 CHECKS_FLAT_SETUP_AIM ?= 25.0
 CHECKS_FLAT_HOLD_AIM ?= 10.0
 flat_aims = --setup-aim $(CHECKS_FLAT_SETUP_AIM) --hold-aim $(CHECKS_FLAT_HOLD_AIM)
 check-flat-timing: $(CHECKS_FLAT_FIGURES)
-	@python3 checks/flat_timing.py $(CHECKS_FLAT) $(flat_aims) > $(CHECKS_FLAT)/flat_timing.rpt \
-	    && status=0 || status=$$?; grep -h -E '^  (stall to|class .* tiles, (func|shift): )' \
+	@python3 checks/flat_timing.py $(CHECKS_FLAT) $(flat_aims) --clk-input-pad '$(AK_CLK_INPUT_HOLD_PAD)' \
+	    > $(CHECKS_FLAT)/flat_timing.rpt && status=0 || status=$$?; \
+	    grep -h -E '^  (stall to|class .* tiles, (func|shift): |clk inputs: )' \
 	    $(CHECKS_FLAT)/flat_timing.rpt | grep -v 'no path in this mode' || true; \
 	    tail -n 1 $(CHECKS_FLAT)/flat_timing.rpt; exit $$status
 

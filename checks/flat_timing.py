@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Judges the flat timing sessions: no negative slack, the stall paths to every tile, and the hop classes."""
+"""Judges the flat timing sessions: no negative slack, the stall paths to every tile, the hop classes, and the
+clk inputs' reference against the pad of the top's hold repair."""
 
 import argparse
 import sys
@@ -35,6 +36,7 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--setup-aim", type=float, default=0.0)
     parser.add_argument("--hold-aim", type=float, default=0.0)
+    parser.add_argument("--clk-input-pad", type=float, required=True)
     options = parser.parse_args()
     folder = options.folder
 
@@ -45,6 +47,7 @@ def main():
     classes = {}
     class_paths = {}
     tile_ids = []
+    references = []
     for mode, corner, check in SESSIONS:
         path = folder / f"{mode}_{corner}" / "figures.tsv"
         if not path.is_file():
@@ -69,6 +72,9 @@ def main():
                 class_paths[(key, mode, check)] = (timed, int(reached), int(members), required == "1")
             elif name == "tile_id" and mode == "func" and corner == "slow":
                 tile_ids.append((key, int(value), int(rest[0]), int(rest[1])))
+            elif name == "clk_reference" and mode == "func" and corner == "fast":
+                delay, ports, spine, spine_early = rest
+                references.append((key, float(value), float(delay), int(ports), spine, float(spine_early)))
 
     # The aims are the release's goals for the worst slack of each mode, above the limit of 0.
     for (mode, check), slack in sorted(worst.items()):
@@ -138,6 +144,20 @@ def main():
                 timed_classes += 1
             print(f"{head}, {mode}{'' if own else ' (not its own mode)'}: " + ", ".join(parts))
 
+    # clk input reference at fast-corner hold
+    # The offset is how much later the flat reference, with its minimum input delay, launches the clk inputs
+    # than the spine's reference does. The top's hold repair allowed for an offset down to the pad.
+    pad = options.clk_input_pad
+    offsets = []
+    for pin, early, delay, ports, spine, spine_early in references:
+        offset = early + delay - spine_early
+        offsets.append(offset)
+        print(f"  clk inputs: {ports} ports count from {pin} (early arrival {early:.1f} ps, minimum input delay "
+              f"{delay:g} ps), the top alone from {spine} ({spine_early:.1f} ps), offset {offset:.1f} ps against "
+              f"the {pad:g} ps pad")
+    if not references:
+        misses.append("no reference of the clk inputs was measured")
+
     parts = [f"{mode} {check} {slack:.1f} ps" for (mode, check), slack in sorted(worst.items())]
     timed = [entry for entry in stall if entry[1] is not None]
     if timed:
@@ -154,6 +174,11 @@ def main():
         parts.append(f"{timed_classes} hop classes timed in their own modes")
     else:
         misses.append("no hop class was timed")
+    if offsets:
+        parts.append(f"clk-input reference offset {min(offsets):.1f} ps (pad {pad:g} ps)")
+        if min(offsets) < pad:
+            misses.append(f"clk-input reference offset {min(offsets):.1f} ps below the {pad:g} ps pad of the "
+                          "top's hold repair")
 
     verdict = "FAIL" if misses else "PASS"
     line = f"{verdict} flat timing: " + (", ".join(parts) or "nothing timed")

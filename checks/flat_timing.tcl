@@ -407,6 +407,96 @@ foreach tile $tiles {
 }
 close $arrivals
 
+# clk input reference
+# The top's route stage repairs hold on the clk inputs with a negative minimum input delay (the pad) from the
+# reference that the top alone picks, the register clock pin nearest the mean over the spine's own registers,
+# since the tiles are macros there. Timed flat, the inputs count from a register nearest the mean over both
+# levels. The pad covers them while this reference's early arrival plus its minimum input delay is no earlier
+# than the spine reference's early arrival plus the pad.
+if {$mode eq "func" && $side eq "min"} {
+  set spine {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[tile_of $name] ne "spine"} continue
+    # Clock gates and dividers are no sinks of the tree, as in the reference rule of the constraints.
+    set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+    if {[llength [lmap output $outputs { if {![sta::is_clock $output]} continue; set output }]]} continue
+    foreach arrival [rising_arrival $pin] {
+      lassign $arrival clock early late
+      if {$clock eq "clk"} { dict set spine $name [list [expr {($early + $late) / 2}] $early] }
+    }
+  }
+
+  set spine_reference ""
+  if {[dict size $spine]} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $spine] { lindex $entry 0 }]] / [dict size $spine]}]
+    set closest ""
+    foreach name [lsort [dict keys $spine]] {
+      set gap [expr {abs([lindex [dict get $spine $name] 0] - $mean)}]
+      if {$closest eq "" || $gap < $closest} {
+        set closest $gap
+        set spine_reference $name
+      }
+    }
+  } else {
+    lappend problems [list reference "no spine register on clk has a clock arrival"]
+  }
+
+  # The reference pins are read back from the session's constraints, not chosen again, because a case's
+  # extra SDC that moves the arrivals would move the choice as well.
+  write_sdc -digits 6 $out/constraints.sdc
+  set reader [interp create -safe]
+  $reader eval {
+    set delays {}
+    proc unknown {args} {}
+    foreach command {get_clocks get_pins get_ports} { proc $command {args} { lindex $args end } }
+    proc set_input_delay {args} { lappend ::delays $args }
+  }
+  set file [open $out/constraints.sdc]
+  $reader eval [read $file]
+  close $file
+  set delays [$reader eval { set delays }]
+  interp delete $reader
+
+  set references {}
+  foreach words $delays {
+    set value [lindex $words 0]
+    set options [dict create]
+    foreach {option argument} {-clock clock -reference_pin reference} {
+      set at [lsearch -exact $words $option]
+      if {$at >= 0} { dict set options $argument [lindex $words $at+1] }
+    }
+    if {![dict exists $options clock] || [dict get $options clock] ne "clk" || "-max" in $words} continue
+    if {![string is double -strict $value]} {
+      lappend problems [list reference "cannot read the input delay of [lindex $words end]: $words"]
+      continue
+    }
+    if {![dict exists $options reference]} {
+      lappend problems [list reference "[lindex $words end] has no reference pin for its minimum input delay"]
+      continue
+    }
+    dict lappend references [list [dict get $options reference] $value] {*}[lindex $words end]
+  }
+  if {![dict size $references]} { lappend problems [list reference "no clk input has a minimum input delay"] }
+
+  if {$spine_reference ne ""} {
+    set spine_early [lindex [dict get $spine $spine_reference] 1]
+    dict for {key ports} $references {
+      lassign $key reference value
+      set early ""
+      foreach arrival [rising_arrival [get_pins $reference]] {
+        if {[lindex $arrival 0] eq "clk"} { set early [lindex $arrival 1] }
+      }
+      if {$early eq ""} {
+        lappend problems [list reference "$reference: no clk arrival"]
+        continue
+      }
+      set ports [llength [lsort -unique $ports]]
+      puts $figures [join [list clk_reference $reference $early $value $ports $spine_reference $spine_early] \t]
+    }
+  }
+}
+
 foreach problem $problems {
   puts $figures "problem\t[lindex $problem 0]\t[lindex $problem 1]"
 }
