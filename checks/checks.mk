@@ -74,6 +74,22 @@ check-flat-timing: $(CHECKS_FLAT_FIGURES)
 	    $(CHECKS_FLAT)/flat_timing.rpt | grep -v 'no path in this mode' || true; \
 	    tail -n 1 $(CHECKS_FLAT)/flat_timing.rpt; exit $$status
 
+# The flat check must fail on the figures of a flat run cut down to one hop class, whose tile reference is
+# moved 4 ps earlier, 14.0 ps before the spine's, against release 1.4's pad of -12 ps, and on nothing else.
+CHECKS_FLAT_PAD_CASE := $(CHECKS)/flat_pad_case
+CHECKS_FLAT_PAD_CASE_IN := tests/cases/flat_reference_early
+CHECK_TARGETS += check-flat-pad-case
+.PHONY: check-flat-pad-case
+check-flat-pad-case:
+	@mkdir -p $(CHECKS_FLAT_PAD_CASE)
+	@report=$(CHECKS_FLAT_PAD_CASE)/flat_timing.rpt; \
+	if python3 checks/flat_timing.py $(CHECKS_FLAT_PAD_CASE_IN) --clk-input-pad -12 > $$report 2>&1; then \
+	    echo "FAIL flat pad case: the check passed a reference 14.0 ps early against a pad of -12 ps"; exit 1; \
+	elif tail -n 1 $$report | cmp -s - $(CHECKS_FLAT_PAD_CASE_IN)/expected; then \
+	    echo "PASS flat pad case: failed as expected, $$(tail -n 1 $$report | sed 's/.*misses: //')"; \
+	else echo "FAIL flat pad case: not the expected failure, see $$report"; exit 1; fi
+ci-checks: check-flat-pad-case
+
 # The release 1.4 aim for the worst case is 80 ps of the 100 ps limit.
 CHECKS_SKEW_WORST_CASE_AIM := 80
 check-clock-skew: $(CHECKS_FLAT_FIGURES)
