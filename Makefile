@@ -54,17 +54,18 @@ release:
 CI_JOBS ?= 4
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-tile ci-top ci-checks
-	@echo "ci: 4 passed, 0 failed (function checks of both levels, tile flow, top flow, own checks)"
+	@echo "ci: 4 passed, 0 failed (function checks of both levels at both grades, tile flow, top flow, own checks)"
 
 # CI: the sign-off checks that need only the sources, on both levels, each in its own folder
 CI_SIGNOFF_JOBS ?= 12
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-checks
-ci-function: ci-function-query_tile ci-function-alfalfa_knn
+.PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-function-query_tile_1200 \
+    ci-function-alfalfa_knn_1200 ci-checks
+ci-function: ci-function-query_tile ci-function-alfalfa_knn ci-function-query_tile_1200 ci-function-alfalfa_knn_1200
 # The function checks run at low priority. The proofs beside them are cut off after FORMAL_TIMEOUT_S of wall
 # time, and at equal priority the mutant simulations of both levels took enough of the cores to time one out.
-ci-function-query_tile ci-function-alfalfa_knn:
+ci-function-query_tile ci-function-alfalfa_knn ci-function-query_tile_1200 ci-function-alfalfa_knn_1200:
 	nice -n 10 signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
 	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 
@@ -132,7 +133,7 @@ query_tile-picture: $(QT)/pictures/placed.png $(QT)/pictures/routed.png
 
 # CI: the tile through placement, held to its floorplan and scan targets, proved equal to the RTL, and
 # its constraints judged early by sign-off
-ci-tile: query_tile-check query_tile-equiv query_tile-early check-cases
+ci-tile: query_tile-check query_tile-equiv query_tile-early $(QT)/early_1200/passed check-cases
 
 # synthesis
 $(QT)/synth.stamp: $(QUERY_TILE_RTL) $(QUERY_TILE_SYNTH_SDC) $(SYNTH_SCRIPT) FORCE
@@ -278,6 +279,18 @@ $(QT)/early/passed: $(QT)/early.stamp
 	signoff run $(QUERY_TILE_SIGNOFF_CONFIG) --early $(QT)/4_place.def --out $(QT)/early -j $(THREADS) \
 	    $(call logged,$(QT)/early.log)
 	tail -n 1 $(QT)/early.log
+	touch $(@D)/passed
+
+# the same under the 1,200 MHz grade's configuration
+QUERY_TILE_1200_SIGNOFF := signoff/query_tile_1200.toml signoff/query_tile_1200.limits.toml designs/query_tile_1200.json
+$(QT)/early_1200.stamp: $(QT)/4_place.def $(QUERY_TILE_1200_SIGNOFF) $(QUERY_TILE_1200_FUNC_SDC) $(QUERY_TILE_SHIFT_SDC) \
+    FORCE
+	$(call content_stamp,$(shell signoff --version 2>/dev/null))
+$(QT)/early_1200/passed: $(QT)/early_1200.stamp
+	rm -f $@
+	signoff run signoff/query_tile_1200.toml --early $(QT)/4_place.def --out $(QT)/early_1200 -j $(THREADS) \
+	    $(call logged,$(QT)/early_1200.log)
+	tail -n 1 $(QT)/early_1200.log
 	touch $(@D)/passed
 
 # full sign-off of the tile

@@ -248,7 +248,7 @@ run_power = python3 checks/power_breakdown.py --level $(1) --instances $(2)/powe
     --limit $(CHECKS_POWER_LIMIT) $(4) > $(3) 2>&1
 
 # $(call power_options,NAME)
-power_options = --table $(CHECKS_POWER)/$(1).tsv $(if $(CHECKS_POWER_BASE),--compare $(CHECKS_POWER_BASE)/$(1).tsv)
+power_options = --kinds --table $(CHECKS_POWER)/$(1).tsv $(if $(CHECKS_POWER_BASE),--compare $(CHECKS_POWER_BASE)/$(1).tsv)
 
 check-power:
 	@mkdir -p $(CHECKS_POWER)
