@@ -8,7 +8,9 @@ R-29. The review of release 1.1 added R-30 and R-31, and a review of the spare-c
 separate review pass with no part in the plan, given only its section Spare cells and the requirements) the cases R-32 to R-37.
 The review of release 1.2 added R-38 to R-42, and a review of the spare mapping of metal revision 1 (by a
 separate review pass with no part in it, given only the plan's subsection Metal revision 1 and the requirements) the case R-43.
-The review of release 1.3 added R-44 to R-48, which release 1.4 answers.
+The review of release 1.3 added R-44 to R-48, which release 1.4 answers. The speed grade 1200 was reviewed
+against the plan's section Speed grade 1200 and release 1.4's figures (SG-1 to SG-5), and the review of release
+1.4 added R-49 to R-52, which release 2.0 answers.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
@@ -374,3 +376,68 @@ are named by their plusargs in the testbench (``test=NAME``).
      - note
      - The records of release 1.4 are impersonal.
      - runs/
+   * - SG-1
+     - One more distance stage makes the workload's pass 4,240 cycles, which the requirement allows and the
+       testbench rejects, because the interface gives a clean pass exactly 32 + PASS_LEN + ceil(T/8) + 4 + 27
+       cycles.
+     - serious
+     - The grade keeps every cycle count of the interface. No stage is added and no insertion takes two cycles;
+       the grade closed without an RTL change.
+     - the testbench, unchanged, in all four sign-off configurations (``test=workload``: 4,239 cycles at k = 20)
+   * - SG-2
+     - The outline has 10.9 um2 under the 58.5% bound after release 1.4 (2,470.1 of 2,481.0 um2 on the 1.4
+       layout). The 1.4 flow at 833 ps took the tile to 59.31%.
+     - serious
+     - Setup repaired to 0 ps with spare slack given back for area, hold repaired with the kit's delay cells, and
+       port buffers kept: 58.35% on the grade's layout, same outline.
+     - utilization check and the tile's locked die area on the grade's layout; runs/, Speed grade 1200
+   * - SG-3
+     - The sorter entry enables had one fix only, and Vt alone does not shrink the gate's setup or its early clock.
+     - serious
+     - The SLVT trial on the 1.4 tile (every cell under 105 ps of slack swapped) gained 11.9 ps of the 64.6 ps
+       miss. The grade's flow closed every path class at 833 ps without RTL changes, so no restructuring of the
+       enables was needed.
+     - runs/, Speed grade 1200 (trial, SLVT trial, path classes before and after)
+   * - SG-4
+     - ``rst_n`` had no 833 ps budget and, left at 420 ps, would miss its path into the configuration receiver.
+     - serious
+     - ``rst_n`` takes the streams' 375 ps in the grade's locked limits, and the main ``scan_in`` ports in
+       ``func`` the same.
+     - sign-off's port budget items on ``alfalfa_knn_1200``
+   * - SG-5
+     - The handshake proof let an ``hclk`` level last two or three half ``clk`` periods, and 2,500 / 833 is 3.0.
+     - medium
+     - The proof lets each level last two to four half periods, with a cover of a capture at four half periods a
+       level, and the grade's testbench runs take the reset and crossing tests at 833 ps.
+     - ``make formal`` in CI (the proof and two cases that must fail, one of them a minimum ``rst_n`` of 8
+       cycles that only the widened range catches); ``test=reset_main``, ``test=reset_fabric`` and
+       ``test=crossing`` at ``+period_ns=0.833`` in the grade's sign-off
+   * - R-49
+     - The committed sign-off excerpts (runs/query_tile_signoff.txt, runs/alfalfa_knn_signoff.txt) were still
+       those of release 1.2.
+     - minor
+     - Excerpts of release 2.0's recording run for all four configurations, with their notes.
+     - runs/, sign-off excerpts of release 2.0
+   * - R-50
+     - Power rose from 60.38 to 64.99 mW in release 1.4 with +0.14 mW a tile in the lanes untraced, while the
+       SLVT share rose.
+     - minor
+     - Traced by kind and unit: +0.252 mW internal, +0.022 switching, +0.008 leakage a tile; the clock gate
+       buffers, upsized delta registers and SLVT swaps in the distance logic. The power check now reports every
+       unit by kind at both clocks.
+     - runs/, Query tile power from release 1.3 to 1.4; power breakdown check at both grades
+   * - R-51
+     - The top's hold repair pads the ``clk`` inputs against -12 ps taken from one flat run.
+     - minor
+     - The pad is one make variable (``AK_CLK_INPUT_HOLD_PAD``, -12 ps) that the route stage and the flat timing
+       check both read. The check measures on every build, at FF, the early clock arrival of the flat reference
+       of the ``clk`` inputs against the spine register that the top alone takes, and fails where the offset
+       falls below the pad (-10.0 ps on release 2.0's layout at both grades).
+     - flat timing check at both grades; its bad case (``make check-flat-pad-case``, an offset of -14.0 ps) in
+       CI
+   * - R-52
+     - The README quoted tile utilization as 58.16% after the tree where the utilization check printed 58.24%.
+     - note
+     - Every utilization figure names its stage and its measure (the utilization check, design's own cells, after
+       the tree).
+     - README, runs/, Speed grade 1200

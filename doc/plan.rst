@@ -313,6 +313,92 @@ has no timing.
 
 Scan enable is held by case analysis in both modes and has no budget.
 
+Speed grade 1200
+----------------
+
+The point buffer's next bin runs its command clock at 1.2 GHz, and the same design is offered on that clock as a
+second speed grade. One layout of each level serves both grades: it is closed at 833 ps and signed off twice,
+under the 1,066 MHz limits (``query_tile``, ``alfalfa_knn``) and under the 1,200 MHz limits (``query_tile_1200``,
+``alfalfa_knn_1200``). Function, pins, outline and every cycle count of the interface are the same, so a clean
+pass still takes exactly 4,239 cycles at k = 20, now 3.53 us instead of 3.98 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1,066 MHz grade
+     - 1,200 MHz grade
+   * - ``clk`` period, uncertainty (setup, hold)
+     - 938 ps; 28 ps, 8 ps
+     - 833 ps; 28 ps, 8 ps
+   * - ``hclk``, scan shift
+     - 2.5 ns, 10 ns
+     - the same
+   * - ``cand_*``, ``query_*``, ``rst_n`` and the main ``scan_in`` ports in ``func``: input
+     - 420 ps
+     - 375 ps
+   * - ``cand_ready``, ``query_ready``: output
+     - 470 ps
+     - 420 ps
+   * - ``list_*``: input and output
+     - 470 ps
+     - 420 ps
+   * - AHB-Lite and ``hresetn``
+     - 1.1 ns
+     - 1.1 ns
+   * - bound on paths between ``clk`` and ``hclk``
+     - 938 ps
+     - 833 ps
+
+The cluster gives each neighbor the same share of the shorter cycle, rounded towards the block. With ``hclk``
+unchanged the clock ratio goes from 2.67 to 3.0, so an ``hclk`` level can hold four ``clk`` edges. The
+handshake proof lets each level last two to four half ``clk`` periods, and the grade's testbench runs take the
+reset and crossing tests at 833 ps through the testbench's period argument.
+
+The tile's port budgets are derived again at 833 ps. A hop now needs ``output + input >= 833 - 28 + 15 = 820 ps``
+and keeps 5 ps on top. The broadcast input stays at 400 ps, because the spine's broadcast head needs it to reach
+the chains' first tiles (its latest arrival at 938 ps was 345 ps). The other 100 ps that the shorter cycle takes
+from each hop come mostly off the outputs, which are a register and a port buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (max, min) at 833 ps
+     - left inside the tile
+     - hop sum against 825 ps
+   * - ``bcast_in_*``, ``scan_in`` (func)
+     - input 400 ps, 0
+     - 405 ps
+     - 580 + 400 = 980 ps
+   * - ``drain_in_*``
+     - input 250 ps, 0
+     - 555 ps
+     - 580 + 250 = 830 ps
+   * - ``bcast_out_*``, ``drain_out_*``, ``scan_out`` (func)
+     - output 580 ps, -10 ps
+     - 225 ps
+     -
+   * - ``stall``
+     - input 490 ps, 0
+     - 315 ps
+     -
+   * - ``rst_n``, ``tile_id``
+     - input 450 ps, 0
+     - 355 ps
+     -
+
+Every budget of the grade leaves the block less time than the 1,066 MHz one, so a layout that meets 833 ps
+meets 938 ps with the same constraints' shape. The hold side is unchanged.
+
+Area is what limits the grade. At the 58.5% bound the tile's core of 4,241.0 um2 holds 2,481.0 um2 of the design's
+own cells after the tree, and release 1.4 used 2,470.1 um2 there (58.24%, the utilization check on the 1.4
+layout), so all repair, restructuring and hold cells of the grade must fit in 10.9 um2. The 1.4 flow at 833 ps
+closed setup but spent 45 um2, mostly in hold buffers on the scan hops and in setup repair with 30 ps of margin.
+The grade's flow repairs setup to 0 ps and gives slack beyond it back for area, repairs hold with the kit's
+delay cells, and keeps every port buffer (runs/, Speed grade 1200). Power rises with the clock, to about 73 mW
+at the workload, within release 1.1's goal of 80 mW.
+
 Stall budget
 ------------
 
