@@ -12,6 +12,7 @@ patience = 3
 design = "designs/alfalfa_knn.json"
 tile_views = "build/query_tile/views"
 tile_timing = "build/alfalfa_knn/tile_views"
+tile_report = "build/signoff/query_tile/report.json"
 top = "build/alfalfa_knn"
 handoff = "build/handoff"
 

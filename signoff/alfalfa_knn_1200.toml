@@ -13,6 +13,7 @@ patience = 3
 design = "designs/alfalfa_knn_1200.json"
 tile_views = "build/query_tile/views"
 tile_timing = "build/alfalfa_knn/tile_views"
+tile_report = "build/signoff/query_tile_1200/report.json"
 top = "build/alfalfa_knn"
 handoff = "build/handoff"
 
