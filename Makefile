@@ -59,14 +59,21 @@ ci:
 # CI: the sign-off checks that need only the sources, on both levels, each in its own folder
 CI_SIGNOFF_JOBS ?= 12
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+CI_FUNCTION_CHECKS_1200 := lock,design,bench,coverage
 
 .PHONY: ci-function ci-function-query_tile ci-function-alfalfa_knn ci-function-query_tile_1200 \
     ci-function-alfalfa_knn_1200 ci-checks
 ci-function: ci-function-query_tile ci-function-alfalfa_knn ci-function-query_tile_1200 ci-function-alfalfa_knn_1200
 # The function checks run at low priority. The proofs beside them are cut off after FORMAL_TIMEOUT_S of wall
 # time, and at equal priority the mutant simulations of both levels took enough of the cores to time one out.
-ci-function-query_tile ci-function-alfalfa_knn ci-function-query_tile_1200 ci-function-alfalfa_knn_1200:
+ci-function-query_tile ci-function-alfalfa_knn:
 	nice -n 10 signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
+# The 1,200 MHz grade's configurations run the same RTL and bench, with the reset and crossing tests at 833 ps.
+# Their mutants are left to the whole sign-off, since they are those of the 1,066 MHz runs but for the period
+# of those tests, and the top's mutants alone are the longest part of CI.
+ci-function-query_tile_1200 ci-function-alfalfa_knn_1200:
+	nice -n 10 signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS_1200) -j $(CI_SIGNOFF_JOBS) \
 	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
 
 # CI: the own checks that need no layout
