@@ -245,11 +245,11 @@ signoff-alfalfa_knn_1200: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gd
 	signoff run signoff/alfalfa_knn_1200.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
 	    -D top=$(AK) -D handoff=$(HANDOFF) -j $(AK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-# Within make signoff the top's run waits for the tile's, since it checks that the tile has passed a
-# whole run on the GDS that it places, and the grades run one after the other.
+# Within make signoff each grade's top run waits for its tile's, since it checks that the tile has passed a
+# whole run on the GDS that it places and counts the tile's power from it. The grades may run side by side
+# (make -j 2 signoff).
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-alfalfa_knn: | signoff-query_tile
-signoff-query_tile_1200: | signoff-alfalfa_knn
 signoff-alfalfa_knn_1200: | signoff-query_tile_1200
 endif
 
