@@ -577,3 +577,79 @@ each run decided.
      - 0
      - 0
      - as release 1.3
+   * - release 1.4 rebuilt from its own commit
+     - ``make THREADS=8`` of the twelve files of ``eco/release_1.4.sha256`` on a fresh clone of ``b3b36e2``, empty
+       HOME, 2 min 2 s
+     - both layouts; every file equal to its release digest; no sign-off run
+     - tile +40.6, top +107.0 (flow)
+     - 0
+     - tile +28.3 (SS), top +17.1 (flow, FF)
+     - 0
+     - 0
+     - as release 1.4
+   * - speed grade 1200 trial: release 1.4's RTL and flow at 833 ps (`Speed grade 1200`)
+     - ``make query_tile-cts QT=build/trial_833`` with the grade's tile constraints for synthesis and layout,
+       beside ``QT=build/trial_938`` at 938 ps (release 1.4's tile, equal to its digests)
+     - clock tree and its repair
+     - +25.7 (938 ps: +39.7)
+     - 0
+     - +6.4 (938 ps: +5.6)
+     -
+     -
+     - 2,515.3, utilization check 59.31% (938 ps: 2,470.1, 58.24%)
+   * - SLVT trial on release 1.4's tile (`Speed grade 1200`)
+     - ``make query_tile-slvt-trial QT=build/trial_938``
+     - clock tree, 683 cells swapped to SLVT
+     - -64.6 to -52.7 at 833 ps
+     - -4,188.5 to -1,644.2
+     - +17.6 to +3.3 (SS)
+     -
+     -
+     - SLVT 15.5% to 19.4%
+   * - tree repair settings on the trial's placement, v1 to v9 (`Speed grade 1200`, Attempts)
+     - the tree stage run again with each setting, in ``/var/cache/alfalfa-knn/exp/v*``
+     - clock tree and its repair
+     - +4.7 to +17.4
+     - 0
+     - 
+     -
+     -
+     - utilization check 58.34% (v8) to 58.96% (v1)
+   * - release 2.0 tile, trim band 3.5 ps, first whole build
+     - ``make query_tile``, ``signoff run signoff/query_tile_1200.toml --only slack,electrical,clocks,goals``
+     - sign-off timing: FAIL on a port without a buffer (``tile_id[0]``) and on the tile skew goal (12.49 ps)
+     - +17.3 at 833 ps (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - 2,474.2 after the tree (58.34%)
+   * - release 2.0 tile, band 2.5 ps and port buffers kept, then the leaves trimmed again on global routes
+     - ``make query_tile``, ``signoff run ... --only slack,electrical,clocks`` after each
+     - sign-off timing passes; tile skew 11.33 ps, then 10.68 ps
+     - +13.5, then +14.6 at 833 ps (sign-off)
+     - 0
+     - +12.2, then +12.0 (sign-off)
+     - 0
+     - 0
+     - 2,474.8 after the tree (58.35%)
+   * - release 2.0 tile, further skew tries (trims at 2.0 and 1.5 ps and for lone registers on global routes,
+       a trim after the tree's repair, a trim on extracted wires, setup repair without tree changes)
+     - the route or tree stage again in ``/var/cache/alfalfa-knn/exp/{C..L}``
+     - routing; none brought the spread of the flow's extraction under 11.4 ps (runs/, Speed grade 1200)
+     - +3.2 to +12.7 at 833 ps (flow)
+     - 0
+     - +8.8 to +12.7 (flow, FF)
+     - 0
+     - 0
+     -
+   * - release 2.0 whole sign-off of both tile configurations, before the recording run
+     - ``signoff run signoff/query_tile.toml`` and ``signoff/query_tile_1200.toml``, ``-j 4`` each
+     - FAIL: the views not yet written (rebuilt), the tile skew goal (10.68 ps), and the record of 1.4's figures;
+       every other check passed, bench and gatesim at 833 ps included
+     - +107.6 at 938 ps, +14.6 at 833 ps
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,554 (sign-off's count)

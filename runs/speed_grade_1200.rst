@@ -1,0 +1,230 @@
+Speed grade 1200
+================
+
+Release 2.0 closes one layout of each level at 833 ps (1.2 GHz) and signs it off under both speed grades' limits,
+with release 1.4's RTL, testbench, outline, pins and pin order. The plan's section Speed grade 1200 gives the
+grade's clocks and budgets. This record gives the trial that started the work, the attempts and their figures,
+and the layout that release 2.0 signs off.
+
+Trial runs were made in ``/var/cache/alfalfa-knn/b20`` (``trial_938``, ``trial_833``) and the setting trials
+in ``/var/cache/alfalfa-knn/exp``, all at 8 threads unless a row says otherwise. Utilization figures are those
+of the utilization check: the design's own cells and taps after the clock tree and its repair, spares and fill
+left out, over the tile's core of 4,241.0 um2 (bound 58.5%, 2,481.0 um2). [[RECORDING RUN]]
+
+Trial
+-----
+
+The release 1.4 flow was run on release 1.4's RTL with the grade's constraints, from synthesis through the
+clock tree (``trial_833``), beside the same flow at 938 ps (``trial_938``), which rebuilds release 1.4's tile
+exactly: its layout equals the digests of eco/release_1.4.sha256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - 1.4 flow at 938 ps
+     - 1.4 flow at 833 ps
+   * - synthesis: cells, area
+     - 14,514, 2,059.2 um2 (worst -119.9 ps)
+     - 14,830, 2,079.3 um2 (worst -156.0 ps)
+   * - placement, repaired: WNS, area, SLVT
+     - +41.5 ps, 2,400.1 um2, 13.4%
+     - +28.8 ps, 2,423.8 um2, 13.9%
+   * - tree built, before repair: WNS
+     - +13.7 ps
+     - -27.0 ps
+   * - after the tree's repair: WNS, hold at FF, SLVT
+     - +39.7 ps, +5.6 ps, 15.5%
+     - +25.7 ps, +6.4 ps, 13.8%
+   * - utilization check
+     - 58.24% (2,470.1 um2), passes
+     - 59.31% (2,515.3 um2), fails the 58.5% bound
+
+Timing was not what held the grade back: the 1.4 flow met 833 ps with margin after the tree. Area was. The
+tile had 10.9 um2 left under the bound after release 1.4 (the 14.5 um2 of the plan's first estimate counted the
+README's 58.16%, an earlier stage than the check's), and the 833 ps trial spent 45.2 um2: about 20 um2 more in
+synthesis, 4 in placement repair, 12 in setup repair behind the tree (30 ps of margin, +0.7% of area against
++0.2% at 938 ps) and 451 hold buffers (+1.4%), most of them on scan hops from QN to the next SI.
+
+Worst path classes
+------------------
+
+Worst setup slack by class (``make query_tile-path-classes``, flow/query_tile/path_classes.tcl), under the
+grade's constraints. The first column times release 1.4's tile after its tree at 833 ps, the second the 833 ps
+trial after its tree, and the third the released layout, routed and extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.4 tile at 833 ps
+     - trial at 833 ps
+     - release 2.0, routed
+   * - sorter entry gate enables
+     - -64.6 ps (``distance[2]`` to entry 19's gate, lane 0)
+     - +40.6 ps (``stall``)
+     - +18.4 ps (``stall`` to entry 13's gate)
+   * - distance pipeline (squarers and adder tree)
+     - -62.5 ps (``delta[0][0]`` to ``square_quarter[0][29]``)
+     - +38.1 ps
+     - +16.1 ps (``square_quarter[1][1]`` to ``distance[24]``)
+   * - sorter entries
+     - -21.1 ps
+     - +53.3 ps
+     - +64.1 ps
+   * - drain window, reset and identity ports
+     - -55.5 ps (``tile_id[1]`` to ``next_group[6]``)
+     - +28.6 ps
+     - +12.2 ps (the same path)
+   * - stall
+     - -14.6 ps
+     - +40.6 ps
+     - +18.4 ps
+   * - broadcast input hop
+     - +152.7 ps
+     - +159.7 ps
+     - +158.8 ps
+   * - drain input hop
+     - +50.6 ps
+     - +44.4 ps
+     - +69.6 ps
+   * - chain output hop
+     - -6.3 ps
+     - +32.5 ps
+     - +33.3 ps
+
+SLVT trial
+----------
+
+``make query_tile-slvt-trial QT=build/trial_938`` swaps every LVT cell with an SLVT twin whose worst slack at
+938 ps is under 105 ps, on release 1.4's tile after its tree, and times the tile again at 833 ps::
+
+    slvt_trial_before ss: WNS 40.4 ps, TNS 0.0 ps, hold 17.6 ps, 17080 cells, 2493.1 um2, SLVT 15.5%
+    slvt trial: 683 of 10555 cells with an SLVT twin lie under 105 ps of slack at the release clock
+    slvt_trial_grade_before ss: WNS -64.6 ps, TNS -4188.5 ps, hold 17.6 ps, SLVT 15.5%
+    slvt_trial_grade_after ss: WNS -52.7 ps, TNS -1644.2 ps, hold 3.3 ps, SLVT 19.4%
+
+Vt alone gained 11.9 ps of the 64.6 ps miss for 3.9 points of SLVT share, about 3 ps a point, and took 14 ps of
+hold. Most cells on the worst cones were SLVT already, and the flops, the clock gates' setup and their early
+clock do not change with Vt. The grade therefore could not rest on Vt swaps.
+
+Attempts
+--------
+
+Each attempt below ran the tree and its repair again on the trial's placement (rows v1 to v9) or the whole flow
+(the last rows), and is judged by the utilization check after the tree and the slack that the flow reports
+there, on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change against the 1.4 flow at 833 ps
+     - WNS after the tree
+     - utilization check
+   * - trial
+     - none (setup margin 30 ps)
+     - +25.7 ps
+     - 59.31%
+   * - v1
+     - setup repaired to 10 ps
+     - +17.4 ps
+     - 58.96%
+   * - v2
+     - v1, hold repaired with the kit's delay cells (HB1xp67 to HB4xp67), which the general list bars
+     - +17.4 ps
+     - 58.66%
+   * - v3
+     - v1, slack beyond the target given back for area (``set_opt_config -spend_slack 1``)
+     - +14.5 ps
+     - 58.88%
+   * - v4
+     - v2 and v3
+     - +14.5 ps
+     - 58.58%
+   * - v5
+     - v4, then power recovery on all paths with slack
+     - +4.8 ps
+     - 58.58% (SLVT 8.7%: recovery swapped Vt, it did not shrink cells)
+   * - v6
+     - v4 with setup repaired to 0 ps
+     - +4.7 ps
+     - 58.54%
+   * - v7
+     - v6, then power recovery without Vt swaps
+     - +4.7 ps
+     - 58.54%
+   * - v9
+     - v6, area priced higher against period (``-area_per_period 0.5``)
+     - +5.5 ps
+     - 58.52%
+   * - v8
+     - v6, and slack given back for area in the placement repair too
+     - +5.4 ps
+     - 58.34%, passes
+   * - s938
+     - synthesis at 938 ps, layout at 833 ps
+     - +26.6 ps
+     - about 60.2% (placement repair spent more than synthesis saved)
+
+The grade's flow takes v8: setup repaired to 0 ps behind the tree with spare slack given back for area in both
+repairs, hold repaired with the delay cells in every stage, and every port buffer kept. The first whole build
+with it failed sign-off's port buffer item (``tile_id[0]`` met logic with no buffer: the repair that gives slack
+back had taken out a port buffer that gained no time), so every stage now keeps port buffers
+(``set_opt_config -keep_port_buffers 1``). The released tile uses 1,670 delay cells for hold, 1,597 of them
+HB1xp67.
+
+No RTL was changed. Every path class meets 833 ps on the routed tile with the flow's changes alone (table above),
+so neither the distance pipeline's registers nor the sorter entries' enables had a path named by the 833 ps
+reports, and each change would have cost area that the outline does not have (one register stage of 70 flops
+is 25 um2).
+
+Tile clock skew
+---------------
+
+The grade's aim for the tile's own skew is release 1.4's 10.5 ps (sign-off's ``clock_skew_ns``, the spread of
+every register's clock arrival). The repairs at 833 ps move more cells after the tree than at 938 ps, and the
+leaves trimmed on placement estimates drifted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - tile skew at sign-off
+   * - leaf trim band 3.5 ps after the tree, as in 1.4 (first whole build)
+     - 12.49 ps
+   * - band 2.5 ps
+     - 11.33 ps
+   * - band 2.5 ps, and the leaves trimmed again on global routes
+     - 10.68 ps (released layout)
+   * - the global-route trim at 2.0 or 1.5 ps; a second trim after the tree's repair; the builder's skew bound at 0;
+       setup repair without its clock tree changes (``-skip_last_gasp``)
+     - no better on the flow's extraction (spread 11.4 to 11.9 ps against 11.4 ps for the released layout)
+   * - leaves trimmed on the routed tile's extracted wires
+     - dropped: resizing a cell on a routed database drops its nets' wires from the extraction, so a leaf read
+       up to 7 ps early after any size change, and the trim moved FF hold to +8.8 ps
+   * - the leaves and the cells above them at both ends tried in every size, each trial routed again and
+       extracted before it was timed
+     - none narrower: every trial widened the spread, from 11.4 ps to between 11.8 and 37.0 ps on the flow's
+       extraction, because routing the resized branch again moved its wires as much as the size did
+
+The two ends of the spread are single registers: the reset register (the only one with no clock gate above it,
+on a branch of two buffers, 4.7 ps early) and ``k[4]`` of the configuration registers (behind
+``u_config_gate``, 6.8 ps late), both on the same first-level buffer. The released layout keeps the global-route trim, and the aim stands in the
+pending list with its figure of 10.68 ps for both tile configurations. It is a release 1.4 aim, well inside the
+specification's 100 ps across the block, and the flat skew check holds the block's figures below.
+
+Released layout
+---------------
+
+[[RELEASED LAYOUT]]
+
+Power at both clocks
+--------------------
+
+[[POWER]]
+
+What was not run
+----------------
+
+[[NOT RUN]]
