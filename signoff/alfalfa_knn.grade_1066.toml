@@ -1,8 +1,12 @@
-# Alfalfa-KNN top: functional mode of the 1,066 MHz grade, shared by its release and a metal revision
+# Alfalfa-KNN top: the modes of the 1,066 MHz grade, shared by its release and a metal revision
 
 [[mode]]
 name = "func"
 sdc = ["constraints/alfalfa_knn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alfalfa_knn.shift.sdc"]
 
 # main reset, synchronous at the pin and timed with the streams
 [[timing.port]]

@@ -22,10 +22,14 @@ synth = "$top/synth/alfalfa_knn.v"
 def = "$top/final/alfalfa_knn.def"
 gds = "$top/final/alfalfa_knn.gds"
 
-# functional mode of the grade; rst_n has its budget from the grade's limits
+# modes of the grade, the functional one first; rst_n has its budget from the grade's limits
 [[mode]]
 name = "func"
 sdc = ["constraints/alfalfa_knn_1200.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alfalfa_knn.shift.sdc"]
 
 # scan inputs, held by the tester in functional operation, with the streams' share of the cycle
 [[timing.port]]

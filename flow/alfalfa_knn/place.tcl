@@ -73,10 +73,13 @@ spare_report $results/reports/spares.rpt
 # as their area needs at the spine's own fill. Both fences are inclusive, so that other spine logic
 # may share the strip and fill its corners, which an exclusive strip left as plain gaps wider than a
 # channel.
+set fabric_flops [dict create]
+foreach name [spine_order $scan_flop_pattern hclk] { dict set fabric_flops $name 1 }
 set logic_area 0.0
 set list_area 0.0
 set spine_cells {}
 set list_cells {}
+set fabric_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst isFixed]} continue
@@ -86,6 +89,8 @@ foreach inst [$block getInsts] {
   if {[string match u_list_out.* [$inst getName]]} {
     lappend list_cells $inst
     set list_area [expr {$list_area + $area}]
+  } elseif {[dict exists $fabric_flops [$inst getName]]} {
+    lappend fabric_cells $inst
   } else {
     lappend spine_cells $inst
   }
@@ -118,6 +123,23 @@ set list_region [odb::dbRegion_create $block list_output]
 $list_region setRegionType INCLUSIVE
 odb::dbBox_create $list_region [microns $spine_x0] [microns $list_y0] [microns $spine_x1] [microns $spine_y1]
 foreach inst $list_cells { $list_region addInst $inst }
+
+# fabric flops
+# The hclk flops are fenced into the east half of the spine between the two east islands, which face the
+# AHB-Lite pins, so that each island's hclk spare flop has a flop of its clock within reach. Placed with the
+# rest of the spine at 833 ps, the nearest one ended 13.7 um from the northern island's spare.
+set fabric_ys [lmap island $spare_islands {
+  if {[lindex $island 0] ni {spiner0c1 spiner1c1}} continue
+  lindex $island 2
+}]
+set fabric_y0 [expr {[tcl::mathfunc::min {*}$fabric_ys] - 8.0}]
+set fabric_y1 [expr {[tcl::mathfunc::max {*}$fabric_ys] + 8.0}]
+set fabric_region [odb::dbRegion_create $block fabric_flops]
+$fabric_region setRegionType INCLUSIVE
+odb::dbBox_create $fabric_region [microns [expr {($spine_x0 + $spine_x1) / 2}]] [microns $fabric_y0] \
+  [microns $spine_x1] [microns $fabric_y1]
+foreach inst $fabric_cells { $fabric_region addInst $inst }
+puts [format "spine: %d hclk flops fenced between y = %.1f and %.1f um" [llength $fabric_cells] $fabric_y0 $fabric_y1]
 
 global_placement -density $density -overflow 0.02
 
