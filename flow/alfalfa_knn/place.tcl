@@ -125,21 +125,21 @@ odb::dbBox_create $list_region [microns $spine_x0] [microns $list_y0] [microns $
 foreach inst $list_cells { $list_region addInst $inst }
 
 # fabric flops
-# The hclk flops are fenced into the east half of the spine between the two east islands, which face the
-# AHB-Lite pins, so that each island's hclk spare flop has a flop of its clock within reach. Placed with the
-# rest of the spine at 833 ps, the nearest one ended 13.7 um from the northern island's spare.
-set fabric_ys [lmap island $spare_islands {
-  if {[lindex $island 0] ni {spiner0c1 spiner1c1}} continue
-  lindex $island 2
-}]
-set fabric_y0 [expr {[tcl::mathfunc::min {*}$fabric_ys] - 8.0}]
-set fabric_y1 [expr {[tcl::mathfunc::max {*}$fabric_ys] + 8.0}]
+# The hclk flops are fenced into two boxes east of the two east islands, so that each island's hclk spare
+# flop has a flop of its clock within reach and its clk spare keeps the clk flops west of it. Placed with the
+# rest of the spine at 833 ps, the nearest hclk flop ended 13.7 um from the northern island's spare. Fenced
+# into one box between the two islands they all crowded its north end, 26.9 um from the southern island's,
+# and in boxes across the whole east half about each island they pushed the clk flops 9 um from its clk spare.
 set fabric_region [odb::dbRegion_create $block fabric_flops]
 $fabric_region setRegionType INCLUSIVE
-odb::dbBox_create $fabric_region [microns [expr {($spine_x0 + $spine_x1) / 2}]] [microns $fabric_y0] \
-  [microns $spine_x1] [microns $fabric_y1]
+foreach island $spare_islands {
+  lassign $island name x y
+  if {$name ni {spiner0c1 spiner1c1}} continue
+  odb::dbBox_create $fabric_region [microns [expr {$x + 2.0}]] [microns [expr {$y - 8.0}]] \
+    [microns $spine_x1] [microns [expr {$y + 8.0}]]
+}
 foreach inst $fabric_cells { $fabric_region addInst $inst }
-puts [format "spine: %d hclk flops fenced between y = %.1f and %.1f um" [llength $fabric_cells] $fabric_y0 $fabric_y1]
+puts [format "spine: %d hclk flops fenced about the east islands" [llength $fabric_cells]]
 
 global_placement -density $density -overflow 0.02
 

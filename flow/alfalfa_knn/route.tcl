@@ -50,11 +50,26 @@ report_stage global_route_fast ff
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -droute_end_iter 64
 check_wiring
+
+# hold on extracted wires
+# With the hclk flops fenced about the east islands, the list output's scan hops lost 10 ps of hold in
+# detailed routing and ended at 9.9 ps at FF, against the 20 ps margin of the repair on global routes. Hold
+# is repaired again on the extracted wires, to 12 ps, which leaves the 10 ps aim 2 ps for sign-off's own
+# extraction (20 ps here added about 1,000 buffers), and only the nets that the repair touched are routed again.
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+report_stage route_first_fast ff
+global_route -start_incremental
+repair_timing -hold -hold_margin 12 -setup_margin 80
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64
+check_wiring
 global_connect
 write_db $results/alfalfa_knn_route.odb
 
 # timing on extracted wires
-set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage route ss
 report_stage route_fast ff
