@@ -5,7 +5,7 @@
 # source: constraints/query_tile.shift.sdc
 # database: build/query_tile/7_final.odb, parasitics build/query_tile/views/query_tile.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: 077234ac8d8da1dbfe8a923e271745618d8a1ca7, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: 0ae4426ec8cb0af1f59da5ff453e99263b576db4, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
