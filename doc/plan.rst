@@ -357,8 +357,8 @@ reset and crossing tests at 833 ps through the testbench's period argument.
 
 The tile's port budgets are derived again at 833 ps. A hop now needs ``output + input >= 833 - 28 + 15 = 820 ps``
 and keeps 5 ps on top. The broadcast input stays at 400 ps, because the spine's broadcast head needs it to reach
-the chains' first tiles (its latest arrival at 938 ps was 345 ps). The other 100 ps that the shorter cycle takes
-from each hop come mostly off the outputs, which are a register and a port buffer.
+the chains' first tiles (its latest arrival at 938 ps was 345 ps). The 105 ps that the shorter cycle takes from each
+hop come mostly off the outputs, which are a register and a port buffer.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +388,8 @@ from each hop come mostly off the outputs, which are a register and a port buffe
      - 355 ps
      -
 
-Every budget of the grade leaves the block less time than the 1,066 MHz one, so a layout that meets 833 ps
-meets 938 ps with the same constraints' shape. The hold side is unchanged.
+Every budget of the grade leaves the block less time than the 1,066 MHz one, so a layout that meets the grade's
+constraints meets the 1,066 MHz constraints too. The hold side is unchanged.
 
 Area is what limits the grade. At the 58.5% bound the tile's core of 4,241.0 um2 holds 2,481.0 um2 of the design's
 own cells after the tree, and release 1.4 used 2,470.1 um2 there (58.24%, the utilization check on the 1.4

@@ -214,6 +214,39 @@ on a branch of two buffers, 4.7 ps early) and ``k[4]`` of the configuration regi
 pending list with its figure of 10.68 ps for both tile configurations. It is a release 1.4 aim, well inside the
 specification's 100 ps across the block, and the flat skew check holds the block's figures below.
 
+Top level
+---------
+
+The top's flow closed 833 ps at once (flow WNS +78.8 ps after the final stage, hold +17.5 ps at FF), but the
+first recording run failed the final floorplan check at both grades: the hclk spare flop of the island
+``spiner1c1`` joined a clock net whose nearest flop stood 13.7 um away (reach 8 um), because the AHB-Lite
+register block had moved on the new placement. The islands stay at release 1.4's places, so the hclk flops
+were fenced instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - hclk flops
+     - final floorplan check
+   * - recording run
+     - placed freely with the spine
+     - ``spiner1c1`` hclk spare 13.7 um from its net's nearest flop
+   * - one box between the two east islands, east half of the spine
+     - all 211 crowded the box's north end, by the AHB-Lite pins
+     - ``spiner0c1`` hclk spare 26.9 um away; clk spares of both east islands 8.4 and 9.1 um away
+   * - a box about each east island, east half of the spine
+     - split between the boxes
+     - hclk spares within reach; clk spares 8.9 and 9.3 um away, the clk flops pushed west
+   * - a box east of each east island (released)
+     - split between the boxes, the clk flops keep the island's west side
+     - 100 targets held
+
+With the fence the list output's scan hops lost 10 ps of hold in detailed routing (flow 9.9 ps at FF against
+the 20 ps margin of the repair on global routes), so the top's route stage now repairs hold once more on the
+extracted wires, to 12 ps, and routes the touched nets again. A margin of 20 ps there added about 1,000
+buffers.
+
 Released layout
 ---------------
 
