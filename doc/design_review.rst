@@ -200,7 +200,7 @@ are named by their plusargs in the testbench (``test=NAME``).
    * - R-25
      - The configuration handshake's no-tear rule had no proof.
      - moderate
-     - An unbounded proof with a bounded check to 300 steps, both clocks at any phase and ratio of 2 to 3, both
+     - An unbounded proof with a bounded check to 300 steps, both clocks at any phase and ratio of 2 to 4 (2 to 3 up to release 1.4), both
        resets at their minimum lengths.
      - ``make formal-handshake``, bad case ``handshake_hold_on_commit``
    * - R-26

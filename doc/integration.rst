@@ -343,6 +343,18 @@ and routes the touched nets and the island's tie net again. The plan (Spare cell
 rules for flops and clock gates. Such a fix changes no cell, place or pin of the abstract, and the release
 that carries it comes with new timing views, netlists and SPEF.
 
+Release 2.0
+-----------
+
+Release 2.0 lays the block out again, closed at 833 ps, with release 1.4's function, outline, pins, pin order,
+keep-out and escape; its abstracts and the top's pin table equal 1.4's byte for byte, so it drops into the same
+place in the cluster. Its package (``make handoff`` on release 2.0's sources) serves both grades. Release 2.0 is
+not signed off: sign-off ends open on the tile's own clock skew (10.68 ps against the 10.5 ps aim of release 1.4),
+and two aims of the project's flat checks are missed (the block's worst-case skew, 84.9 ps against 80 ps under the
+100 ps limit, and the confirmation of the ``clk`` input hold pad), so release 1.4 stays the signed-off
+1,066 MHz hand-off. The figures of this page labelled H1, S1 and S2 are release 1.4's; those of section Speed
+grade 1,200 MHz are release 2.0's (H2, S3, S4).
+
 Release 1.4
 -----------
 
@@ -543,13 +555,13 @@ The flat timing of this grade, on the package's netlists and SPEF with every til
    * - check
      - worst slack (H2)
    * - setup, ``func``, SS
-     - [[FIGURE: flat setup slack, func, SS, from timing_1200/flat_timing.rpt]]
+     - +16.1 ps
    * - hold, ``func``, FF
-     - [[FIGURE: flat hold slack, func, FF, from timing_1200/flat_timing.rpt]]
+     - +12.4 ps
    * - stall register to every clock-gate enable of every tile, SS
-     - [[FIGURE: worst stall slack and its tile, from timing_1200/flat_timing.rpt]]
+     - +131.1 ps (``u_tile_14``)
    * - skew over every ``clk`` register, SS
-     - [[FIGURE: spread of mean arrivals and worst case, from timing_1200/clock_skew.rpt]]
+     - 22.0 ps in mean arrivals, 79.4 ps worst case (sign-off's parasitics: 26.5 and 84.9 ps)
 
 At the same activity per cycle the block's dynamic power rises with the clock, by 938/833 (12.6%), and the SLVT
 cells that close the shorter cycle add leakage. The power goals of release 1.1 apply to this grade too: 4.55 mW a
@@ -563,19 +575,19 @@ tile and 80.0 mW for the block at the workload. The bumps, the 3% static drop an
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - [[FIGURE: block power at the workload at 833 ps, sixteen tiles included, mW]]
+     - 69.67 mW
      - S4
    * - current at the workload, TT
-     - [[FIGURE: block current at the workload at 833 ps, mA at 0.70 V]]
+     - 99.5 mA
      - S4
    * - power of one tile at the workload
-     - [[FIGURE: tile power at the workload at 833 ps, mW]]
+     - 3.834 mW
      - S3
    * - static IR drop, tile (share 1.0%)
-     - [[FIGURE: tile static IR drop at 833 ps, %]]
+     - 0.120%
      - S3
    * - static IR drop, top (share 2.0%)
-     - [[FIGURE: top static IR drop at 833 ps, %]]
+     - 0.854%
      - S4
 
 Known weaknesses
@@ -619,8 +631,8 @@ Runs behind the figures
    * - S2
      - the top's whole sign-off in the same run, and the project's checks on it, SIGNOFF PASS
    * - H2
-     - [[FIGURE: the make handoff run on the release 2.0 layouts: commit, build and the recording run behind it]]
+     - ``make handoff`` on the release 2.0 layouts at commit ``b0683cd``, the build of the tops' recording run (S4): the same outline, pins and pin order as release 1.4, the top's hclk flops fenced about the east spare islands; figures on the layout flow's extraction
    * - S3
-     - [[FIGURE: the tile's whole sign-off under query_tile_1200 in the recording run: commit and verdict]]
+     - the tile's whole sign-off under ``query_tile_1200`` in ``make -j 2 signoff SIGNOFF_FLAGS=--record`` on commit ``ca7f9d6``, SIGNOFF OPEN (27 checks passed, the tile skew goal open at 10.68 ps against 10.5 ps)
    * - S4
-     - [[FIGURE: the top's whole sign-off under alfalfa_knn_1200 in the recording run: commit and verdict]]
+     - the top's whole sign-off under ``alfalfa_knn_1200`` on commit ``b0683cd``, SIGNOFF OPEN (29 checks passed, ``levels`` open through the tile), and the project's checks of the grade on it

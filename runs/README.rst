@@ -653,3 +653,46 @@ each run decided.
      - 0
      - 0
      - 2,554 (sign-off's count)
+   * - release 2.0 recording run, first (both levels, both grades)
+     - ``make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` at ``ca7f9d6``
+     - tiles SIGNOFF OPEN (27 checks passed, tile skew goal open), tops SIGNOFF OPEN (levels open through the
+       tile); own checks at 833 ps failed the final floorplan (hclk spare flop of ``spiner1c1`` 13.7 um from a flop
+       of its clock, reach 8 um), and the tops' power and first-clock period read the shift mode (configuration
+       order), so the tops were built and recorded again
+     - tile +107.6 / +14.6 (938 / 833 ps), top +135.8 / +80.8
+     - 0
+     - tile +12.0, top +17.0
+     - 0
+     - 0
+     - tile 2,554.0 (sign-off's count)
+   * - release 2.0 top, hclk flops fenced (three fences) and hold repaired again on extracted wires
+     - ``make alfalfa_knn``, ``make check-floorplan`` after each
+     - final floorplan: 13.7 um, then 26.9 um, then two clk spares at 8.9 and 9.3 um, then 100 targets held;
+       flow FF hold 9.9 ps before the second repair, 18.4 ps after
+     - top +61.2 at 833 ps (flow)
+     - 0
+     - top +18.4 (flow, FF)
+     - 0
+     - 0
+     - 236 more hold buffers
+   * - release 2.0 CI on a clean clone
+     - ``.ci/run`` on ``b0683cd``, empty HOME, beside two top sign-off runs
+     - ``ci: 4 passed, 0 failed``, 23 min 28 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 2.0 recording run of the tops, on the fenced top
+     - ``make -j 2 signoff-alfalfa_knn signoff-alfalfa_knn_1200 SIGNOFF_FLAGS=--record`` at ``b0683cd``; the
+       1,200 MHz run was killed when memory ran out beside CI and ran again alone; ``make checks``,
+       ``make checks-1200``
+     - tops SIGNOFF OPEN (levels open through the tile, every other check passed); own checks passed but the
+       flat pad (offset -13.3 ps against -12 ps) and the worst-case skew (84.9 ps against 80 ps)
+     - top +118.0 / +63.0 (938 / 833 ps), flat +97.9 / +19.2
+     - 0
+     - top +18.0, flat +12.0
+     - 0
+     - 0
+     - top 2,105.9 (sign-off's count)

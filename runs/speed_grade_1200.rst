@@ -9,7 +9,10 @@ and the layout that release 2.0 signs off.
 Trial runs were made in ``/var/cache/alfalfa-knn/b20`` (``trial_938``, ``trial_833``) and the setting trials
 in ``/var/cache/alfalfa-knn/exp``, all at 8 threads unless a row says otherwise. Utilization figures are those
 of the utilization check: the design's own cells and taps after the clock tree and its repair, spares and fill
-left out, over the tile's core of 4,241.0 um2 (bound 58.5%, 2,481.0 um2). [[RECORDING RUN]]
+left out, over the tile's core of 4,241.0 um2 (bound 58.5%, 2,481.0 um2). Sign-off
+figures come from the recording runs: the tiles' in ``make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8
+AK_SIGNOFF_JOBS=8`` on ``ca7f9d6``, the tops' in the same make targets on ``b0683cd``, after the top's fence, and
+the project's checks of both grades on that build (runs/checks_2.0.txt).
 
 Trial
 -----
@@ -250,14 +253,74 @@ buffers.
 Released layout
 ---------------
 
-[[RELEASED LAYOUT]]
+The layout that release 2.0 signs off under both grades, at sign-off (recording runs) and in the project's
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at 938 ps
+     - at 833 ps
+   * - tile setup, hold (FF)
+     - +107.6 ps, +12.0 ps
+     - +14.6 ps, +12.0 ps
+   * - top setup, hold (FF)
+     - +118.0 ps, +18.0 ps
+     - +63.0 ps, +18.0 ps
+   * - flat setup, hold (FF), stall
+     - +97.9 ps, +12.0 ps, +233.2 ps
+     - +19.2 ps, +12.0 ps, +128.2 ps
+   * - tile skew (sign-off), block skew worst case (flat check)
+     - 10.68 ps, 84.9 ps
+     - the same
+   * - utilization after the tree (check), SLVT share
+     - 58.35%; tile 13.7%, top 16.0%, block 13.8%
+     - the same
+   * - static IR drop, tile and top
+     - 0.106%, 0.759% (sum 0.865%)
+     - 0.120%, 0.854% (sum 0.973%)
+   * - power at the workload, TT
+     - 62.07 mW (tile 3.414, top's own 7.46)
+     - 69.67 mW (tile 3.834, top's own 8.33)
+
+Sign-off ends OPEN at all four configurations: the tile's skew goal (above) at both tile configurations, and the
+tops' ``levels`` check, which follows the tile. Every other sign-off check passes, the bench with its reset and
+crossing runs at 833 ps under the grade's configurations, gate-level simulation, equivalence, mutants, DRC on
+sign-off's own draw of windows and IR drop included. The project's own checks pass at both grades except two
+aims of the flat checks: the block's worst-case skew, 84.9 ps against the 80 ps aim (limit 100 ps), and the
+confirmation of the top's clk-input hold pad, whose flat reference now leads the spine's by 13.3 ps against the
+12 ps pad, with flat hold at +12.0 ps there. Both came with the hclk fence, which reshaped the top's tree; the
+flow's extraction had read 79.4 ps and 10.0 ps. Both stand in the pending list.
+
+Notes from the sign-off runs (runs/*_signoff.txt): the equivalence of the tile is not a full proof on 176 of
+8,731 compare points of the distance outputs, which rest on 20,000 random cycles; the tile's DRC deck ran on 36
+of its 45 windows and the top's on 230 of 1,147, as sign-off draws them, with 20,749 markers in the tile in nine
+rules that stock blocks break too (not judged); the top's control mutant survivors 90, 96, 107 and 108 of
+sign-off's draw are those that the mutant proofs answer in CI; the bench took 47 to 49 s at the tile.
 
 Power at both clocks
 --------------------
 
-[[POWER]]
+Power at the workload by unit and kind comes from the power breakdown check at both grades (``--kinds``,
+build folder ``checks`` and ``checks_1200``). The tile draws 3.414 mW at 938 ps against release 1.4's
+3.607 mW: internal 1.908 mW, switching 1.462 mW, leakage 0.044 mW (1.4: 2.102, 1.461, 0.044), since the grade's
+flow leaves fewer SLVT cells (13.7% against 15.0%), repairs hold with delay cells and keeps no 30 ps of setup
+margin behind the tree, which in 1.4 upsized the distance registers (runs/, Query tile power from release 1.3 to
+1.4). At 833 ps the tile draws 3.834 mW (internal 2.146, switching 1.644, leakage 0.044), 12.3% more for 12.6% more
+cycles a second, and the block 69.67 mW against the 80.0 mW goal. The top's own logic draws 7.46 mW at 938 ps and
+8.33 mW at 833 ps (1.4: 7.28 mW at 938 ps), with the hold buffers of its second repair on extracted wires.
 
 What was not run
 ----------------
 
-[[NOT RUN]]
+* ``make release`` on a fresh clone was not run. Its bars allow nothing open, so it would end in SIGNOFF FAIL on
+  the tile skew goal, and the time went to the layout.
+* The fix of the clk-input hold pad (a pad of -14 ps and the top routed again) and any try at the block's
+  worst-case skew after the hclk fence were not made (both pending).
+* No RTL attempt was run (distance pipeline registers, sorter entry enables), since no path class missed at
+  833 ps once the flow's area settings were in (table above).
+* CI on a clean clone passed (23 min 28 s) while two top sign-off runs shared the machine; it was not timed
+  alone.
+* Releases 1.2, 1.1 and 1.0 were not rebuilt. Release 1.4's layouts were rebuilt from ``b3b36e2`` and equal its
+  digests; release 1.3's tile was rebuilt from ``4f8e832`` and equals its base digests.
