@@ -696,3 +696,22 @@ each run decided.
      - 0
      - 0
      - top 2,105.9 (sign-off's count)
+   * - tile power of releases 1.3 and 1.4, by unit and kind (`Query tile power from release 1.3 to 1.4`)
+     - ``make query_tile`` on a clone of ``4f8e832``; ``signoff run ... --only power`` on both tiles; the power
+       breakdown with ``--kinds``
+     - sign-off power check: 3.325 and 3.607 mW, both PASS; both layouts equal to their release digests
+     -
+     -
+     -
+     -
+     -
+     - +0.252 mW internal, +0.022 switching, +0.008 leakage from 1.3 to 1.4
+   * - handshake proof over hclk levels of two to four half clk periods
+     - ``make formal``
+     - every proof and bad case as expected, 999 s (prove 10 s, bmc 34 s, cover 8 s)
+     -
+     -
+     -
+     -
+     -
+     -
