@@ -299,6 +299,49 @@ of its 45 windows and the top's on 230 of 1,147, as sign-off draws them, with 20
 rules that stock blocks break too (not judged); the top's control mutant survivors 90, 96, 107 and 108 of
 sign-off's draw are those that the mutant proofs answer in CI; the bench took 47 to 49 s at the tile.
 
+Aims against figures
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - aim of the grade
+     - figure
+     - met
+   * - setup at SS with OCV and uncertainty, 833 ps: tile, top, flat
+     - +14.6, +63.0, +19.2 ps
+     - yes
+   * - hold at FF at least +10 ps: tile, top, flat
+     - +12.0, +18.0, +12.0 ps
+     - yes
+   * - every cycle count of the interface
+     - 4,239 cycles a clean pass at k = 20, the locked bench passing in all four configurations
+     - yes
+   * - area for all repair, restructuring and hold cells (10.9 um2 to the 58.5% bound)
+     - 4.7 um2 spent: 2,474.8 of 2,481.0 um2, 58.35%
+     - yes
+   * - tile skew at most 10.5 ps
+     - 10.68 ps
+     - no (pending)
+   * - SLVT at most 35% at each level and over the block
+     - tile 13.7%, top 16.0%, block 13.8%
+     - yes
+   * - block skew 100 ps; aims: worst case 80 ps, chain neighbors 10 ps, tile clock pins 25 ps
+     - 84.9 ps worst case, 6.0 ps, 6.4 ps
+     - limit yes, worst-case aim no (pending)
+   * - hop budgets with 5 ps spare at each grade
+     - least cover +8 ps at both grades
+     - yes
+   * - channels at most 12 um; IR drop shares 1.0% and 2.0%
+     - 11.93 um; tile 0.120%, top 0.854% at 833 ps
+     - yes
+   * - power at the workload: 4.55 mW a tile, 80.0 mW the block
+     - 3.834 and 69.67 mW at 833 ps; 3.414 and 62.07 mW at 938 ps
+     - yes
+   * - outline, die, pins, pin order, abstracts and pin table of release 1.4; every spare island as in 1.4, free
+     - equal byte for byte; 15 islands a tile and 14 at the top at their places, all free
+     - yes
+
 Power at both clocks
 --------------------
 
