@@ -715,3 +715,12 @@ each run decided.
      -
      -
      -
+   * - release 2.0 CI on a clean clone, alone on the machine
+     - ``.ci/run`` on ``80452a7``, empty HOME
+     - ``ci: 4 passed, 0 failed``, 12 min 46 s
+     -
+     -
+     -
+     -
+     -
+     -

@@ -363,7 +363,7 @@ What was not run
   worst-case skew after the hclk fence were not made (both pending).
 * No RTL attempt was run (distance pipeline registers, sorter entry enables), since no path class missed at
   833 ps once the flow's area settings were in (table above).
-* CI on a clean clone passed (23 min 28 s) while two top sign-off runs shared the machine; it was not timed
-  alone.
+* CI on a clean clone passed in 23 min 28 s on ``b0683cd`` while two top sign-off runs shared the machine,
+  and in 12 min 46 s alone on ``80452a7``.
 * Releases 1.2, 1.1 and 1.0 were not rebuilt. Release 1.4's layouts were rebuilt from ``b3b36e2`` and equal its
   digests; release 1.3's tile was rebuilt from ``4f8e832`` and equals its base digests.
