@@ -150,7 +150,7 @@ alfalfa_knn-final: $(AK)/final/alfalfa_knn.def
 
 # clock trees and the repair behind them
 $(AK)/cts.stamp: $(AK)/alfalfa_knn_placed.odb $(AK_FLOW)/cts.tcl $(AK_FLOW)/clocks.tcl $(AK_SCRIPTS) \
-    flow/lib/report.tcl flow/lib/spares.tcl $(ALFALFA_KNN_FLOW_SDC) FORCE
+    flow/lib/report.tcl flow/lib/spares.tcl flow/lib/clock_trim.tcl $(ALFALFA_KNN_FLOW_SDC) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 	$(PNR_RUN) $(AK_FLOW)/cts.tcl $(call logged,$(AK)/cts.log)
@@ -160,7 +160,9 @@ $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 # global and detailed routing
 # The hold repair pads the clk inputs by this minimum input delay (ps) against the top's own clock
 # reference, and the flat timing check fails where the flat reference lies earlier than the pad covers.
-AK_CLK_INPUT_HOLD_PAD := -12
+# Release 2.0's first layout read the flat reference 13.3 ps early at FF on sign-off's parasitics, past
+# the -12 ps that release 1.4 took, so the pad is -14 ps.
+AK_CLK_INPUT_HOLD_PAD := -14
 $(AK)/alfalfa_knn_route.odb: export TOP_CLK_INPUT_HOLD_PAD := $(AK_CLK_INPUT_HOLD_PAD)
 $(AK)/route.stamp: $(AK)/alfalfa_knn_cts.odb $(AK_FLOW)/route.tcl $(AK_SCRIPTS) flow/lib/report.tcl \
     $(ALFALFA_KNN_FLOW_SDC) FORCE

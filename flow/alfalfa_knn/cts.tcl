@@ -5,6 +5,7 @@ source $::env(TOP_FLOW_DIR)/setup.tcl
 source $::env(TOP_FLOW_DIR)/grid.tcl
 source $::env(TOP_FLOW_DIR)/../lib/report.tcl
 source $::env(TOP_FLOW_DIR)/../lib/spares.tcl
+source $::env(TOP_FLOW_DIR)/../lib/clock_trim.tcl
 unset_case_analysis [get_ports scan_en]
 set reports $results/reports
 file mkdir $reports
@@ -27,6 +28,25 @@ read_sdc $::env(TOP_SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# spine pull-in
+# Balanced against the tiles' latest registers, the spine's registers came 15 ps after the tiles' mean in
+# flat timing, and the block's worst-case skew read 84.9 ps against the 80 ps aim. The spine's latest
+# register is brought to the tiles' earliest register (the view's min_clock_tree_path, middle entry) plus
+# the tile's own skew aim of 10.5 ps after the mean tile clock pin (clock_trim.tcl).
+set channel [open $::env(TILE_LIB_SLOW)]
+set text [read $channel]
+close $channel
+if {![regexp {timing_type : min_clock_tree_path;[^v]*values\("([^"]*)"} $text -> values]} {
+  error "cts: no min_clock_tree_path in $::env(TILE_LIB_SLOW)"
+}
+set values [split $values ,]
+set tile_earliest [lindex $values [expr {[llength $values] / 2}]]
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == query_tile"] -filter "name == clk"]
+set tile_pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { get_property $pin arrival_max_rise }]] /
+  [llength $tile_pins]}]
+pull_spine_registers clk $tile_pins {estimate_parasitics -placement} \
+  [expr {$tile_pin_mean + $tile_earliest + $spine_register_reach}]
 
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency -include_internal_latency >> $reports/cts_skew.rpt

@@ -48,3 +48,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # cells kept out of repair
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*}
+
+# clock tree
+# The spine's latest register may come this long after the tiles' earliest, the tile's own skew aim.
+set spine_register_reach 10.5

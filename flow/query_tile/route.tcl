@@ -53,6 +53,13 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
     -droute_end_iter 64
 check_wiring
 
+# flavor trim on extracted wires
+# The leaves trimmed on estimates and global routes still read 11.4 ps of spread on the extracted wires
+# (10.7 ps at sign-off, against the 10.5 ps aim). Clock cells at the spread's ends swap to their twin of
+# the other threshold, which leaves the wires as routed (clock_trim.tcl).
+extract_parasitics -for_timing
+trim_leaf_flavors {extract_parasitics -for_timing} $clock_flavor_target
+
 # timing on extracted wires
 extract_parasitics -for_timing
 report_stage route ss

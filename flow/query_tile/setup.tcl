@@ -82,6 +82,10 @@ set clock_leaf_sizes {
         BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 }
+# The routed tile's clock cells are then swapped between LVT and SLVT until the spread of the registers'
+# arrivals on the extracted wires is at most 9.5 ps, which the flow's extraction reads 0.5 to 0.8 ps wider
+# than sign-off's.
+set clock_flavor_target 9.5
 set clock_pad_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set hold_margin 5
 # Hold is repaired with the kit's delay cells, which the general list bars with every other weak cell.
