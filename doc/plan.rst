@@ -877,6 +877,17 @@ mean on one side only is stepped one drive size, either way, and kept only if ne
 register, the only one with no gate above it, is alone on its branch, which gets a buffer ahead of its leaf
 of the size that brings it nearest the mean.
 
+Release 2.0 closes both trees on threshold flavors as well as sizes. Once the tile is routed, a cell's size
+cannot change without routing its wires again, which moved the arrivals as much as the size did; but an LVT
+clock cell and its SLVT twin share footprint and pins, so the route stage swaps the leaf or gate buffer of the
+latest registers to SLVT (or of the earliest from SLVT to LVT), keeps a swap only if the spread of all
+registers' arrivals on the extracted wires narrows, and stops at 9.5 ps, which the flow's extraction reads
+0.5 to 0.8 ps wider than sign-off's. At the top, the tree builder takes a tile's latest register (its view's
+``max_clock_tree_path``) as the tile's insertion, so the spine's registers came after the tiles' mean and the
+worst case grew with them. After the tree, the clock cells that feed spine registers alone swap from LVT to
+SLVT, nearest the root first on the latest register's path, until the spine's latest register comes no later
+than the tiles' earliest (the view's ``min_clock_tree_path``) plus the tile's own skew aim of 10.5 ps.
+
 .. list-table::
    :header-rows: 1
 
