@@ -429,10 +429,11 @@ are named by their plusargs in the testbench (``test=NAME``).
    * - R-51
      - The top's hold repair pads the ``clk`` inputs against -12 ps taken from one flat run.
      - minor
-     - The pad is one make variable (``AK_CLK_INPUT_HOLD_PAD``, -12 ps) that the route stage and the flat timing
-       check both read. The check measures on every build, at FF, the early clock arrival of the flat reference
-       of the ``clk`` inputs against the spine register that the top alone takes, and fails where the offset
-       falls below the pad (-10.0 ps on release 2.0's layout at both grades).
+     - The pad is one make variable (``AK_CLK_INPUT_HOLD_PAD``) that the route stage and the flat timing check
+       both read. The check measures on every build, at FF, the early clock arrival of the flat reference of the
+       ``clk`` inputs against the spine register that the top alone takes, and fails where the offset falls below
+       the pad. It failed the first 2.0 layout (-13.3 ps against -12 ps), the pad went to -14 ps, and the
+       released layout reads -4.0 ps at both grades.
      - flat timing check at both grades; its bad case (``make check-flat-pad-case``, an offset of -14.0 ps) in
        CI
    * - R-52

@@ -9,10 +9,12 @@ and the layout that release 2.0 signs off.
 Trial runs were made in ``/var/cache/alfalfa-knn/b20`` (``trial_938``, ``trial_833``) and the setting trials
 in ``/var/cache/alfalfa-knn/exp``, all at 8 threads unless a row says otherwise. Utilization figures are those
 of the utilization check: the design's own cells and taps after the clock tree and its repair, spares and fill
-left out, over the tile's core of 4,241.0 um2 (bound 58.5%, 2,481.0 um2). Sign-off
-figures come from the recording runs: the tiles' in ``make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8
-AK_SIGNOFF_JOBS=8`` on ``ca7f9d6``, the tops' in the same make targets on ``b0683cd``, after the top's fence, and
-the project's checks of both grades on that build (runs/checks_2.0.txt).
+left out, over the tile's core of 4,241.0 um2 (bound 58.5%, 2,481.0 um2). The figures of the released layout
+come from ``make release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of ``22df542`` (runs/release_2.0.txt),
+whose figures equal those of the recording run ``make -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8
+AK_SIGNOFF_JOBS=8`` on ``a9242a4`` (the same sources), and the project's checks of both grades in that release
+run (runs/checks_2.0.txt). Figures of the first 2.0 layout (tile skew 10.68 ps, block worst case 84.9 ps) come
+from its recording runs on ``ca7f9d6`` (tiles) and ``b0683cd`` (tops).
 
 Trial
 -----
@@ -211,11 +213,43 @@ leaves trimmed on placement estimates drifted.
      - none narrower: every trial widened the spread, from 11.4 ps to between 11.8 and 37.0 ps on the flow's
        extraction, because routing the resized branch again moved its wires as much as the size did
 
-The two ends of the spread are single registers: the reset register (the only one with no clock gate above it,
-on a branch of two buffers, 4.7 ps early) and ``k[4]`` of the configuration registers (behind
-``u_config_gate``, 6.8 ps late), both on the same first-level buffer. The released layout keeps the global-route trim, and the aim stands in the
-pending list with its figure of 10.68 ps for both tile configurations. It is a release 1.4 aim, well inside the
-specification's 100 ps across the block, and the flat skew check holds the block's figures below.
+On the first 2.0 layout the two ends of the spread were the reset register (the only one with no clock gate
+above it, on a branch of two buffers, 4.7 ps early) and ``k[4]`` of the configuration registers (behind
+``u_config_gate``, 6.8 ps late), both on the same first-level buffer, and with them whole leaves within a
+picosecond: the sorter entry 15 leaf of lane 1 at the early end, the query registers of lane 1 and the
+configuration registers at the late end. Every try so far changed a cell's size, and a size changes the cell's
+pins, so the routed wires had to be routed again and moved as much as the size did.
+
+The seventh try changes no pin. An LVT clock cell and its SLVT twin share footprint and pins (their LEF
+macros differ only in the threshold implant), so after the last extraction the route stage swaps the leaf or
+gate buffer of one of the latest registers to SLVT, or of one of the earliest from SLVT to LVT, extracts again
+and keeps the swap only if the spread of all registers' late arrivals narrows (``trim_leaf_flavors`` in
+flow/lib/clock_trim.tcl). Each cell is tried once, clock gates are passed to their gate buffer (the flow loads
+no SLVT clock gate view), and the trim stops at 9.5 ps on the flow's extraction, which read the released
+layout 0.5 to 0.8 ps wider than sign-off's. A prototype on the routed tile of the first layout, timed on
+sign-off's own parasitics, narrowed the spread from 10.94 to 10.67 ps with the first two swaps and kept setup at
+833 ps (+13.6 ps before and after on the flow's extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the flavor trim (route stage, flow's extraction at SS)
+     - spread
+   * - before the trim
+     - 11.41 ps
+   * - ``clkbuf_leaf_0__02900_`` (configuration registers) BUFx6f LVT to SLVT
+     - 10.89 ps
+   * - ``clkbuf_leaf_1__02897_`` (lane 1 query registers) BUFx12f LVT to SLVT
+     - 10.66 ps
+   * - ``clkbuf_leaf_0__02897_`` (lane 1 query registers) BUFx12f LVT to SLVT
+     - 10.08 ps
+   * - five more late leaves and three gate buffers at the early end, each tried and not kept
+     - 10.08 ps (no narrower)
+
+The latest registers left are those of ``u_offset_gate`` in lane 1's drain window, which hang on the clock gate
+itself. At sign-off the tile's skew is 9.57 ps at both grades (goal 10.5 ps; release 1.4: 9.35 ps), with tile
+setup +107.0 ps at 938 ps and +13.9 ps at 833 ps (+107.6 and +14.6 ps before), hold +12.0 ps at FF and power
+3.414 and 3.834 mW as before (three clock buffers of 18,583 cells changed flavor).
 
 Top level
 ---------
@@ -250,10 +284,33 @@ the 20 ps margin of the repair on global routes), so the top's route stage now r
 extracted wires, to 12 ps, and routes the touched nets again. A margin of 20 ps there added about 1,000
 buffers.
 
+The fence reshaped the top's tree, and on that layout the flat checks missed two aims: the block's worst-case
+skew read 84.9 ps (aim 80 ps) and the flat reference of the clk inputs led the spine's register by 13.3 ps at FF,
+past the -12 ps pad of the route stage's hold repair. In flat timing the spine's registers arrived 15 ps after
+the tiles' mean (393.1 ps against 378.4 ps at SS on the arrivals' mid values), and the tiles' earliest registers
+at 372 ps, so the worst case ran from a tile's earliest register to the spine's latest. The cause is the tree
+builder's insertion for a tile: it takes the tile view's ``max_clock_tree_path``, the latest register, 166.1 ps
+at the middle slew against a flat mean of 147.9 ps from the tile's clock pin, and delays the spine's registers
+to match it. On the routed top, the spine's registers hung on 11 levels of clock cells, with weak BUFx4 and
+BUFx6f cells at levels 7 and 8 that only delay.
+
+The spine pull-in (``pull_spine_registers`` in flow/lib/clock_trim.tcl, run in the top's tree stage) swaps the
+clock cells that feed spine registers alone, no tile clock pin below them, from LVT to SLVT: on the latest
+spine register's path, nearest the root first, each kept if the latest arrival does not grow and the mean falls,
+until the latest spine register arrives no later than the mean tile clock pin plus the tile view's
+``min_clock_tree_path`` (middle entry) plus the tile's skew aim of 10.5 ps. On placement estimates it moved the
+latest spine register from 425.4 to 407.0 ps and their mean from 423.8 to 404.4 ps with 13 swaps (four BUFx24,
+two BUFx16f, three BUFx6f and four BUFx4, on levels 5 to 9 of the tree). With the pad set to -14 ps in the
+same run, the flat checks on the new layout read a worst case of 73.9 ps (mean arrivals 20.2 ps, tile clock pins
+6.3 ps, neighbors on a chain 3.8 ps) and a clk-input reference offset of -4.0 ps against the -14 ps pad; flat hold
+stays +12.0 ps and flat setup rose to +124.2 ps at 938 ps and +19.2 ps at 833 ps. The top's own setup rose from
++63.0 to +92.6 ps at 833 ps, since the spine's earlier clock gives its paths into the tiles more time; its hold
+fell from +18.0 to +16.3 ps at FF.
+
 Released layout
 ---------------
 
-The layout that release 2.0 signs off under both grades, at sign-off (recording runs) and in the project's
+The layout that release 2.0 signs off under both grades, at sign-off (release run) and in the project's
 checks:
 
 .. list-table::
@@ -263,41 +320,41 @@ checks:
      - at 938 ps
      - at 833 ps
    * - tile setup, hold (FF)
-     - +107.6 ps, +12.0 ps
-     - +14.6 ps, +12.0 ps
+     - +107.0 ps, +12.0 ps
+     - +13.9 ps, +12.0 ps
    * - top setup, hold (FF)
-     - +118.0 ps, +18.0 ps
-     - +63.0 ps, +18.0 ps
+     - +147.6 ps, +16.3 ps
+     - +92.6 ps, +16.3 ps
    * - flat setup, hold (FF), stall
-     - +97.9 ps, +12.0 ps, +233.2 ps
-     - +19.2 ps, +12.0 ps, +128.2 ps
+     - +124.2 ps, +12.0 ps, +252.4 ps
+     - +19.2 ps, +12.0 ps, +147.4 ps
    * - tile skew (sign-off), block skew worst case (flat check)
-     - 10.68 ps, 84.9 ps
+     - 9.57 ps, 73.9 ps
+     - the same
+   * - clk-input reference against the -14 ps pad (flat check, FF)
+     - -4.0 ps
      - the same
    * - utilization after the tree (check), SLVT share
-     - 58.35%; tile 13.7%, top 16.0%, block 13.8%
+     - 58.35%; tile 13.7%, top 17.1%, block 13.9%
      - the same
    * - static IR drop, tile and top
-     - 0.106%, 0.759% (sum 0.865%)
-     - 0.120%, 0.854% (sum 0.973%)
+     - 0.106%, 0.631% (sum 0.738%)
+     - 0.120%, 0.709% (sum 0.829%)
    * - power at the workload, TT
-     - 62.07 mW (tile 3.414, top's own 7.46)
-     - 69.67 mW (tile 3.834, top's own 8.33)
+     - 62.16 mW (tile 3.414, top's own 7.54)
+     - 69.77 mW (tile 3.834, top's own 8.43)
 
-Sign-off ends OPEN at all four configurations: the tile's skew goal (above) at both tile configurations, and the
-tops' ``levels`` check, which follows the tile. Every other sign-off check passes, the bench with its reset and
-crossing runs at 833 ps under the grade's configurations, gate-level simulation, equivalence, mutants, DRC on
-sign-off's own draw of windows and IR drop included. The project's own checks pass at both grades except two
-aims of the flat checks: the block's worst-case skew, 84.9 ps against the 80 ps aim (limit 100 ps), and the
-confirmation of the top's clk-input hold pad, whose flat reference now leads the spine's by 13.3 ps against the
-12 ps pad, with flat hold at +12.0 ps there. Both came with the hclk fence, which reshaped the top's tree; the
-flow's extraction had read 79.4 ps and 10.0 ps. Both stand in the pending list.
+Sign-off ends PASS under the release bars at all four configurations in the release run, the bench with its
+reset and crossing runs at 833 ps under the grade's configurations, gate-level simulation, equivalence, mutants,
+DRC on sign-off's own draw of windows, IR drop, the goals (the tile's skew among them) and the record included.
+The project's own checks pass at both grades (runs/checks_2.0.txt).
 
-Notes from the sign-off runs (runs/*_signoff.txt): the equivalence of the tile is not a full proof on 176 of
+Notes from the release run (runs/*_signoff.txt): the equivalence of the tile is not a full proof on 81 of
 8,731 compare points of the distance outputs, which rest on 20,000 random cycles; the tile's DRC deck ran on 36
 of its 45 windows and the top's on 230 of 1,147, as sign-off draws them, with 20,749 markers in the tile in nine
-rules that stock blocks break too (not judged); the top's control mutant survivors 90, 96, 107 and 108 of
-sign-off's draw are those that the mutant proofs answer in CI; the bench took 47 to 49 s at the tile.
+rules and 110,706 in the top in 14 rules that stock blocks break too (not judged); the tile's control mutant
+survivor 106 and the top's 90, 96, 107 and 108 of sign-off's draw are those that the mutant proofs answer in CI;
+the RTL simulation took 33 to 35 s a configuration.
 
 Aims against figures
 --------------------
@@ -309,10 +366,10 @@ Aims against figures
      - figure
      - met
    * - setup at SS with OCV and uncertainty, 833 ps: tile, top, flat
-     - +14.6, +63.0, +19.2 ps
+     - +13.9, +92.6, +19.2 ps
      - yes
    * - hold at FF at least +10 ps: tile, top, flat
-     - +12.0, +18.0, +12.0 ps
+     - +12.0, +16.3, +12.0 ps
      - yes
    * - every cycle count of the interface
      - 4,239 cycles a clean pass at k = 20, the locked bench passing in all four configurations
@@ -321,22 +378,22 @@ Aims against figures
      - 4.7 um2 spent: 2,474.8 of 2,481.0 um2, 58.35%
      - yes
    * - tile skew at most 10.5 ps
-     - 10.68 ps
-     - no (pending)
+     - 9.57 ps
+     - yes
    * - SLVT at most 35% at each level and over the block
-     - tile 13.7%, top 16.0%, block 13.8%
+     - tile 13.7%, top 17.1%, block 13.9%
      - yes
    * - block skew 100 ps; aims: worst case 80 ps, chain neighbors 10 ps, tile clock pins 25 ps
-     - 84.9 ps worst case, 6.0 ps, 6.4 ps
-     - limit yes, worst-case aim no (pending)
+     - 73.9 ps worst case, 3.8 ps, 6.3 ps
+     - yes
    * - hop budgets with 5 ps spare at each grade
      - least cover +8 ps at both grades
      - yes
    * - channels at most 12 um; IR drop shares 1.0% and 2.0%
-     - 11.93 um; tile 0.120%, top 0.854% at 833 ps
+     - 11.93 um; tile 0.120%, top 0.709% at 833 ps
      - yes
    * - power at the workload: 4.55 mW a tile, 80.0 mW the block
-     - 3.834 and 69.67 mW at 833 ps; 3.414 and 62.07 mW at 938 ps
+     - 3.834 and 69.77 mW at 833 ps; 3.414 and 62.16 mW at 938 ps
      - yes
    * - outline, die, pins, pin order, abstracts and pin table of release 1.4; every spare island as in 1.4, free
      - equal byte for byte; 15 islands a tile and 14 at the top at their places, all free
@@ -351,19 +408,17 @@ build folder ``checks`` and ``checks_1200``). The tile draws 3.414 mW at 938 ps 
 flow leaves fewer SLVT cells (13.7% against 15.0%), repairs hold with delay cells and keeps no 30 ps of setup
 margin behind the tree, which in 1.4 upsized the distance registers (runs/, Query tile power from release 1.3 to
 1.4). At 833 ps the tile draws 3.834 mW (internal 2.146, switching 1.644, leakage 0.044), 12.3% more for 12.6% more
-cycles a second, and the block 69.67 mW against the 80.0 mW goal. The top's own logic draws 7.46 mW at 938 ps and
-8.33 mW at 833 ps (1.4: 7.28 mW at 938 ps), with the hold buffers of its second repair on extracted wires.
+cycles a second, and the block 69.77 mW against the 80.0 mW goal. The top's own logic draws 7.54 mW at 938 ps and
+8.43 mW at 833 ps (1.4: 7.28 mW at 938 ps; first 2.0 layout 7.46 and 8.33 mW), with the hold buffers of its
+second repair on extracted wires and the spine pull-in's 13 SLVT clock cells.
 
 What was not run
 ----------------
 
-* ``make release`` on a fresh clone was not run. Its bars allow nothing open, so it would end in SIGNOFF FAIL on
-  the tile skew goal, and the time went to the layout.
-* The fix of the clk-input hold pad (a pad of -14 ps and the top routed again) and any try at the block's
-  worst-case skew after the hclk fence were not made (both pending).
 * No RTL attempt was run (distance pipeline registers, sorter entry enables), since no path class missed at
   833 ps once the flow's area settings were in (table above).
-* CI on a clean clone passed in 23 min 28 s on ``b0683cd`` while two top sign-off runs shared the machine,
-  and in 12 min 46 s alone on ``80452a7``.
-* Releases 1.2, 1.1 and 1.0 were not rebuilt. Release 1.4's layouts were rebuilt from ``b3b36e2`` and equal its
-  digests; release 1.3's tile was rebuilt from ``4f8e832`` and equals its base digests.
+* The flavor trim was not given SLVT clock gate views, which would let it swap the gate of the latest
+  registers left; it met the goal without them.
+* Releases 1.2, 1.1 and 1.0 were not rebuilt. Release 1.4's layouts were rebuilt from ``b3b36e2`` on the first
+  2.0 layout's work and equal its digests; release 1.3's tile was rebuilt from ``4f8e832`` and equals its base
+  digests.
