@@ -10,8 +10,9 @@ Alfalfa-KNN interface document. This page gives what integration receives and wh
 Budgets and figures are those of the 1,066 MHz grade, and section Speed grade 1,200 MHz gives what changes in a
 cluster that runs ``clk`` at 1.2 GHz.
 
-Figures that follow a layout run carry the label of that run (H1, S1 and S2 for release 1.4, H2, S3 and S4 for
-the 1,200 MHz grade), and Runs behind the figures at the end says which run each label stands for.
+Figures that follow a layout run carry the label of that run (H1, S1 and S2 for release 2.0 at 938 ps, H2, S3 and
+S4 for the same layout in the 1,200 MHz grade), and Runs behind the figures at the end says which run each label
+stands for.
 
 Hand-off package
 ----------------
@@ -56,7 +57,7 @@ folder given as ``HANDOFF=``). It holds these files, under ``alfalfa_knn/`` and 
      - ``alfalfa_knn.pins.rst``
      - ``query_tile.pins.rst``
    * - spare cells
-     - ``alfalfa_knn.spares.tsv``, with any spares that a metal revision uses marked (none in 1.4)
+     - ``alfalfa_knn.spares.tsv``, with any spares that a metal revision uses marked (none in 2.0)
      - ``query_tile.spares.tsv``
    * - change list, for a metal revision only
      - ``alfalfa_knn.change.tsv``: used spares, nets routed again and the layers whose shapes changed
@@ -157,40 +158,41 @@ registers of the register block.
      - spread of the registers' means
      - earliest to latest with 5% OCV
    * - ``clk``, SS
-     - 373.1 ps
-     - 373.0 ps
-     - 17.7 ps
-     - 336.4 to 412.6 ps
+     - 367.4 ps
+     - 360.1 ps
+     - 22.3 ps
+     - 329.1 to 404.8 ps
    * - ``clk``, TT
-     - 282.2 ps
-     - 283.2 ps
-     - 13.4 ps
-     - 255.6 to 311.5 ps
+     - 280.3 ps
+     - 278.8 ps
+     - 13.1 ps
+     - 254.1 to 308.4 ps
    * - ``clk``, FF
-     - 230.9 ps
-     - 232.4 ps
-     - 15.3 ps
-     - 207.9 to 256.7 ps
+     - 230.8 ps
+     - 233.5 ps
+     - 15.0 ps
+     - 207.8 to 255.3 ps
    * - ``hclk``, SS
-     - 166.4 ps
-     - 166.4 ps
-     - 2.7 ps
-     - 152.2 to 180.9 ps
+     - 163.3 ps
+     - 163.3 ps
+     - 2.1 ps
+     - 149.6 to 177.2 ps
    * - ``hclk``, TT
-     - 129.8 ps
-     - 129.8 ps
-     - 3.2 ps
-     - 118.5 to 141.7 ps
+     - 128.5 ps
+     - 128.5 ps
+     - 2.1 ps
+     - 117.8 to 139.3 ps
    * - ``hclk``, FF
-     - 108.8 ps
-     - 108.8 ps
-     - 3.5 ps
-     - 99.3 to 119.1 ps
+     - 108.1 ps
+     - 108.1 ps
+     - 2.2 ps
+     - 99.1 to 117.2 ps
 
 All stream and AHB-Lite port registers are in the spine, and the port budgets count from the mean arrival at
 the spine's registers, which the constraints name as a reference pin. The cluster's tree must therefore deliver
 ``clk`` to the block's pin earlier than to its own registers on the block's interfaces by the block's insertion
-delay, about 373 ps at SS and 232 ps at FF, and likewise ``hclk`` by about 166 ps and 109 ps. The timing views
+delay, about 360 ps at SS and 234 ps at FF (the spine's mean; release 1.4: 373 and 232 ps), and likewise
+``hclk`` by about 163 ps and 108 ps. The timing views
 carry the block's tree as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, so a tree
 builder that reads them balances the pin by itself. Any difference that remains between the cluster's interface
 registers and the block's mean arrival comes out of the port budgets for setup. For hold, every minimum budget is
@@ -290,7 +292,7 @@ Scan
 
 The block has 17 chains and shifts at 100 MHz (10 ns on both clocks). Chain ``i`` (0 to 15) runs from
 ``scan_in[i]`` through 124 or 125 of the spine's ``clk`` registers and then through both chains of tile ``i``
-(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 211 ``hclk`` registers of releases 1.3 and 1.4
+(1,421 registers each) to ``scan_out[i]``. Chain 16 holds the 211 ``hclk`` registers of releases 1.3 to 2.0
 (210 in 1.2). No chain crosses
 between the clocks.
 
@@ -335,7 +337,7 @@ clocked, on the clock net of their nearest flop, and on no scan chain until a fi
 The spares are fixed and inside the released outline, and their area (23.0 um2 a tile, 14.4 um2 at the top) is
 in the abstracts' obstructions like any cell.
 
-Every spare is free in release 1.4, at the counts, mix and places of release 1.2: the new register of metal
+Every spare is free in release 2.0 as in 1.4, at the counts, mix and places of release 1.2: the new register of metal
 revision 1 is an ordinary cell of the base now. A metal-only fix is made by the block team on the released
 routed database, with the base layers frozen: it
 lifts a spare's dont_touch, cuts the inputs it needs off the tie net, joins them and the output to the logic,
@@ -348,12 +350,12 @@ Release 2.0
 
 Release 2.0 lays the block out again, closed at 833 ps, with release 1.4's function, outline, pins, pin order,
 keep-out and escape; its abstracts and the top's pin table equal 1.4's byte for byte, so it drops into the same
-place in the cluster. Its package (``make handoff`` on release 2.0's sources) serves both grades. Release 2.0 is
-not signed off: sign-off ends open on the tile's own clock skew (10.68 ps against the 10.5 ps aim of release 1.4),
-and two aims of the project's flat checks are missed (the block's worst-case skew, 84.9 ps against 80 ps under the
-100 ps limit, and the confirmation of the ``clk`` input hold pad), so release 1.4 stays the signed-off
-1,066 MHz hand-off. The figures of this page labelled H1, S1 and S2 are release 1.4's; those of section Speed
-grade 1,200 MHz are release 2.0's (H2, S3, S4).
+place in the cluster. It is signed off in both grades (``make release`` on a fresh clone: SIGNOFF PASS at
+``query_tile``, ``alfalfa_knn``, ``query_tile_1200`` and ``alfalfa_knn_1200``), and its package (``make handoff``
+on release 2.0's sources) serves both: it is the hand-off of the 1,066 MHz grade in place of release 1.4 and of
+the 1,200 MHz grade. What changes for the cluster at 938 ps against 1.4: the timing views and constraints (new
+extraction and tree; the same budgets), the block's insertion delay at SS (the spine's mean 360 ps against
+373 ps), and power (62.16 against 64.99 mW at the workload). The figures of this page are release 2.0's.
 
 Release 1.4
 -----------
@@ -390,19 +392,19 @@ nine points 1.8 um apart along the strap.
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - 64.99 mW in all, the sixteen tiles included (release 1.3: 60.38 mW, release 1.0: 89.05 mW)
+     - 62.16 mW in all, the sixteen tiles included (release 1.4: 64.99 mW, release 1.0: 89.05 mW)
      - S2
    * - current at the workload, TT
-     - 92.8 mA at 0.70 V
+     - 88.8 mA at 0.70 V
      - S2
    * - power of one tile at the workload
-     - 3.61 mW (release 1.3: 3.33 mW)
+     - 3.41 mW (release 1.4: 3.61 mW)
      - S1
    * - static IR drop, tile (share 1.0%)
-     - 0.117% (release 1.3: 0.248%), with M5 straps every 2.7 um
+     - 0.106% (release 1.4: 0.117%), with M5 straps every 2.7 um
      - S1
    * - static IR drop, top (share 2.0%)
-     - 0.656% (release 1.3: 0.91%)
+     - 0.631% (release 1.4: 0.656%)
      - S2
 
 The 3% static drop of each rail is shared between the levels, 1.0% inside the tile and 2.0% in the top, because
@@ -430,23 +432,24 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
    * - check
      - worst slack (H1)
    * - setup, ``func``, SS
-     - +40.6 ps
+     - +121.1 ps
    * - hold, ``func``, FF
-     - +12.1 ps
+     - +12.4 ps
    * - setup, ``shift``, SS
-     - +775.8 ps
+     - +771.8 ps
    * - hold, ``shift``, FF
-     - +12.1 ps
+     - +12.4 ps
    * - stall register to every clock-gate enable of every tile (60 a tile, spare gates aside), SS
-     - +241.2 ps (``u_tile_4``)
+     - +252.8 ps (``u_tile_9``)
    * - hold of a hop between neighboring tiles, FF
-     - +69.5 ps (``u_tile_14`` to ``u_tile_13``, drain)
+     - +62.7 ps (``u_tile_6`` to ``u_tile_5``, broadcast)
    * - hold of a hop from a tile into the spine, FF
-     - +37.9 ps (``u_tile_1`` drain into the collector)
+     - +35.6 ps (``u_tile_6`` drain into the collector)
    * - skew over every ``clk`` register, SS
-     - 17.7 ps in mean arrivals, 76.2 ps worst case (latest late less earliest early, 5% OCV)
+     - 22.3 ps in mean arrivals, 75.7 ps worst case (latest late less earliest early, 5% OCV)
 
-The sign-off run's own flat timing, on sign-off's extraction, gave setup +45.7 ps at SS and hold +11.4 ps at FF in ``func`` (flat timing check) (S2).
+The sign-off run's own flat timing, on sign-off's extraction, gave setup +124.2 ps at SS and hold +12.0 ps at FF in
+``func``, and a worst-case skew of 73.9 ps (flat timing and skew checks) (S2).
 
 Speed grade 1,200 MHz
 ---------------------
@@ -559,9 +562,9 @@ The flat timing of this grade, on the package's netlists and SPEF with every til
    * - hold, ``func``, FF
      - +12.4 ps
    * - stall register to every clock-gate enable of every tile, SS
-     - +131.1 ps (``u_tile_14``)
+     - +147.8 ps (``u_tile_9``)
    * - skew over every ``clk`` register, SS
-     - 22.0 ps in mean arrivals, 79.4 ps worst case (sign-off's parasitics: 26.5 and 84.9 ps)
+     - 22.3 ps in mean arrivals, 75.7 ps worst case (sign-off's parasitics: 20.2 and 73.9 ps)
 
 At the same activity per cycle the block's dynamic power rises with the clock, by 938/833 (12.6%), and the SLVT
 cells that close the shorter cycle add leakage. The power goals of release 1.1 apply to this grade too: 4.55 mW a
@@ -575,10 +578,10 @@ tile and 80.0 mW for the block at the workload. The bumps, the 3% static drop an
      - value
      - run
    * - power at the workload, TT (0.70 V)
-     - 69.67 mW
+     - 69.77 mW
      - S4
    * - current at the workload, TT
-     - 99.5 mA
+     - 99.7 mA
      - S4
    * - power of one tile at the workload
      - 3.834 mW
@@ -587,17 +590,17 @@ tile and 80.0 mW for the block at the workload. The bumps, the 3% static drop an
      - 0.120%
      - S3
    * - static IR drop, top (share 2.0%)
-     - 0.854%
+     - 0.709%
      - S4
 
 Known weaknesses
 ----------------
 
-* Hold margins are +11.4 ps at FF in the tile's sign-off (S1), +16.5 ps in the top's (S2) and +11.4 ps in
+* Hold margins are +12.0 ps at FF in the tile's sign-off (S1), +16.3 ps in the top's (S2) and +12.0 ps in
   flat timing (S2). The top's own flow pads its ``clk`` inputs for the flat view, in which they count from a tile
   register.
-* The worst-case skew, which takes no credit for the common part of the tree, is 77.7 ps at SS, below the
-  100 ps limit by about a fifth.
+* The worst-case skew, which takes no credit for the common part of the tree, is 73.9 ps at SS (75.7 ps on the
+  package's extraction), below the 100 ps limit by about a quarter.
 * A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
   as the interface document says.
 * Every surviving mutant of both levels is answered by a test or by a proof that it changes no output, the
@@ -622,17 +625,22 @@ Runs behind the figures
    * - label
      - run
    * - H1
-     - ``make handoff`` on the release 1.4 layouts of commit ``53d0214``, after the recording run (S1, S2) on
-       them in the same build: tile 49.41 x 88.83 um with 15 spare islands, die 368.226 x 300.510 um with the
-       keep-out's escape and 14 spare islands, the same pins and pin order as releases 1.3 to 1.0
+     - ``make handoff`` on the release 2.0 layouts (commit ``84b6976``, whose flow and sources are those of
+       ``22df542``), in the build of the recording run on ``a9242a4``, whose layouts equal the release run's
+       digests (``eco/release_2.0.sha256``): tile 49.41 x 88.83 um with 15 spare islands, die 368.226 x
+       300.510 um with the keep-out's escape and 14 spare islands, the same pins and pin order as releases 1.4 to
+       1.0; figures on the layout flow's extraction, in ``timing/``
    * - S1
-     - the tile's whole sign-off in ``make signoff SIGNOFF_FLAGS=--record`` on commit ``53d0214`` in an empty
-       build folder, SIGNOFF PASS
+     - the tile's whole sign-off under ``query_tile`` in ``make release`` on a fresh clone of ``22df542``,
+       SIGNOFF PASS under the release bars (29 checks)
    * - S2
-     - the top's whole sign-off in the same run, and the project's checks on it, SIGNOFF PASS
+     - the top's whole sign-off under ``alfalfa_knn`` in the same run, SIGNOFF PASS under the release bars (32
+       checks, four faults among them), and the project's checks on it
    * - H2
-     - ``make handoff`` on the release 2.0 layouts at commit ``b0683cd``, the build of the tops' recording run (S4): the same outline, pins and pin order as release 1.4, the top's hclk flops fenced about the east spare islands; figures on the layout flow's extraction
+     - the same ``make handoff`` as H1, ``timing_1200/``, with the 1,200 MHz grade's constraints of the top
    * - S3
-     - the tile's whole sign-off under ``query_tile_1200`` in ``make -j 2 signoff SIGNOFF_FLAGS=--record`` on commit ``ca7f9d6``, SIGNOFF OPEN (27 checks passed, the tile skew goal open at 10.68 ps against 10.5 ps)
+     - the tile's whole sign-off under ``query_tile_1200`` in the same release run, SIGNOFF PASS under the
+       release bars (29 checks)
    * - S4
-     - the top's whole sign-off under ``alfalfa_knn_1200`` on commit ``b0683cd``, SIGNOFF OPEN (29 checks passed, ``levels`` open through the tile), and the project's checks of the grade on it
+     - the top's whole sign-off under ``alfalfa_knn_1200`` in the same release run, SIGNOFF PASS under the
+       release bars (31 checks), and the project's checks of the grade on it
