@@ -419,6 +419,8 @@ What was not run
   833 ps once the flow's area settings were in (table above).
 * The flavor trim was not given SLVT clock gate views, which would let it swap the gate of the latest
   registers left; it met the goal without them.
-* Releases 1.2, 1.1 and 1.0 were not rebuilt. Release 1.4's layouts were rebuilt from ``b3b36e2`` on the first
-  2.0 layout's work and equal its digests; release 1.3's tile was rebuilt from ``4f8e832`` and equals its base
-  digests.
+* No sign-off was run on the rebuilt earlier releases. Release 1.4's layouts were rebuilt from ``b3b36e2`` in
+  the work on the first 2.0 layout and equal its digests; release 1.3's tile was rebuilt from ``4f8e832`` and
+  equals its base digests; release 1.2's layouts, rebuilt from ``3b2d00f`` after the release run, equal the
+  digests that 1.3 took of them, and releases 1.1 and 1.0 were rebuilt through their final layouts (README,
+  Release 2.0).
