@@ -201,10 +201,10 @@ leaves trimmed on placement estimates drifted.
    * - band 2.5 ps
      - 11.33 ps
    * - band 2.5 ps, and the leaves trimmed again on global routes
-     - 10.68 ps (released layout)
+     - 10.68 ps (first 2.0 layout)
    * - the global-route trim at 2.0 or 1.5 ps; a second trim after the tree's repair; the builder's skew bound at 0;
        setup repair without its clock tree changes (``-skip_last_gasp``)
-     - no better on the flow's extraction (spread 11.4 to 11.9 ps against 11.4 ps for the released layout)
+     - no better on the flow's extraction (spread 11.4 to 11.9 ps against 11.4 ps for the first 2.0 layout)
    * - leaves trimmed on the routed tile's extracted wires
      - dropped: resizing a cell on a routed database drops its nets' wires from the extraction, so a leaf read
        up to 7 ps early after any size change, and the trim moved FF hold to +8.8 ps
@@ -212,6 +212,8 @@ leaves trimmed on placement estimates drifted.
        extracted before it was timed
      - none narrower: every trial widened the spread, from 11.4 ps to between 11.8 and 37.0 ps on the flow's
        extraction, because routing the resized branch again moved its wires as much as the size did
+   * - clock cells at the spread's ends swapped between LVT and SLVT on the routed wires (flavor trim, below)
+     - 9.57 ps (released layout)
 
 On the first 2.0 layout the two ends of the spread were the reset register (the only one with no clock gate
 above it, on a branch of two buffers, 4.7 ps early) and ``k[4]`` of the configuration registers (behind
@@ -227,8 +229,10 @@ and keeps the swap only if the spread of all registers' late arrivals narrows (`
 flow/lib/clock_trim.tcl). Each cell is tried once, clock gates are passed to their gate buffer (the flow loads
 no SLVT clock gate view), and the trim stops at 9.5 ps on the flow's extraction, which read the released
 layout 0.5 to 0.8 ps wider than sign-off's. A prototype on the routed tile of the first layout, timed on
-sign-off's own parasitics, narrowed the spread from 10.94 to 10.67 ps with the first two swaps and kept setup at
-833 ps (+13.6 ps before and after on the flow's extraction).
+sign-off's own parasitics, narrowed the spread from 10.94 to 10.67 ps with the first two swaps. Run without a
+target on the flow's extraction, it went on through 16 swaps to 7.41 ps, but setup at 833 ps fell from +13.6 to
++10.0 ps, since every leaf made earlier takes time from the paths that end on it: hence the trim stops at the
+target.
 
 .. list-table::
    :header-rows: 1
