@@ -22,6 +22,7 @@ remove_flags=()
 for port in $removed; do remove_flags+=(--remove-port "$port"); done
 lib_flags=()
 for library in "${libraries[@]}"; do lib_flags+=(--lib "$library"); done
+for define in ${EQUIV_DEFINES:-}; do lib_flags+=(-D "$define"); done
 gatesyn ref --top "$top" "${lib_flags[@]}" "${remove_flags[@]}" --findings "$folder/in/findings.txt" \
     -o "$folder/in/ref.v" "${sources[@]}"
 

@@ -29,7 +29,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+# macros of the build, such as the sorter depth of a variant (KNN_K=16)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) { lappend defines -define $define }
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir $sdc_dir $sdc
 
 # Instantiated clock gates stay as placed, also where an enable is constant.

@@ -11,7 +11,8 @@ SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
 # synthesis of one level: $(SYNTH_RUN) TOP OUT_DIR SDC SDC_DIR LIBS.. -- RTL..
-SYNTH_RUN = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+# RTL_DEFINES holds a variant's macros (NAME=VALUE ..).
+SYNTH_RUN = THREADS=$(THREADS) SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTH) tools/synth.tcl
 SYNTH_SCRIPT := tools/synth.tcl
 
 # one layout stage: $(PNR_RUN) SCRIPT, with the stage's files in FLOW_* variables
@@ -19,7 +20,7 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # equivalence of a layout netlist with the RTL:
 #   $(EQUIV_RUN) FOLDER TOP NETLIST STAGES "REMOVED_PORTS" "CONSTANTS" LIBS.. -- RTL..
-EQUIV_RUN = THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh
+EQUIV_RUN = THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_DEFINES="$(RTL_DEFINES)" tools/equiv.sh
 EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_BUDGET_S ?= 1800
 
