@@ -9,6 +9,25 @@ SHELL := /bin/bash
 THREADS ?= 8
 BUILD := build
 
+# variant
+# The released block has K = 20. The derivative K16 (make VARIANT=k16 TARGET, or make k16) builds the same
+# sources at K = 16 into folders of its own, closed at 938 ps under the 1,066 MHz constraints, with the
+# outline of its own trial and the settings of flow/query_tile/k16.tcl.
+VARIANT ?=
+ifeq ($(VARIANT),k16)
+RTL_DEFINES := KNN_K=16
+VARIANT_SUFFIX := _k16
+QUERY_TILE_FLOW_SDC := constraints/query_tile.func.sdc
+ALFALFA_KNN_FLOW_SDC := constraints/alfalfa_knn.func.sdc
+QT_VARIANT_SETTINGS := flow/query_tile/k16.tcl
+# The trial through the tree at the plan's 2,130 um2 left 2,118.0 um2 of the design's own cells, taps
+# included (make VARIANT=k16 QT=build/query_tile_k16_trial FLOW_TILE_CELL_AREA=2130 query_tile-cts, and
+# the utilization check on its tree), which sets the outline at 58%.
+FLOW_TILE_CELL_AREA ?= 2118.0
+else ifneq ($(VARIANT),)
+$(error VARIANT is k16 or empty, not $(VARIANT))
+endif
+
 # kit
 FLOW_HOME ?= /opt/orfs/flow
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -80,10 +99,12 @@ ci-function-query_tile_1200 ci-function-alfalfa_knn_1200:
 ci-checks: check-reset check-reset-case check-power-case formal
 
 # query tile
-QT ?= $(BUILD)/query_tile
+QT ?= $(BUILD)/query_tile$(VARIANT_SUFFIX)
+QT_NAME := query_tile$(VARIANT_SUFFIX)
+QT_TARGETS := flow/check/$(QT_NAME).targets
 QT_FLOW := flow/query_tile
 QT_LIB_TCL := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl flow/lib/clock_trim.tcl
-QT_SETUP := $(QT_FLOW)/setup.tcl $(QT_LIB_TCL)
+QT_SETUP := $(QT_FLOW)/setup.tcl $(QT_LIB_TCL) $(QT_VARIANT_SETTINGS)
 QUERY_TILE_RTL ?= rtl/knn_pkg.sv rtl/knn_clock_gate.sv rtl/knn_distance.sv rtl/knn_sorter.sv \
     rtl/knn_drain_window.sv rtl/knn_lane.sv rtl/query_tile.sv
 QUERY_TILE_FUNC_SDC := constraints/query_tile.func.sdc
@@ -119,6 +140,7 @@ $(QT)/%: export FLOW_LIBS_FAST := $(FAST_LIBS)
 $(QT)/%: export FLOW_SDC := $(QUERY_TILE_FLOW_SDC)
 $(QT)/%: export FLOW_SHIFT_SDC := $(QUERY_TILE_SHIFT_SDC)
 $(QT)/%: export FLOW_TILE_CELL_AREA := $(FLOW_TILE_CELL_AREA)
+$(QT)/%: export FLOW_SETTINGS := $(QT_VARIANT_SETTINGS)
 
 .PHONY: query_tile query_tile-synth query_tile-floorplan query_tile-scan query_tile-global_place \
     query_tile-place query_tile-cts query_tile-route query_tile-final query_tile-check query_tile-equiv \
@@ -140,11 +162,11 @@ query_tile-picture: $(QT)/pictures/placed.png $(QT)/pictures/routed.png
 
 # CI: the tile through placement, held to its floorplan and scan targets, proved equal to the RTL, and
 # its constraints judged early by sign-off
-ci-tile: query_tile-check query_tile-equiv query_tile-early $(QT)/early_1200/passed check-cases
+ci-tile: query_tile-check query_tile-equiv query_tile-early $(if $(VARIANT),,$(QT)/early_1200/passed) check-cases
 
 # synthesis
 $(QT)/synth.stamp: $(QUERY_TILE_RTL) $(QUERY_TILE_SYNTH_SDC) $(SYNTH_SCRIPT) FORCE
-	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))
+	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL) $(RTL_DEFINES))
 $(QT)/synth/query_tile.v: $(QT)/synth.stamp
 	rm -rf $(@D)
 	$(SYNTH_RUN) query_tile $(@D) $(QUERY_TILE_SYNTH_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) -- $(QUERY_TILE_RTL) \
@@ -242,11 +264,11 @@ $(QT)/slvt_trial.log: $(QT)/5_cts.odb flow/query_tile/slvt_trial.tcl $(QT_SETUP)
 
 # floorplan and scan targets
 $(QT)/check.stamp: $(QT)/4_place.odb $(QUERY_TILE_SCAN_CHAINS) flow/check/floorplan.tcl \
-    flow/check/query_tile.targets $(QT_SETUP) FORCE
+    $(QT_TARGETS) $(QT_SETUP) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/check/passed: $(QT)/check.stamp
 	mkdir -p $(@D)
-	CHECK_DESIGN=$(QT)/4_place.odb CHECK_TARGETS=flow/check/query_tile.targets \
+	CHECK_DESIGN=$(QT)/4_place.odb CHECK_TARGETS=$(QT_TARGETS) \
 	    CHECK_SETTINGS=$(QT_FLOW)/setup.tcl CHECK_CHAINS=$(QUERY_TILE_SCAN_CHAINS) \
 	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
 	grep -E '^(PASS|FAIL)' $(@D)/check.log
@@ -256,11 +278,11 @@ $(QT)/check/passed: $(QT)/check.stamp
 .PHONY: query_tile-check-final
 query_tile-check-final: $(QT)/check_final/passed
 $(QT)/check_final.stamp: $(QT)/7_final.odb $(QUERY_TILE_SCAN_CHAINS) flow/check/floorplan.tcl \
-    flow/check/query_tile.targets $(QT_SETUP) FORCE
+    $(QT_TARGETS) $(QT_SETUP) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/check_final/passed: $(QT)/check_final.stamp
 	mkdir -p $(@D)
-	CHECK_DESIGN=$(QT)/7_final.odb CHECK_TARGETS=flow/check/query_tile.targets CHECK_PLACEMENT_TARGETS=0 \
+	CHECK_DESIGN=$(QT)/7_final.odb CHECK_TARGETS=$(QT_TARGETS) CHECK_PLACEMENT_TARGETS=0 \
 	    CHECK_SETTINGS=$(QT_FLOW)/setup.tcl CHECK_CHAINS=$(QUERY_TILE_SCAN_CHAINS) \
 	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
 	grep -E '^FAIL|floorplan check' $(@D)/check.log
@@ -268,7 +290,7 @@ $(QT)/check_final/passed: $(QT)/check_final.stamp
 
 # equivalence of the placed netlist with the RTL, scan held off
 $(QT)/equiv.stamp: $(QT)/4_place.v $(QT)/synth/query_tile.v $(QUERY_TILE_RTL) $(EQUIV_SCRIPT) FORCE
-	$(call content_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL))
+	$(call content_stamp,$(EQUIV_VERSION) $(SYNTH_VERSION) $(SLOW_LIBS) $(QUERY_TILE_RTL) $(RTL_DEFINES))
 $(QT)/equiv/passed: $(QT)/equiv.stamp
 	rm -f $@
 	$(EQUIV_RUN) $(QT)/equiv query_tile $(QT)/4_place.v $(QT)/synth/stages "scan_out" "scan_en: 0" \
@@ -277,8 +299,9 @@ $(QT)/equiv/passed: $(QT)/equiv.stamp
 	touch $@
 
 # sign-off's early judgement of the constraints and taps on the placed tile
-QUERY_TILE_SIGNOFF_CONFIG ?= signoff/query_tile.toml
-QUERY_TILE_SIGNOFF := $(QUERY_TILE_SIGNOFF_CONFIG) signoff/query_tile.limits.toml designs/query_tile.json
+QUERY_TILE_SIGNOFF_CONFIG ?= signoff/$(QT_NAME).toml
+QUERY_TILE_SIGNOFF := $(QUERY_TILE_SIGNOFF_CONFIG) signoff/$(QT_NAME).limits.toml designs/$(QT_NAME).json \
+    $(wildcard signoff/$(QT_NAME).function.toml)
 $(QT)/early.stamp: $(QT)/4_place.def $(QUERY_TILE_SIGNOFF) $(QUERY_TILE_FUNC_SDC) $(QUERY_TILE_SHIFT_SDC) FORCE
 	$(call content_stamp,$(shell signoff --version 2>/dev/null))
 $(QT)/early/passed: $(QT)/early.stamp

@@ -1,5 +1,5 @@
 # Alfalfa-KNN top: sign-off configuration of the released layout
-include = ["signoff/alfalfa_knn.limits.toml", "signoff/alfalfa_knn.common.toml", "signoff/alfalfa_knn.grade_1066.toml"]
+include = ["signoff/alfalfa_knn.limits.toml", "signoff/alfalfa_knn.common.toml", "signoff/alfalfa_knn.bumps.toml", "signoff/alfalfa_knn.grade_1066.toml"]
 design = "$design"
 # The merged layout holds sixteen tiles and over a million fill cells, so every tool gets three times its
 # usual time.

@@ -1,6 +1,6 @@
 # Alfalfa-KNN top, speed grade 1200: sign-off configuration of the layout that alfalfa_knn signs off, under
 # the grade's limits
-include = ["signoff/alfalfa_knn_1200.limits.toml", "signoff/alfalfa_knn.common.toml"]
+include = ["signoff/alfalfa_knn_1200.limits.toml", "signoff/alfalfa_knn.common.toml", "signoff/alfalfa_knn.bumps.toml"]
 design = "$design"
 # The merged layout holds sixteen tiles and over a million fill cells, so every tool gets three times its
 # usual time.

@@ -1,7 +1,7 @@
 # Alfalfa-KNN top, a metal revision of the released layout, with every base layer frozen
 # make METAL_REV=revN signoff-alfalfa_knn_metal gives the revision's name and its own design file, whose
 # RTL and bench are the patched copy in build/revN/src.
-include = ["signoff/alfalfa_knn.limits.toml", "signoff/alfalfa_knn.common.toml", "signoff/alfalfa_knn.grade_1066.toml"]
+include = ["signoff/alfalfa_knn.limits.toml", "signoff/alfalfa_knn.common.toml", "signoff/alfalfa_knn.bumps.toml", "signoff/alfalfa_knn.grade_1066.toml"]
 design = "$design"
 # The merged layout holds sixteen tiles and over a million fill cells, so every tool gets three times its
 # usual time.

@@ -1,6 +1,7 @@
 # Alfalfa-KNN top level: synthesis to the merged GDS, pictures, checks, sign-off and CI
 
-AK := $(BUILD)/alfalfa_knn
+AK ?= $(BUILD)/alfalfa_knn$(VARIANT_SUFFIX)
+AK_NAME := alfalfa_knn$(VARIANT_SUFFIX)
 AK_FLOW := flow/alfalfa_knn
 AK_SCRIPTS := $(AK_FLOW)/setup.tcl $(AK_FLOW)/grid.tcl
 ALFALFA_KNN_RTL ?= rtl/knn_pkg.sv rtl/knn_sync.sv rtl/knn_reset_pipe.sv rtl/knn_ahb_regs.sv \
@@ -12,16 +13,16 @@ ALFALFA_KNN_1200_FUNC_SDC := constraints/alfalfa_knn_1200.func.sdc
 # The layout is closed under the 1,200 MHz grade's constraints, which serve the 1,066 MHz grade too.
 ALFALFA_KNN_FLOW_SDC ?= $(ALFALFA_KNN_1200_FUNC_SDC)
 ALFALFA_KNN_SHIFT_SDC := constraints/alfalfa_knn.shift.sdc
-ALFALFA_KNN_SIGNOFF := signoff/alfalfa_knn.toml signoff/alfalfa_knn.common.toml signoff/alfalfa_knn.limits.toml \
-    signoff/alfalfa_knn.grade_1066.toml \
-    designs/alfalfa_knn.json
+ALFALFA_KNN_SIGNOFF := signoff/$(AK_NAME).toml signoff/alfalfa_knn.common.toml signoff/$(AK_NAME).limits.toml \
+    signoff/alfalfa_knn.grade_1066.toml signoff/$(AK_NAME).bumps.toml $(wildcard signoff/$(AK_NAME).function.toml) \
+    designs/$(AK_NAME).json
 
 # The top reads the tile as a hardened block, by its LEF and GDS and by timing views of its final
 # database. The top writes these views itself, with scan_en free, because the top's shift mode times
 # the tile's scan outputs, which a view written under the tile's functional case analysis leaves
 # without arcs.
 AK_TILE_LEF ?= $(QUERY_TILE_LEF)
-AK_TILE_FINAL_VIEWS := $(BUILD)/alfalfa_knn/tile_views
+AK_TILE_FINAL_VIEWS := $(BUILD)/alfalfa_knn$(VARIANT_SUFFIX)/tile_views
 AK_TILE_TIMING ?= $(AK_TILE_FINAL_VIEWS)
 AK_TILE_LIB_SLOW ?= $(AK_TILE_TIMING)/query_tile_ss.lib
 AK_TILE_LIB_FAST ?= $(AK_TILE_TIMING)/query_tile_ff.lib
@@ -50,6 +51,7 @@ $(AK)/%: export TILE_LIB_SLOW := $(AK_TILE_LIB_SLOW)
 $(AK)/%: export TILE_LIB_FAST := $(AK_TILE_LIB_FAST)
 $(AK)/%: export TILE_GDS := $(AK_TILE_GDS)
 $(AK)/%: export TILE_SCAN_CHAINS := $(AK_TILE_SCAN_CHAINS)
+$(AK)/%: export TOP_PIN_PLAN = $(AK_PIN_PLAN)
 
 .PHONY: alfalfa_knn alfalfa_knn-synth alfalfa_knn-floorplan alfalfa_knn-place alfalfa_knn-pictures \
     alfalfa_knn-check alfalfa_knn-early
@@ -63,16 +65,45 @@ alfalfa_knn-early: $(AK)/early/passed
 
 # synthesis, with the tile as a macro by its slow Liberty view, read last
 $(AK)/synth.stamp: $(ALFALFA_KNN_RTL) $(ALFALFA_KNN_FLOW_SDC) $(SYNTH_SCRIPT) $(AK_TILE_LIB_SLOW) FORCE
-	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(ALFALFA_KNN_RTL))
+	$(call content_stamp,$(SYNTH_VERSION) $(SLOW_LIBS) $(ALFALFA_KNN_RTL) $(RTL_DEFINES))
 $(AK)/synth/alfalfa_knn.v: $(AK)/synth.stamp
 	rm -rf $(@D)
 	$(SYNTH_RUN) alfalfa_knn $(@D) $(ALFALFA_KNN_FLOW_SDC) $(SDC_PROCS_DIR) $(SLOW_LIBS) $(AK_TILE_LIB_SLOW) \
 	    -- $(ALFALFA_KNN_RTL) $(call logged,$(AK)/synth.log)
 	grep -h -E '^(cells|registers|area|worst|total)' $(@D)/results.rpt
 
+# pin plan
+# The released top's pins stand where its abstract in views/ has them. The derivative keeps their edges and
+# order, each at the same offset from the feature of the slot grid that it belongs to, so its plan is
+# mapped from the released one on its own tile's outline.
+ifeq ($(VARIANT),)
+AK_PIN_PLAN := $(AK_FLOW)/pin_plan.tsv
+else
+AK_PIN_PLAN := $(AK)/pin_plan.tsv
+$(AK_PIN_PLAN): $(AK_FLOW)/pin_plan.tsv $(AK_FLOW)/pin_plan_variant.py $(AK_TILE_LEF)
+	@mkdir -p $(@D)
+	python3 $(AK_FLOW)/pin_plan_variant.py --plan $(AK_FLOW)/pin_plan.tsv --from-tile 49.41 88.83 \
+	    --tile-lef $(AK_TILE_LEF) --out $@
+endif
+
+# The mapping must fail on a tile so narrow that the south pins beside the keep-out collide, with every
+# line of the case's expected file in its messages.
+PIN_PLAN_CASE := tests/cases/pin_plan_narrow
+.PHONY: check-pin-plan-case
+check-pin-plan-case:
+	@mkdir -p $(BUILD)/pin_plan_case
+	@if python3 $(AK_FLOW)/pin_plan_variant.py --plan $(AK_FLOW)/pin_plan.tsv --from-tile 49.41 88.83 \
+	    --tile-lef $(PIN_PLAN_CASE)/query_tile.lef --out $(BUILD)/pin_plan_case/plan.tsv \
+	    > $(BUILD)/pin_plan_case/plan.log 2>&1; then \
+	    echo "FAIL pin plan case: the mapping passed a tile too narrow for the south pins"; exit 1; \
+	elif grep -v -x -F -f $(BUILD)/pin_plan_case/plan.log $(PIN_PLAN_CASE)/expected > /dev/null; then \
+	    echo "FAIL pin plan case: not the expected failure, see $(BUILD)/pin_plan_case/plan.log"; exit 1; \
+	else echo "PASS pin plan case: failed as expected, $$(wc -l < $(PIN_PLAN_CASE)/expected) expected lines found"; fi
+ci-checks: check-pin-plan-case
+
 # slot grid, keep-out, tiles, rows, taps, pins and supply mesh
 $(AK)/floorplan.stamp: $(AK)/synth/alfalfa_knn.v $(AK_FLOW)/floorplan.tcl $(AK_FLOW)/power.tcl $(AK_SCRIPTS) \
-    $(AK_FLOW)/pin_plan.tsv $(ALFALFA_KNN_FLOW_SDC) $(AK_TILE_LEF) FORCE
+    $(AK_PIN_PLAN) $(ALFALFA_KNN_FLOW_SDC) $(AK_TILE_LEF) FORCE
 	$(call content_stamp,$(AK_STAMP_TEXT))
 $(AK)/alfalfa_knn_floorplan.odb: $(AK)/floorplan.stamp
 	$(PNR_RUN) $(AK_FLOW)/floorplan.tcl $(call logged,$(AK)/floorplan.log)
@@ -105,9 +136,9 @@ $(AK)/pictures/spine.png: $(AK)/alfalfa_knn_placed.def $(AK_FLOW)/picture.tcl
 
 # floorplan targets, and the widest plain gap around the spine
 $(AK)/check/passed: $(AK)/alfalfa_knn_placed.odb $(AK)/scan_chains.txt flow/check/floorplan.tcl \
-    flow/check/alfalfa_knn.targets
+    flow/check/$(AK_NAME).targets
 	mkdir -p $(@D)
-	CHECK_DESIGN=$(AK)/alfalfa_knn_placed.odb CHECK_TARGETS=flow/check/alfalfa_knn.targets \
+	CHECK_DESIGN=$(AK)/alfalfa_knn_placed.odb CHECK_TARGETS=flow/check/$(AK_NAME).targets \
 	    CHECK_CHAINS=$(AK)/scan_chains.txt \
 	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
 	grep -E '^(PASS|FAIL)' $(@D)/check.log
@@ -119,7 +150,7 @@ $(AK)/check/passed: $(AK)/alfalfa_knn_placed.odb $(AK)/scan_chains.txt flow/chec
 $(AK)/early/passed: $(AK)/alfalfa_knn_placed.def $(ALFALFA_KNN_SIGNOFF) $(ALFALFA_KNN_FUNC_SDC) \
     $(ALFALFA_KNN_SHIFT_SDC)
 	rm -f $@
-	signoff run signoff/alfalfa_knn.toml --early $< -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) -D top=$(AK) --out $(AK)/early \
+	signoff run signoff/$(AK_NAME).toml --early $< -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) -D top=$(AK) --out $(AK)/early \
 	    -j $(THREADS) $(call logged,$(AK)/early.log)
 	tail -n 1 $(AK)/early.log
 	touch $@
@@ -227,13 +258,14 @@ alfalfa_knn-pins-check:
 # bump points in the top's sign-off configuration, from the floorplan's die: alfalfa_knn-bumps rewrites
 # them, and the check fails when the committed points are not those of the present floorplan
 .PHONY: alfalfa_knn-bumps alfalfa_knn-bumps-check
+AK_BUMPS := signoff/$(AK_NAME).bumps.toml
 alfalfa_knn-bumps: $(AK)/alfalfa_knn_floorplan.odb
-	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config signoff/alfalfa_knn.common.toml
+	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config $(AK_BUMPS)
 alfalfa_knn-bumps-check: $(AK)/alfalfa_knn_floorplan.odb
-	cp signoff/alfalfa_knn.common.toml $(AK)/bumps_check.toml
+	cp $(AK_BUMPS) $(AK)/bumps_check.toml
 	python3 $(AK_FLOW)/bumps.py --def $(AK)/alfalfa_knn_floorplan.def --config $(AK)/bumps_check.toml
-	cmp -s signoff/alfalfa_knn.common.toml $(AK)/bumps_check.toml || \
-	    { echo "bumps: signoff/alfalfa_knn.common.toml does not hold the bumps of this floorplan (make alfalfa_knn-bumps)"; exit 1; }
+	cmp -s $(AK_BUMPS) $(AK)/bumps_check.toml || \
+	    { echo "bumps: $(AK_BUMPS) does not hold the bumps of this floorplan (make alfalfa_knn-bumps)"; exit 1; }
 
 # whole sign-off of the top, once the tile's own run has passed
 AK_SIGNOFF_JOBS ?= 4
@@ -257,7 +289,7 @@ endif
 
 # CI: the top through placement on views of the placed tile, held to its floorplan targets and judged
 # early by sign-off
-AK_CI ?= $(BUILD)/alfalfa_knn/ci
+AK_CI ?= $(BUILD)/alfalfa_knn$(VARIANT_SUFFIX)/ci
 AK_CI_VIEWS := $(AK_CI)/tile_views
 AK_CI_VIEW_FILES := $(foreach view,query_tile.lef query_tile_ss.lib query_tile_tt.lib query_tile_ff.lib,$(AK_CI_VIEWS)/$(view))
 $(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FLOW_SDC)

@@ -101,11 +101,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # Every signal pin stands where release 1.0 placed it, so that the cluster's floorplan on that abstract holds:
 # the candidate and query streams on the west edge at the height of row 1, the lists on the north edge over
 # the spine, AHB-Lite on the east edge at row 1, and clock, reset and scan on the south edge beside the
-# keep-out. The plan is read off the released abstract by pin_plan.py.
+# keep-out. The plan is read off the released abstract by pin_plan.py, and a variant's is mapped from it.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set plan [open $::env(TOP_FLOW_DIR)/pin_plan.tsv]
+set plan [open $::env(TOP_PIN_PLAN)]
 set planned 0
 foreach line [split [read $plan] \n] {
   if {$line eq "" || [string index $line 0] eq "#"} continue

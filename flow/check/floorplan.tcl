@@ -141,6 +141,35 @@ foreach inst $macros {
         "$orient, [expr {$inside ? "inside" : "outside"}] the die, [$inst getPlacementStatus], target $allowed"
 }
 
+# outline aspect, width over height
+if {[target die_aspect] ne ""} {
+    lassign [target die_aspect] low high
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    verdict die/aspect [expr {$aspect >= $low && $aspect <= $high}] \
+        [format "%.3f x %.3f um, %.3f to 1, target %s to %s" [microns [$die dx]] [microns [$die dy]] $aspect $low $high]
+}
+
+# keep-out place: its center as a share of the die width, its north edge as a share of the die height,
+# and a placement blockage over it
+if {[target keepout_place] ne ""} {
+    lassign [target keepout_place] low high top
+    foreach keepout [target keepouts] {
+        lassign $keepout x0 y0 x1 y1
+        set across [expr {($x0 + $x1) / 2.0 / [microns [$die dx]]}]
+        set up [expr {$y1 / [microns [$die dy]]}]
+        set blocked 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[microns [$box xMin]] <= $x0 && [microns [$box yMin]] <= $y0
+                && [microns [$box xMax]] >= $x1 && [microns [$box yMax]] >= $y1} { set blocked 1 }
+        }
+        verdict keepout/[join $keepout ,]/place [expr {$across >= $low && $across <= $high && $up <= $top && $blocked}] \
+            [format "center at %.1f%% of the die width, north edge at %.1f%% of its height, %s, target %.0f%% to %.0f%% and at most %.0f%%" \
+                [expr {100 * $across}] [expr {100 * $up}] [expr {$blocked ? "blocked" : "not blocked"}] \
+                [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $top}]]
+    }
+}
+
 # keep-outs: no cell overlaps them
 foreach keepout [target keepouts] {
     lassign $keepout x0 y0 x1 y1

@@ -96,6 +96,11 @@ set hold_cells HB*xp67_ASAP7_75t_*
 # margin. Its buffers come on top of the outline's 58%.
 set route_hold_margin 12
 
+# A variant's own settings come last and replace any of the above.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
+
 # kit views, slow and fast corners
 set slow_libraries $::env(FLOW_LIBS_SLOW)
 set fast_libraries $::env(FLOW_LIBS_FAST)
