@@ -25,7 +25,7 @@ EQUIV_SCRIPT := tools/equiv.sh
 EQUIV_BUDGET_S ?= 1800
 
 # simulation: $(SIM_RUN) FILES.. --top TB --seed N
-SIM_RUN = $(SIM) sim
+SIM_RUN = $(SIM) sim $(addprefix -D ,$(RTL_DEFINES))
 
 TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
 
