@@ -6,6 +6,7 @@ import hashlib
 import json
 import math
 import multiprocessing
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -761,6 +762,10 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("folders", nargs="*", help="DRC folders of sign-off runs on the changed layout")
     options = parser.parse_args()
+    # Paths are shown relative to the checkout, so that a report copied into a record names no machine's folders.
+    for option in ("start", "final", "gds"):
+        setattr(options, option, os.path.relpath(getattr(options, option)))
+    options.folders = [Path(os.path.relpath(folder)) for folder in options.folders]
 
     failures = []
     try:
@@ -812,7 +817,7 @@ def main():
 
     # Draws are named by their run folder, with as many parents as tell them apart.
     for depth in range(1, 8):
-        labels = ["/".join(draw["folder"].resolve().parent.parts[-depth:]) for draw in draws]
+        labels = ["/".join(draw["folder"].parent.parts[-depth:]) for draw in draws]
         if len(set(labels)) == len(labels):
             break
     for draw, label in zip(draws, labels):

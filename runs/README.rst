@@ -607,7 +607,7 @@ each run decided.
      -
      - SLVT 15.5% to 19.4%
    * - tree repair settings on the trial's placement, v1 to v9 (`Speed grade 1200`, Attempts)
-     - the tree stage run again with each setting, in ``/var/cache/alfalfa-knn/exp/v*``
+     - the tree stage run again with each setting, in ``exp/v*``, a scratch folder beside ``build``
      - clock tree and its repair
      - +4.7 to +17.4
      - 0
@@ -635,7 +635,7 @@ each run decided.
      - 2,474.8 after the tree (58.35%)
    * - release 2.0 tile, further skew tries (trims at 2.0 and 1.5 ps and for lone registers on global routes,
        a trim after the tree's repair, a trim on extracted wires, setup repair without tree changes)
-     - the route or tree stage again in ``/var/cache/alfalfa-knn/exp/{C..L}``
+     - the route or tree stage again in ``exp/{C..L}``, beside ``build``
      - routing; none brought the spread of the flow's extraction under 11.4 ps (runs/, Speed grade 1200)
      - +3.2 to +12.7 at 833 ps (flow)
      - 0

@@ -197,12 +197,12 @@ leakage, than at 1.066 GHz.
 Runs
 ----
 
-Release 1.3 (commit ``4f8e832``) was cloned into ``/var/cache/alfalfa-knn/h3/r13`` with a build folder of its
+Release 1.3 (commit ``4f8e832``) was cloned afresh, with a build folder of its
 own, and ``make query_tile THREADS=4`` built its tile in 55 s. The tile's GDS, DEF, netlist, LEF and chain
 file equal the digests of the release 1.2 base that the commit keeps (``eco/rev1_base.sha256``). Its power ran
 from the clone with the commit's own configuration::
 
-    signoff run signoff/query_tile.toml --only power --out /var/cache/alfalfa-knn/h3/power_1.3 -j 4
+    signoff run signoff/query_tile.toml --only power --out ../power_1.3 -j 4
     PASS  power        3 of 3 items passed, 432 s
     figures: power_mw=3.3253
 

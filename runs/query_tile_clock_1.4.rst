@@ -14,8 +14,8 @@ the east M5 strap pair of the supply grid) the same shape came back with entries
 
 Arrivals here are the mean of the early and late rising arrival at the slow corner, as sign-off counts them,
 read on the routed database with the flow's extraction unless a row names the placement estimate. The trials
-ran on the placement of commit 3d4349e at 8 threads, each in its own folder under
-``/var/cache/alfalfa-knn/h14_tile/exp/``, and the section Release build gives the tree that release 1.4 signs
+ran on the placement of commit 3d4349e at 8 threads, each in its own folder of a scratch
+area outside the repository, and the section Release build gives the tree that release 1.4 signs
 off, on the placement of the final sources.
 
 Fix

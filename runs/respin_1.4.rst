@@ -10,7 +10,7 @@ spare cell is free again.
 Figures are those of the recording run (``make signoff SIGNOFF_FLAGS=--record`` on ``53d0214`` in an empty
 build folder, runs/README.rst) unless a row names another run. Trial runs were made with ``signoff run ...
 --only slack,clocks`` (folders ``so_tile*`` and ``so_top*``) and the flat checks on their outputs
-(``checks_*``), all under ``/var/cache/alfalfa-knn/b14``. The last tile trial, ``so_tile3``, ran on the tile
+(``checks_*``), all under ``build/``. The last tile trial, ``so_tile3``, ran on the tile
 that the recording run signed off. A first recording run on ``3cd0c73`` passed sign-off at both levels but
 failed the final floorplan check (a spare flop 11.0 um from its clock net, runs/README.rst); the island moved
 in ``f19312f``, which changed the top's placement and its figures (``so_top6``).

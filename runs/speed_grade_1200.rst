@@ -6,8 +6,8 @@ with release 1.4's RTL, testbench, outline, pins and pin order. The plan's secti
 grade's clocks and budgets. This record gives the trial that started the work, the attempts and their figures,
 and the layout that release 2.0 signs off.
 
-Trial runs were made in ``/var/cache/alfalfa-knn/b20`` (``trial_938``, ``trial_833``) and the setting trials
-in ``/var/cache/alfalfa-knn/exp``, all at 8 threads unless a row says otherwise. Utilization figures are those
+Trial runs were made in the build folder (``build/trial_938``, ``build/trial_833``) and the setting trials
+in a scratch folder ``exp`` beside it, all at 8 threads unless a row says otherwise. Utilization figures are those
 of the utilization check: the design's own cells and taps after the clock tree and its repair, spares and fill
 left out, over the tile's core of 4,241.0 um2 (bound 58.5%, 2,481.0 um2). The figures of the released layout
 come from ``make release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of ``22df542`` (runs/release_2.0.txt),
