@@ -72,8 +72,15 @@ release:
 # one to four cores busy for minutes. In sequence they took 22 minutes.
 CI_JOBS ?= 4
 ci:
-	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-tile ci-top ci-checks
-	@echo "ci: 4 passed, 0 failed (function checks of both levels at both grades, tile flow, top flow, own checks)"
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-function ci-tile ci-top ci-checks ci-k16
+	@echo "ci: 5 passed, 0 failed (function checks of both levels at both grades, tile flow, top flow, own checks, derivative K16)"
+
+# CI of the derivative: its function checks with coverage and mutants at K = 16, both levels' flow through
+# placement with their floorplan checks, equivalence and sign-off's early judgement, and the four-state reset
+# check at K = 16, in a make of its own
+.PHONY: ci-k16
+ci-k16:
+	@$(MAKE) --no-print-directory VARIANT=k16 ci-function-query_tile ci-function-alfalfa_knn ci-tile ci-top check-reset
 
 # CI: the sign-off checks that need only the sources, on both levels, each in its own folder
 CI_SIGNOFF_JOBS ?= 12
@@ -86,8 +93,8 @@ ci-function: ci-function-query_tile ci-function-alfalfa_knn ci-function-query_ti
 # The function checks run at low priority. The proofs beside them are cut off after FORMAL_TIMEOUT_S of wall
 # time, and at equal priority the mutant simulations of both levels took enough of the cores to time one out.
 ci-function-query_tile ci-function-alfalfa_knn:
-	nice -n 10 signoff run signoff/$(@:ci-function-%=%).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
-	    --out $(BUILD)/ci/$(@:ci-function-%=%)-function
+	nice -n 10 signoff run signoff/$(@:ci-function-%=%)$(VARIANT_SUFFIX).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) \
+	    --out $(BUILD)/ci/$(@:ci-function-%=%)$(VARIANT_SUFFIX)-function
 # The 1,200 MHz grade's configurations run the same RTL and bench, with the reset and crossing tests at 833 ps.
 # Their mutants are left to the whole sign-off, since they are those of the 1,066 MHz runs but for the period
 # of those tests, and the top's mutants alone are the longest part of CI.
@@ -103,7 +110,8 @@ QT ?= $(BUILD)/query_tile$(VARIANT_SUFFIX)
 QT_NAME := query_tile$(VARIANT_SUFFIX)
 QT_TARGETS := flow/check/$(QT_NAME).targets
 QT_FLOW := flow/query_tile
-QT_LIB_TCL := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl flow/lib/clock_trim.tcl
+QT_LIB_TCL := flow/lib/pins.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/report.tcl flow/lib/clock_trim.tcl \
+    flow/lib/scan_hold.tcl
 QT_SETUP := $(QT_FLOW)/setup.tcl $(QT_LIB_TCL) $(QT_VARIANT_SETTINGS)
 QUERY_TILE_RTL ?= rtl/knn_pkg.sv rtl/knn_clock_gate.sv rtl/knn_distance.sv rtl/knn_sorter.sv \
     rtl/knn_drain_window.sv rtl/knn_lane.sv rtl/query_tile.sv
@@ -127,7 +135,10 @@ QUERY_TILE_SDC := $(QUERY_TILE_VIEWS)/query_tile.sdc
 QUERY_TILE_LIB_SLOW := $(QUERY_TILE_VIEWS)/query_tile_ss.lib
 QUERY_TILE_LIB_TYPICAL := $(QUERY_TILE_VIEWS)/query_tile_tt.lib
 QUERY_TILE_LIB_FAST := $(QUERY_TILE_VIEWS)/query_tile_ff.lib
-QUERY_TILE_SCAN_CHAINS := $(QT)/scan_chains.txt
+# The chains are stitched by location after global placement. The derivative orders them again by clock leaf
+# after the tree, and that order holds from the tree on.
+QT_PLACED_CHAINS := $(QT)/scan_chains.txt
+QUERY_TILE_SCAN_CHAINS := $(if $(VARIANT),$(QT)/scan_chains_cts.txt,$(QT_PLACED_CHAINS))
 QUERY_TILE_VIEW_FILES := $(QUERY_TILE_LEF) $(QUERY_TILE_GDS) $(QUERY_TILE_NETLIST) $(QUERY_TILE_DEF) \
     $(QUERY_TILE_SPEF) $(QUERY_TILE_SDC) $(QUERY_TILE_LIB_SLOW) $(QUERY_TILE_LIB_TYPICAL) $(QUERY_TILE_LIB_FAST)
 
@@ -190,7 +201,7 @@ $(QT)/2_scan.odb: $(QT)/2_scan.stamp
 # global placement and scan stitching
 $(QT)/3_global_place.stamp: $(QT)/2_scan.odb $(QT_FLOW)/global_place.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
-$(QT)/3_global_place.odb $(QUERY_TILE_SCAN_CHAINS) &: $(QT)/3_global_place.stamp
+$(QT)/3_global_place.odb $(QT_PLACED_CHAINS) &: $(QT)/3_global_place.stamp
 	FLOW_IN=$(QT)/2_scan.odb FLOW_OUT=$(QT)/3_global_place.odb $(PNR_RUN) $(QT_FLOW)/global_place.tcl \
 	    $(call logged,$(QT)/3_global_place.log)
 
@@ -206,7 +217,7 @@ $(QT)/4_place.odb $(QT)/4_place.def $(QT)/4_place.v &: $(QT)/4_place.stamp
 $(QT)/5_cts.stamp: $(QT)/4_place.odb $(QT_FLOW)/cts.tcl $(QT_SETUP) $(QUERY_TILE_FLOW_SDC) \
     $(QUERY_TILE_SHIFT_SDC) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
-$(QT)/5_cts.odb: $(QT)/5_cts.stamp
+$(QT)/5_cts.odb $(if $(VARIANT),$(QUERY_TILE_SCAN_CHAINS)) &: $(QT)/5_cts.stamp
 	FLOW_IN=$(QT)/4_place.odb FLOW_OUT=$@ $(PNR_RUN) $(QT_FLOW)/cts.tcl $(call logged,$(QT)/5_cts.log)
 	head -n 1 $(QT)/reports/cts.rpt
 
@@ -263,13 +274,13 @@ $(QT)/slvt_trial.log: $(QT)/5_cts.odb flow/query_tile/slvt_trial.tcl $(QT_SETUP)
 	grep -h -E '^(slvt_trial|slvt trial)' $@
 
 # floorplan and scan targets
-$(QT)/check.stamp: $(QT)/4_place.odb $(QUERY_TILE_SCAN_CHAINS) flow/check/floorplan.tcl \
+$(QT)/check.stamp: $(QT)/4_place.odb $(QT_PLACED_CHAINS) flow/check/floorplan.tcl \
     $(QT_TARGETS) $(QT_SETUP) FORCE
 	$(call content_stamp,$(QT_STAMP_TEXT))
 $(QT)/check/passed: $(QT)/check.stamp
 	mkdir -p $(@D)
 	CHECK_DESIGN=$(QT)/4_place.odb CHECK_TARGETS=$(QT_TARGETS) \
-	    CHECK_SETTINGS=$(QT_FLOW)/setup.tcl CHECK_CHAINS=$(QUERY_TILE_SCAN_CHAINS) \
+	    CHECK_SETTINGS=$(QT_FLOW)/setup.tcl CHECK_CHAINS=$(QT_PLACED_CHAINS) \
 	    $(PNR_RUN) flow/check/floorplan.tcl $(call logged,$(@D)/check.log)
 	grep -E '^(PASS|FAIL)' $(@D)/check.log
 	touch $@
@@ -325,7 +336,7 @@ $(QT)/early_1200/passed: $(QT)/early_1200.stamp
 
 # full sign-off of the tile
 signoff-query_tile: $(QUERY_TILE_VIEW_FILES) handoff-query_tile-views
-	signoff run signoff/query_tile.toml -D handoff=$(HANDOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(QT_NAME).toml -D handoff=$(HANDOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # worst setup slack by path class of the tile after the tree (cts, placement estimates) or routed (route,
 # extracted wires), under the layout's constraints or those given in QT_CLASSES_SDC
@@ -357,10 +368,25 @@ check-cases:
 
 -include flow/alfalfa_knn/alfalfa_knn.mk
 
-# the whole sign-off of both levels under both speed grades' limits: the tile and the released top
+# the whole sign-off of both levels under both speed grades' limits, the tile and the released top, and
+# of the derivative's levels in a make of its own
 SIGNOFF_TOP ?= signoff-alfalfa_knn
 SIGNOFF_1200 ?= signoff-query_tile_1200 signoff-alfalfa_knn_1200
-signoff: signoff-query_tile $(SIGNOFF_TOP) $(SIGNOFF_1200)
+ifeq ($(VARIANT),)
+signoff: signoff-query_tile $(SIGNOFF_TOP) $(SIGNOFF_1200) signoff-k16
+else
+signoff: signoff-query_tile $(SIGNOFF_TOP)
+endif
+.PHONY: signoff-k16 k16
+signoff-k16:
+	$(MAKE) VARIANT=k16 signoff
+
+# the derivative's layouts and views
+k16:
+	$(MAKE) VARIANT=k16 query_tile alfalfa_knn alfalfa_knn-views
+ifeq ($(VARIANT),)
+all: k16
+endif
 
 include checks/checks.mk
 include formal/formal.mk

@@ -1,11 +1,11 @@
 # Project checks beside sign-off
 
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(VARIANT_SUFFIX)
 CHECKS_THREADS ?= 4
 
 # Sign-off's out folders of both levels, which hold each level's final netlist, layout, parasitics and report.
-CHECKS_TILE_OUT ?= $(BUILD)/signoff/query_tile
-CHECKS_TOP_OUT ?= $(BUILD)/signoff/alfalfa_knn
+CHECKS_TILE_OUT ?= $(BUILD)/signoff/$(QT_NAME)
+CHECKS_TOP_OUT ?= $(BUILD)/signoff/$(AK_NAME)
 CHECKS_TILE_CTS ?= $(QT)/5_cts.odb
 
 # the views and constraints that the flat timing reads, which another rule can point at other views
@@ -22,7 +22,7 @@ CHECKS_TILE_SHIFT_SDC ?= $(QUERY_TILE_SHIFT_SDC)
 CHECKS_TOP_LAYOUT ?= $(AK)/final/alfalfa_knn.odb
 CHECKS_TILE_SCAN_CHAINS ?= $(QUERY_TILE_SCAN_CHAINS)
 CHECKS_TOP_SCAN_CHAINS ?= $(AK)/scan_chains.txt
-CHECKS_TOP_TARGETS ?= flow/check/alfalfa_knn.targets
+CHECKS_TOP_TARGETS ?= flow/check/$(AK_NAME).targets
 
 # Both levels place LVT and SLVT cells, flops included, so every library of both flavors is read.
 checks_libs = $(sort $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*) \
@@ -64,7 +64,9 @@ $(CHECKS_FLAT)/%/figures.tsv: FORCE
 # Besides its verdict the flat check shows the stall to each tile, each hop class in its own mode and the
 # reference of the clk inputs against the pad of the top's hold repair. The release 1.4 aims for the worst
 # slack across both levels: setup no worse than 1.3's 25.0 ps, hold 10 ps.
-CHECKS_FLAT_SETUP_AIM ?= 25.0
+# The derivative's goals set hold alone at 10 ps, so its flat setup is held to the specification's
+# positive slack: its tile is repaired to 0 ps at 938 ps and gives the rest back for power.
+CHECKS_FLAT_SETUP_AIM ?= $(if $(VARIANT),0.0,25.0)
 CHECKS_FLAT_HOLD_AIM ?= 10.0
 flat_aims = --setup-aim $(CHECKS_FLAT_SETUP_AIM) --hold-aim $(CHECKS_FLAT_HOLD_AIM)
 check-flat-timing: $(CHECKS_FLAT_FIGURES)
@@ -240,7 +242,8 @@ check-ir:
 # run's tables in CHECKS_POWER_BASE adds the change per unit and class to each report.
 CHECKS_POWER := $(CHECKS)/power
 CHECKS_POWER_LIMIT := 5
-CHECKS_POWER_BASE ?= runs/power_1.1
+# The derivative compares with release 2.0's tables.
+CHECKS_POWER_BASE ?= $(if $(VARIANT),runs/power_2.0,runs/power_1.1)
 
 # $(call run_power,LEVEL,OUT,REPORT,EXTRA)
 run_power = python3 checks/power_breakdown.py --level $(1) --instances $(2)/power/instances.tsv \
@@ -335,4 +338,4 @@ checks $(CHECK_TARGETS) $(CHECKS_FLAT_FIGURES) $(CHECKS_SKEW_CASE)/func_slow/fig
     $(CHECKS_SKEW_CASE)/func_fast/figures.tsv: | signoff-query_tile $(SIGNOFF_TOP)
 checks-1200: | $(SIGNOFF_1200)
 endif
-signoff: checks checks-1200
+signoff: checks $(if $(VARIANT),,checks-1200)

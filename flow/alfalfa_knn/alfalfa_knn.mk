@@ -192,8 +192,9 @@ $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 # The hold repair pads the clk inputs by this minimum input delay (ps) against the top's own clock
 # reference, and the flat timing check fails where the flat reference lies earlier than the pad covers.
 # Release 2.0's first layout read the flat reference 13.3 ps early at FF on sign-off's parasitics, past
-# the -12 ps that release 1.4 took, so the pad is -14 ps.
-AK_CLK_INPUT_HOLD_PAD := -14
+# the -12 ps that release 1.4 took, so the pad is -14 ps. The derivative's first layout read its reference
+# 1.2 ps early, and its pad keeps a guard of 4.8 ps on that.
+AK_CLK_INPUT_HOLD_PAD := $(if $(VARIANT),-6,-14)
 $(AK)/alfalfa_knn_route.odb: export TOP_CLK_INPUT_HOLD_PAD := $(AK_CLK_INPUT_HOLD_PAD)
 $(AK)/route.stamp: $(AK)/alfalfa_knn_cts.odb $(AK_FLOW)/route.tcl $(AK_SCRIPTS) flow/lib/report.tcl \
     $(ALFALFA_KNN_FLOW_SDC) FORCE
@@ -270,7 +271,7 @@ alfalfa_knn-bumps-check: $(AK)/alfalfa_knn_floorplan.odb
 # whole sign-off of the top, once the tile's own run has passed
 AK_SIGNOFF_JOBS ?= 4
 signoff-alfalfa_knn: $(AK)/final/alfalfa_knn.def $(AK)/final/alfalfa_knn.gds handoff-alfalfa_knn-views
-	signoff run signoff/alfalfa_knn.toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
+	signoff run signoff/$(AK_NAME).toml -D tile_views=$(AK_TILE_VIEWS) -D tile_timing=$(AK_TILE_TIMING) \
 	    -D top=$(AK) -D handoff=$(HANDOFF) -j $(AK_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the same top under the 1,200 MHz grade's limits
@@ -294,9 +295,8 @@ AK_CI_VIEWS := $(AK_CI)/tile_views
 AK_CI_VIEW_FILES := $(foreach view,query_tile.lef query_tile_ss.lib query_tile_tt.lib query_tile_ff.lib,$(AK_CI_VIEWS)/$(view))
 $(AK_CI_VIEW_FILES) &: $(QT)/4_place.odb $(AK_FLOW)/tile_views.tcl $(QUERY_TILE_FLOW_SDC)
 	$(call ak_tile_views,$(QT)/4_place.odb,$(AK_CI_VIEWS))
-ci-top: $(AK_CI_VIEW_FILES) $(QUERY_TILE_SCAN_CHAINS)
+ci-top: $(AK_CI_VIEW_FILES) $(QT_PLACED_CHAINS)
 	$(MAKE) AK=$(AK_CI) AK_TILE_LEF=$(AK_CI_VIEWS)/query_tile.lef AK_TILE_TIMING=$(AK_CI_VIEWS) \
-	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QUERY_TILE_SCAN_CHAINS) alfalfa_knn-check alfalfa_knn-early \
-	    alfalfa_knn-early-1200 \
-	    alfalfa_knn-bumps-check alfalfa_knn-pins-check
+	    AK_TILE_VIEWS=$(AK_CI_VIEWS) AK_TILE_SCAN_CHAINS=$(QT_PLACED_CHAINS) alfalfa_knn-check alfalfa_knn-early \
+	    alfalfa_knn-bumps-check $(if $(VARIANT),,alfalfa_knn-early-1200 alfalfa_knn-pins-check)
 include flow/alfalfa_knn/metal.mk

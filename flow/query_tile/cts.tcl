@@ -42,6 +42,14 @@ pad_lone_leaves {estimate_parasitics -placement}
 trim_leaves {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
+
+# scan order by clock leaf
+# The order by location stays in scan_chains.txt for the placed tile's checks, and the order from here on
+# goes to scan_chains_cts.txt.
+if {[info exists scan_hold_order] && $scan_hold_order} {
+    source [file dirname [info script]]/../lib/scan_hold.tcl
+    scan_hold_restitch scan_in* scan_out* $build/scan_chains_cts.txt
+}
 report_stage cts_tree ss
 
 # repair behind the tree
