@@ -3,7 +3,8 @@
 AK ?= $(BUILD)/alfalfa_knn$(VARIANT_SUFFIX)
 AK_NAME := alfalfa_knn$(VARIANT_SUFFIX)
 AK_FLOW := flow/alfalfa_knn
-AK_SCRIPTS := $(AK_FLOW)/setup.tcl $(AK_FLOW)/grid.tcl
+AK_VARIANT_SETTINGS := $(if $(VARIANT),$(AK_FLOW)/$(VARIANT).tcl)
+AK_SCRIPTS := $(AK_FLOW)/setup.tcl $(AK_FLOW)/grid.tcl $(AK_VARIANT_SETTINGS)
 ALFALFA_KNN_RTL ?= rtl/knn_pkg.sv rtl/knn_sync.sv rtl/knn_reset_pipe.sv rtl/knn_ahb_regs.sv \
     rtl/knn_config_send.sv rtl/knn_config_receive.sv rtl/knn_fabric_status.sv rtl/knn_main_status.sv \
     rtl/knn_regs.sv rtl/knn_intake.sv rtl/knn_pass_ctrl.sv rtl/knn_stall.sv rtl/knn_bcast_head.sv \
@@ -52,6 +53,7 @@ $(AK)/%: export TILE_LIB_FAST := $(AK_TILE_LIB_FAST)
 $(AK)/%: export TILE_GDS := $(AK_TILE_GDS)
 $(AK)/%: export TILE_SCAN_CHAINS := $(AK_TILE_SCAN_CHAINS)
 $(AK)/%: export TOP_PIN_PLAN = $(AK_PIN_PLAN)
+$(AK)/%: export TOP_SETTINGS := $(AK_VARIANT_SETTINGS)
 
 .PHONY: alfalfa_knn alfalfa_knn-synth alfalfa_knn-floorplan alfalfa_knn-place alfalfa_knn-pictures \
     alfalfa_knn-check alfalfa_knn-early

@@ -48,6 +48,22 @@ set tile_pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $tile_pins { get_property 
 pull_spine_registers clk $tile_pins {estimate_parasitics -placement} \
   [expr {$tile_pin_mean + $tile_earliest + $spine_register_reach}]
 
+# spine push-out
+# The derivative's spine spreads about 70 ps by itself, and its earliest registers set the block's worst case
+# against the tiles' latest. Where a variant sets spine_register_spread, the spine's registers are held
+# within that span before the latest tile register (the view's max_clock_tree_path, middle entry, after the
+# latest tile clock pin).
+if {[info exists spine_register_spread]} {
+  if {![regexp {timing_type : max_clock_tree_path;[^v]*values\("([^"]*)"} $text -> values]} {
+    error "cts: no max_clock_tree_path in $::env(TILE_LIB_SLOW)"
+  }
+  set values [split $values ,]
+  set tile_latest [lindex $values [expr {[llength $values] / 2}]]
+  set tile_pin_latest [lindex [lsort -real [lmap pin $tile_pins { get_property $pin arrival_max_rise }]] end]
+  push_spine_registers clk $tile_pins {estimate_parasitics -placement} \
+    [expr {$tile_pin_latest + $tile_latest - $spine_register_spread}] $spine_push_sizes
+}
+
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency -include_internal_latency >> $reports/cts_skew.rpt
 report_stage cts_tree ss

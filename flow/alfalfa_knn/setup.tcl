@@ -52,3 +52,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICGx*DC_ASAP7*}
 # clock tree
 # The spine's latest register may come this long after the tiles' earliest, the tile's own skew aim.
 set spine_register_reach 10.5
+
+# A variant's own settings come last and replace any of the above.
+if {[info exists ::env(TOP_SETTINGS)] && $::env(TOP_SETTINGS) ne ""} {
+  source $::env(TOP_SETTINGS)
+}

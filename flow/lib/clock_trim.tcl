@@ -245,3 +245,61 @@ proc pull_spine_registers {clock tile_pins refresh target} {
     }
     return $latest
 }
+
+# The spine's earliest registers are held back the same way: a clock cell above the earliest register that
+# feeds no tile steps to its LVT twin or one drive size down. A step is kept if the spine's latest register
+# does not move and the spine registers' shortfall under the target (the sum over registers) falls.
+proc spine_shortfall {rows target} {
+    set sum 0.0
+    foreach row $rows {
+        if {[lindex $row 0] >= $target} break
+        set sum [expr {$sum + $target - [lindex $row 0]}]
+    }
+    return $sum
+}
+
+proc push_spine_registers {clock tile_pins refresh target sizes} {
+    set shared {}
+    foreach pin $tile_pins { lappend shared {*}[clock_cells_above $pin] }
+    set rows [spine_arrivals $clock]
+    set latest [lindex $rows end 0]
+    set shortfall [spine_shortfall $rows $target]
+    puts [format "spine push-out: earliest %.1f ps, latest %.1f ps, target %.1f ps" [lindex $rows 0 0] $latest $target]
+    set stuck {}
+    for {set step 0} {$step < 200 && [lindex $rows 0 0] < $target} {incr step} {
+        set moved 0
+        foreach row $rows {
+            if {[lindex $row 0] >= $target} break
+            foreach cell [clock_cells_above [get_pins [lindex $row 1]]] {
+                if {$cell in $shared || $cell in $stuck} continue
+                set master [get_property [get_cells $cell] ref_name]
+                if {[string match *_SL $master]} {
+                    set slower [regsub {_SL$} $master _L]
+                } else {
+                    set index [lsearch -exact $sizes $master]
+                    if {$index < 0 || $index == [llength $sizes] - 1} { lappend stuck $cell; continue }
+                    set slower [lindex $sizes [expr {$index + 1}]]
+                }
+                replace_cell [get_cells $cell] $slower
+                eval $refresh
+                set trial [spine_arrivals $clock]
+                set trial_shortfall [spine_shortfall $trial $target]
+                if {[lindex $trial end 0] <= $latest + 0.05 && $trial_shortfall < $shortfall} {
+                    puts [format "spine push-out: %s from %s to %s, earliest %.1f to %.1f ps" $cell $master $slower \
+                        [lindex $rows 0 0] [lindex $trial 0 0]]
+                    set rows $trial
+                    set shortfall $trial_shortfall
+                    set moved 1
+                    break
+                }
+                replace_cell [get_cells $cell] $master
+                eval $refresh
+                lappend stuck $cell
+            }
+            if {$moved} break
+        }
+        if {!$moved} break
+    }
+    puts [format "spine push-out: earliest %.1f ps after %d steps" [lindex $rows 0 0] $step]
+    return [lindex $rows 0 0]
+}
