@@ -3,7 +3,11 @@
 package knn_pkg;
 
   // sizing
-  localparam int K = 20;
+  // the sorter depth is chosen per build, 20 unless KNN_K is defined
+`ifndef KNN_K
+`define KNN_K 20
+`endif
+  localparam int K = `KNN_K;
   localparam int LANES = 32;
   localparam int TILES = 16;
   localparam int LANES_PER_TILE = 2;

@@ -510,6 +510,10 @@ module alfalfa_knn_tb;
           end
       end
     end
+    // A workload pass is measured only at its full size, so a case file cannot shorten it.
+    if (test_name == "workload" && (query_count != 32 || cand_count != 4096))
+      fail($sformatf("workload pass of %0d queries and %0d candidates, expected 32 and 4096", query_count,
+                     cand_count));
     if (cycles > longest_pass) longest_pass = cycles;
     total_stall_cycles += stall_cycles;
     passes_checked++;
@@ -1154,6 +1158,12 @@ module alfalfa_knn_tb;
     if (guard == 40) fail($sformatf("traffic did not drain, monitor in %s", mon_state.name()));
   endtask
 
+  // The model writes the case files at one K, so a block of another K than the released 20 reads its own folder.
+  function automatic string case_path(string name);
+    if (K == 20) return {"tests/cases/", name};
+    return $sformatf("tests/cases_k%0d/%s", K, name);
+  endfunction
+
   // Case files hold, for each pass, a header, 32 queries, the candidates and the expected beats.
   int file_position = 0;
   int file_passes = 0;
@@ -1176,6 +1186,8 @@ module alfalfa_knn_tb;
     k = int'(header[12:8]);
     radius = header[97:64];
     pass_len = int'(header[48:32]);
+    if (test_name == "workload" && pass_len != 4096)
+      fail($sformatf("workload case pass at word %0d has %0d candidates, expected 4096", file_position, pass_len));
     beats = int'(header[111:104]);
     file_position++;
     for (int n = 0; n < 32; n++) query_queue.push_back(file_words[file_position + n][63:0]);
@@ -1239,7 +1251,7 @@ module alfalfa_knn_tb;
     logic [33:0] radius;
     int pass_len;
     start_up(40, 10);
-    load_case("tests/cases/workload.hex");
+    load_case(case_path("workload.hex"));
     push_case_pass(mode, k, radius, pass_len);
     configure(mode, k, radius, pass_len);
     settle();
@@ -2149,8 +2161,8 @@ module alfalfa_knn_tb;
 
     case (test_name)
       "workload": run_workload();
-      "knn": run_cases("tests/cases/spec_examples.hex", "tests/cases/knn.hex");
-      "ball": run_cases("tests/cases/ball.hex", "");
+      "knn": run_cases(case_path("spec_examples.hex"), case_path("knn.hex"));
+      "ball": run_cases(case_path("ball.hex"), "");
       "random": run_random();
       "ahb": run_ahb();
       "commit": run_commit();
