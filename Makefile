@@ -80,7 +80,8 @@ ci:
 # check at K = 16, in a make of its own
 .PHONY: ci-k16
 ci-k16:
-	@$(MAKE) --no-print-directory VARIANT=k16 ci-function-query_tile ci-function-alfalfa_knn ci-tile ci-top check-reset
+	@$(MAKE) --no-print-directory VARIANT=k16 ci-function-query_tile ci-function-alfalfa_knn ci-tile ci-top check-reset \
+	    formal-k16 formal-k16-case cases-check
 
 # CI: the sign-off checks that need only the sources, on both levels, each in its own folder
 CI_SIGNOFF_JOBS ?= 12
@@ -390,6 +391,8 @@ endif
 
 include checks/checks.mk
 include formal/formal.mk
+include formal/formal_k16.mk
+include model/cases.mk
 
 # top-level timing views for cluster integration: both levels at each speed grade and corner, one corner a
 # session, written from the final layouts into the hand-off package's work folder by its own rules
