@@ -76,8 +76,9 @@ ci:
 	@echo "ci: 5 passed, 0 failed (function checks of both levels at both grades, tile flow, top flow, own checks, derivative K16)"
 
 # CI of the derivative: its function checks with coverage and mutants at K = 16, both levels' flow through
-# placement with their floorplan checks, equivalence and sign-off's early judgement, and the four-state reset
-# check at K = 16, in a make of its own
+# placement with their floorplan checks, equivalence and sign-off's early judgement, the four-state reset
+# check, the mutant proofs at K = 16 with their bad case, and the comparison of both case folders with the
+# model's, in a make of its own
 .PHONY: ci-k16
 ci-k16:
 	@$(MAKE) --no-print-directory VARIANT=k16 ci-function-query_tile ci-function-alfalfa_knn ci-tile ci-top check-reset \
