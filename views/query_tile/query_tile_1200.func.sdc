@@ -5,7 +5,7 @@
 # source: constraints/query_tile_1200.func.sdc
 # database: build/query_tile/7_final.odb, parasitics build/query_tile/views/query_tile.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: b0f5fe95b9f52ff077c5a935f065ee8059aeab10, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: f7d8e08bef17cbfc14d72bc61c6ddc07ee16680b, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
