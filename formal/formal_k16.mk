@@ -7,7 +7,7 @@
 # entry_last takes two whole lanes. It rests on the rule that a lane takes no query between its reset and
 # its first clear, which ball_tail proves for the tile, so ball_tail runs again too. Every proof runs on a
 # copy of the sources, with the mutated modules written beside the proof files and KNN_K set to 16.
-FORMAL_K16 := $(FORMAL)/k16
+FORMAL_K16 = $(FORMAL)/k16
 FORMAL_K16_PROOFS := k16/entry_last mutants/ball_tail mutants/admission_limit mutants/drain_busy mutants/drain_command
 
 # $(call formal_k16_sources,FOLDER)

@@ -1,6 +1,6 @@
 # Case files of both sorter depths, written again by the model and compared with the committed folders
 
-CASES_OUT := $(BUILD)/cases
+CASES_OUT = $(BUILD)/cases
 CASES_MODEL := python3 model/knn_model.py
 
 # The released K = 20 cases are written as release 2.0 wrote them. The derivative's K = 16 cases also
