@@ -33,7 +33,9 @@ CHECKS_RESET_RTL ?= $(CHECKS_RTL)
 
 CHECK_TARGETS := check-flat-timing check-clock-skew check-skew-case check-budgets check-budgets-case check-slvt \
     check-utilization check-gaps check-floorplan check-ir check-power check-power-case check-reset check-reset-case \
-    check-scan-tile check-scan-top check-scan-case check-drc-windows-case $(METAL_CHECKS)
+    check-scan-tile check-scan-top check-scan-case $(if $(VARIANT),,check-drc-windows-case) $(METAL_CHECKS)
+# The DRC window check judges a metal change of the released top. Its bad case draws a probe wire across
+# the released die (37 windows at its height), so it runs with the released checks alone.
 .PHONY: checks $(CHECK_TARGETS)
 $(CHECK_TARGETS): override THREADS := $(CHECKS_THREADS)
 $(CHECKS)/%: override THREADS := $(CHECKS_THREADS)

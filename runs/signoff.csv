@@ -33,6 +33,23 @@ alfalfa_knn_1200,setup_slack_ns,0.092609
 alfalfa_knn_1200,synth_cells,7410
 alfalfa_knn_1200,timed_endpoints,14267
 alfalfa_knn_1200,wire_length_um,286664
+alfalfa_knn_k16,bench_cand_stall_cycles,0
+alfalfa_knn_k16,bench_k,16
+alfalfa_knn_k16,bench_pass_cycles,4223
+alfalfa_knn_k16,cell_area_um2,1976.77
+alfalfa_knn_k16,core_area_um2,97747.6
+alfalfa_knn_k16,die_area_um2,97747.6
+alfalfa_knn_k16,excepted_endpoints,248
+alfalfa_knn_k16,exceptions,12
+alfalfa_knn_k16,hold_slack_ns,0.017191
+alfalfa_knn_k16,max_delays_ns,0.938
+alfalfa_knn_k16,pass_cycle_margin,27
+alfalfa_knn_k16,period_ns,0.938
+alfalfa_knn_k16,power_mw,59.0726
+alfalfa_knn_k16,setup_slack_ns,0.12105
+alfalfa_knn_k16,synth_cells,7366
+alfalfa_knn_k16,timed_endpoints,14267
+alfalfa_knn_k16,wire_length_um,256353
 query_tile,bench_cand_stall_cycles,0
 query_tile,bench_k,20
 query_tile,bench_pass_cycles,4239
@@ -63,3 +80,18 @@ query_tile_1200,setup_slack_ns,0.013929
 query_tile_1200,synth_cells,14830
 query_tile_1200,timed_endpoints,11898
 query_tile_1200,wire_length_um,93252.8
+query_tile_k16,bench_cand_stall_cycles,0
+query_tile_k16,bench_k,16
+query_tile_k16,bench_pass_cycles,4223
+query_tile_k16,cell_area_um2,2127.64
+query_tile_k16,core_area_um2,3654.62
+query_tile_k16,die_area_um2,3792.26
+query_tile_k16,excepted_endpoints,0
+query_tile_k16,exceptions,2
+query_tile_k16,hold_slack_ns,0.013602
+query_tile_k16,period_ns,0.938
+query_tile_k16,power_mw,3.24857
+query_tile_k16,setup_slack_ns,0.020703
+query_tile_k16,synth_cells,12187
+query_tile_k16,timed_endpoints,10250
+query_tile_k16,wire_length_um,73633.8
