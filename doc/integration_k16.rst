@@ -249,35 +249,35 @@ the timing views also carry for a tree builder to read.
      - spread of the registers' means
      - earliest to latest with 5% OCV
    * - ``clk``, SS
-     - 382.3 ps
-     - 370.1 ps
-     - 28.2 ps
-     - 337.1 to 420.3 ps
+     - 381.6 ps
+     - 373.1 ps
+     - 20.2 ps
+     - 343.6 to 419.4 ps
    * - ``clk``, TT
-     - 289.8 ps
-     - 281.7 ps
-     - 21.0 ps
-     - 257.2 to 319.0 ps
+     - 289.2 ps
+     - 283.2 ps
+     - 16.5 ps
+     - 260.7 to 318.5 ps
    * - ``clk``, FF
-     - 236.9 ps
-     - 231.8 ps
-     - 16.8 ps
-     - 212.1 to 262.2 ps
+     - 236.3 ps
+     - 232.3 ps
+     - 16.1 ps
+     - 211.8 to 261.5 ps
    * - ``hclk``, SS
-     - 155.4 ps
-     - 155.4 ps
-     - 2.0 ps
-     - 142.2 to 168.3 ps
+     - 154.3 ps
+     - 154.3 ps
+     - 1.9 ps
+     - 141.1 to 167.3 ps
    * - ``hclk``, TT
-     - 122.2 ps
-     - 122.2 ps
+     - 121.3 ps
+     - 121.3 ps
      - 2.2 ps
-     - 111.9 to 132.6 ps
+     - 111.1 to 131.7 ps
    * - ``hclk``, FF
-     - 102.9 ps
-     - 102.9 ps
+     - 102.2 ps
+     - 102.2 ps
      - 2.3 ps
-     - 94.3 to 111.7 ps
+     - 93.7 to 110.9 ps
 
 Scan and spare cells
 --------------------
@@ -307,8 +307,8 @@ the spine's ``clk`` registers and then through both chains of tile ``i``, which 
      - inverted
 
 Each tile holds 141 spares in 15 islands, one cell an island fewer than release 2.0's 156, and the top holds 106
-spares in 14 islands, as in release 2.0. Each island has its own tie cell. All are free, and the spare tables of the package list them as
-release 2.0's do.
+spares in 14 islands, as in release 2.0 (D1). Each island has its own tie cell. All are free, and the spare
+tables of the package list them as release 2.0's do.
 
 Timing the cluster
 ------------------
@@ -326,20 +326,21 @@ The block's own flat timing, on the package's netlists and SPEF with every tile 
    * - hold, ``func``, FF
      - +13.7 ps
    * - setup, ``shift``, SS
-     - +769.0 ps
+     - +763.1 ps
    * - hold, ``shift``, FF
      - +13.7 ps
    * - stall register to every clock-gate enable of every tile (52 a tile), SS
-     - +158.3 ps (``u_tile_15``)
+     - +175.4 ps (``u_tile_9``)
    * - hold of a hop between neighboring tiles, FF
-     - +59.1 ps (``u_tile_14`` to ``u_tile_13``, drain)
+     - +59.6 ps (``u_tile_14`` to ``u_tile_13``, drain)
    * - hold of a hop from a tile into the spine, FF
-     - +34.5 ps (``u_tile_1`` drain into the collector)
+     - +35.1 ps (``u_tile_1`` drain into the collector)
    * - skew over every ``clk`` register, SS
-     - 28.2 ps in mean arrivals, 83.3 ps worst case (latest late less earliest early, 5% OCV)
+     - 20.2 ps in mean arrivals, 75.8 ps worst case (latest late less earliest early, 5% OCV)
 
-Release 2.0 was closed at 833 ps and has +121.1 ps of flat setup at 938 ps. The derivative is closed at 938 ps
-and gives spare slack back for area, so its flat setup margin is small by design.
+Release 2.0 was closed at 833 ps, and at 938 ps its flat setup is +124.2 ps in sign-off and +121.1 ps on its own
+package. The derivative is closed at 938 ps and gives spare slack back for area, so its flat setup margin is
+small by design.
 
 Power
 -----
@@ -348,9 +349,9 @@ Sign-off feeds the block through bumps on its M9 straps in release 2.0's pattern
 y = 20 + 40j um for i = 0 to 8 and j = 0 to 6 (63 bumps), VSS at x = 40 + 40i and y = 40 + 40j um for i = 0 to 7
 and j = 0 to 5 (48 bumps), measured from the block's lower left corner. The smaller die drops one column and one
 row of VSS bumps. The 3% static drop is shared as in release 2.0, 1.0% in the tile and 2.0% in the top. The
-derivative's goals are below release 2.0's figures at 938 ps.
+derivative's goals are below release 2.0's figures at 938 ps, and its sign-off meets every one of them.
 
-.. list-table:: Power and IR drop, pending the derivative's sign-off
+.. list-table:: Power, IR drop and flat timing from the derivative's sign-off
    :header-rows: 1
 
    * - figure
@@ -358,37 +359,42 @@ derivative's goals are below release 2.0's figures at 938 ps.
      - goal
      - run
    * - power at the workload, TT (0.70 V)
-     - pending
+     - 59.07 mW in all, the sixteen tiles included (7.10 mW in the top's own logic)
      - below 62.16 mW
      - D3
    * - current at the workload, TT
-     - pending
+     - 84.4 mA at 0.70 V, computed from the power because sign-off reports no supply current
      -
      - D3
    * - power of one tile at the workload
-     - pending
+     - 3.249 mW
      - below 3.414 mW
      - D2
    * - static IR drop, tile (share 1.0%)
-     - pending
+     - 0.119%
      - 1.0%
      - D2
    * - static IR drop, top (share 2.0%)
-     - pending
+     - 0.703%
      - 2.0%
      - D3
-   * - flat setup and hold on sign-off's extraction, worst-case skew
-     - pending
+   * - static IR drop, both levels added
+     - 0.822%
+     - 3%
+     - D3
+   * - flat setup, hold and stall on sign-off's extraction, worst-case skew
+     - setup +20.6 ps at SS, hold +13.6 ps at FF, stall +172.2 ps (``u_tile_14``), skew 74.7 ps
      - positive, and 80 ps
      - D3
 
 Known weaknesses
 ----------------
 
-* The worst-case ``clk`` skew on the package's extraction is 83.3 ps (D1), over the 80 ps aim that the derivative
-  keeps from release 2.0 and within the 100 ps limit. The package's flat check fails on it, so D1 has no
-  manifest.
-* Flat setup at SS is +16.0 ps (D1) and hold at FF +13.7 ps, thinner than release 2.0's setup.
+* Flat setup at SS is +20.6 ps in sign-off (D3) and +16.0 ps on the package (D1), far thinner than release
+  2.0's. Flat hold at FF is +13.6 ps in sign-off and +13.7 ps on the package.
+* The worst-case ``clk`` skew, which takes no credit for the common part of the tree, is 74.7 ps at SS in
+  sign-off (D3) and 75.8 ps on the package (D1), below the 80 ps aim that the derivative keeps from release 2.0
+  by about 5 ps.
 * The derivative has no 1,200 MHz grade.
 * The package's names are shared with release 2.0 inside every file (section Names).
 
@@ -401,11 +407,18 @@ Runs behind the figures
    * - label
      - run
    * - D1
-     - ``make VARIANT=k16 handoff`` on the derivative's layouts in ``build/query_tile_k16`` and
-       ``build/alfalfa_knn_k16`` (die 347.436 x 281.340 um, tile 45.90 x 82.62 um), with figures on the layout
-       flow's extraction in ``timing/``. Its flat skew check failed on the 80 ps aim, so the manifest was not
-       written.
+     - ``make VARIANT=k16 handoff`` with the sources of commit ``33122f5``, whose flow and RTL are those of
+       ``c1c16e0``, on the final layouts in ``build/query_tile_k16`` and ``build/alfalfa_knn_k16`` (die 347.436 x
+       281.340 um, tile 45.90 x 82.62 um). These are the layouts that D2 and D3 signed off, and the package's GDS
+       files have the digests that sign-off read. Its figures are on the layout flow's extraction and are kept
+       in ``build/handoff_k16/timing``. The package's flat timing and skew checks pass, and its ``manifest.tsv``
+       is written.
    * - D2
-     - the tile's whole sign-off under ``query_tile_k16``, not yet run
+     - the tile's whole sign-off under ``query_tile_k16`` in the recording run ``make VARIANT=k16 signoff
+       SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` on commit ``c1c16e0``, SIGNOFF PASS (28 checks),
+       report in ``build/signoff/query_tile_k16``
    * - D3
-     - the top's whole sign-off under ``alfalfa_knn_k16``, and the project's checks on it, not yet run
+     - the top's whole sign-off under ``alfalfa_knn_k16`` in the same run, SIGNOFF PASS (31 checks, five faults
+       among them), report in ``build/signoff/alfalfa_knn_k16``, and the project's checks on it in
+       ``build/checks_k16``. Each of the project's checks passed but the bad case of the DRC window check, which
+       was drawn for the released die and since runs with the released checks alone.
