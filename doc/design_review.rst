@@ -10,7 +10,9 @@ The review of release 1.2 added R-38 to R-42, and a review of the spare mapping 
 separate review pass with no part in it, given only the plan's subsection Metal revision 1 and the requirements) the case R-43.
 The review of release 1.3 added R-44 to R-48, which release 1.4 answers. The speed grade 1200 was reviewed
 against the plan's section Speed grade 1200 and release 1.4's figures (SG-1 to SG-5), and the review of release
-1.4 added R-49 to R-52, which release 2.0 answers.
+1.4 added R-49 to R-52, which release 2.0 answers. The derivative K16 was reviewed against the plan's section
+Derivative K16 and release 2.0's records (DK-1 to DK-5), and the review of release 2.0 added R-53 to R-56, which
+release 2.1 answers.
 Each row gives the failing case, its
 severity, the fix that the specification now carries, and the testbench run or layout run that covers it. Runs
 are named by their plusargs in the testbench (``test=NAME``).
@@ -442,3 +444,63 @@ are named by their plusargs in the testbench (``test=NAME``).
      - Every utilization figure names its stage and its measure (the utilization check, design's own cells, after
        the tree).
      - README, runs/, Speed grade 1200
+   * - DK-1
+     - Column 2 holds the spine and tile (2,2). A narrower tile in a column kept at the released tile's width
+       leaves channels of about 15 um beside that tile.
+     - serious
+     - Column 2, spine included, takes the derivative's tile width, and the spine's logic and spare islands are
+       placed again around the keep-out.
+     - gap check (widest channel 11.99 um) and floorplan check on the derivative's top
+   * - DK-2
+     - Release 1.4's flow settings at 938 ps drew 3.607 mW a tile against release 2.0's 3.414 mW, so a
+       derivative on them would draw more than release 2.0.
+     - serious
+     - Release 2.0's repair settings aimed at 938 ps, chosen by the variant; the power goals are release 2.0's
+       figures at 938 ps.
+     - power breakdown check and the power goals of ``query_tile_k16`` and ``alfalfa_knn_k16``
+   * - DK-3
+     - Narrowing the tile alone gives a die of about 1.1 to 1.
+     - serious
+     - The tile shrinks in both directions at release 2.0's aspect (45.90 x 82.62 um, 1.800 to 1), for a die of
+       347.4 x 281.3 um (1.235 to 1).
+     - the floorplan check's new aspect item (1.15 to 1.25) on both tops, and its bad case
+       ``tests/cases/floorplan_aspect``
+   * - DK-4
+     - With the testbench out of the lock, a K = 16 workload written with 2,048 candidates a pass would pass the
+       locked cycle goal.
+     - serious
+     - The workload run fails unless every measured pass has 32 queries and 4,096 candidates.
+     - ``test=workload``; the fault ``workload_short_pass`` of ``alfalfa_knn_k16``, which must fail the bench
+   * - DK-5
+     - CI would judge only the derivative's function, so its outline, channels and utilization would first be
+       judged in the whole sign-off.
+     - serious
+     - CI runs the derivative's function checks with coverage and mutants, both levels' flow through placement
+       with sign-off's early judgement, the floorplan checks, equivalence, the reset check and the K = 16 proofs.
+     - ``make ci-k16`` in CI, and its recorded time in the README
+   * - R-53
+     - tb/pending's two tile clock tree rows quote release 1.4's tile.
+     - note
+     - Measured on release 2.0's tile and on the derivative's by flow/query_tile/clock_tree_figures.tcl; the rows
+       give both.
+     - runs/, Query tile clock tree of release 2.0; runs/, Derivative K16
+   * - R-54
+     - Run records name the build machine's cache folders.
+     - note
+     - Records name build folders relative to the repository, and the scripts that write records print relative
+       paths.
+     - runs/
+   * - R-55
+     - The flow loads only the kit's LVT sequential library, and whether sign-off reads SLVT flops and clock
+       gates was not known.
+     - minor
+     - Sign-off reads them at every corner. At 833 ps the trim's missing gate twin costs 5.8 ps of setup, and
+       SLVT flops on the worst paths gain 1.8 ps, so release 2.0's layout stays.
+     - runs/, SLVT flops and clock gates in the query tile (a copy of release 2.0's tile)
+   * - R-56
+     - The -14 ps ``clk``-input hold pad asks for up to 10 ps more hold than the released layout needs.
+     - note
+     - It costs 79 hold cells and 6.2 um2 at release 2.0's top against -4 ps. The derivative takes its own pad
+       from its flat measurement (-6 ps).
+     - runs/, Hold cells of the clk-input pad; flat timing check of the derivative
+

@@ -399,6 +399,70 @@ The grade's flow repairs setup to 0 ps and gives slack beyond it back for area, 
 delay cells, and keeps every port buffer (runs/, Speed grade 1200). Power rises with the clock, to about 73 mW
 at the workload, within release 1.1's goal of 80 mW.
 
+Derivative K16
+--------------
+
+The accelerator's entry product keeps at most 16 neighbors a query and runs its point buffer on the 1,066 MHz
+command clock. The derivative K16 is this design with ``K`` at 16 and nothing else changed in function: the
+ports, registers, pin sides and pin order stay, a pass at a given ``k`` takes the same cycles (a clean pass of
+32 queries and 4,096 candidates at k = 16 takes 32 + 4,096 + 64 + 4 + 27 = 4,223 cycles, under 4,250),
+``PARAM`` reads K = 16 and the ``K`` register saturates at 16. Both levels are laid out anew at their own
+outlines and signed off as ``query_tile_k16`` and ``alfalfa_knn_k16`` at 938 ps. Module and cell names stay the
+design's, because a product carries one variant, and the hand-off package names its files by variant.
+
+One source tree serves both. The package takes ``K`` from the macro ``KNN_K``, 20 unless the build defines it,
+and ``make VARIANT=k16`` builds the derivative into folders of its own with its own constraints for the flow
+(the 1,066 MHz ones), its outline and its settings (flow/query_tile/k16.tcl, flow/alfalfa_knn/k16.tcl). The
+released levels are built without a variant and keep their layouts exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 (K = 20)
+     - derivative (K = 16)
+   * - ``clk``
+     - 938 and 833 ps grades, one layout
+     - 938 ps; 28 ps, 8 ps uncertainty
+   * - ``hclk``, shift, port and chain budgets, corners, OCV, SLVT share, skew, channels, IR shares
+     - as the requirements; chain budgets derived for each grade
+     - the same, with release 1.4's chain budgets at 938 ps
+   * - list entries a pass
+     - 32 x 20 = 640
+     - 32 x 16 = 512
+   * - tile outline
+     - 49.41 x 88.83 um
+     - 45.90 x 82.62 um, from the derivative's trial through the tree at 58%
+   * - top die
+     - 368.2 x 300.5 um
+     - 347.4 x 281.3 um
+
+Floorplan. The tile shrinks in both directions at release 2.0's aspect, so the die stays about 1.2 times as
+wide as tall. The top keeps its slot grid, with the spine in slots (2,0) and (2,1) and column 2 at the tile's
+width, the keep-out (32 x 32 um, its center near 42% of the die width, in the lower fifth) and its escape,
+the pin sides, and the chain and clock tree topology. The strips beside the keep-out narrow to about 7 um, and
+the spine's logic and spare islands are placed again around it. The top's pins keep their edges, layers and
+order, and each keeps its distance from the nearer end of its region (row 1 on the west and east edges, the
+spine on the north, the spine's strips on the south), on the next track away from that end. The floorplan
+check holds the die's aspect (1.15 to 1.25) and the keep-out's place on both variants.
+
+Closure. The derivative uses the released repair settings (setup repaired to 0 ps with spare slack given back,
+hold repaired with the kit's delay cells, port buffers kept), aimed at 938 ps, because release 1.4's settings
+drew more power. It keeps the released clock aims (tile skew 10.5 ps, block worst case 80 ps, chain neighbors
+10 ps, tile clock pins 25 ps) and +10 ps of hold at FF at every level. Its flat setup is held to positive
+slack, since the tile gives what it has beyond 0 ps back for power. Two steps differ from the released flow.
+After the tile's tree its chains are stitched again leaf by leaf, because a hop between two leaves loses 4 to
+7 ps of hold to the derates on the clock path that its flops do not share, and the hold repair pads it. After
+the top's tree the spine's earliest registers are held back, by LVT twins and smaller drives of the clock cells
+that feed no tile, to 18 ps before the latest tile register on late arrivals, because the derivative's spine
+spreads about 70 ps and its earliest registers set the block's worst case. The ``clk``-input hold pad is the
+derivative's own, -6 ps, with a guard of 4.8 ps on the -1.2 ps that its first layout read.
+
+Function and testbench. The testbench replays case files that the model writes at the package's ``K``, and its
+workload requires k = K, so the K = 20 cases cannot test a K = 16 block. The model writes the derivative's cases
+into a folder of their own, and the testbench picks its case folder by ``K``. The workload run also fails unless
+every pass it measures has 32 queries and 4,096 candidates, so a case file cannot shorten the measured pass.
+
 Stall budget
 ------------
 

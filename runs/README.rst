@@ -724,3 +724,52 @@ each run decided.
      -
      -
      -
+   * - derivative K16 tile trial through the tree at 2,130 um2 (`Derivative K16`)
+     - ``make VARIANT=k16 QT=build/query_tile_k16_trial FLOW_TILE_CELL_AREA=2130 query_tile-cts``; the
+       utilization check on its tree
+     - tree; 57.61% (2,118.0 um2 of the design's own cells), which sets the outline
+     - +7.0
+     - 0.0
+     - +6.8
+     -
+     -
+     - 2,138.3
+   * - derivative attempts T1 and A1: the released flow at the new outline, pad -14 ps
+     - ``make VARIANT=k16 query_tile alfalfa_knn-final``; ``signoff run ... --only timing,layout`` into
+       ``build/so_k16_t1`` and ``build/so_k16_a1``; the checks on them
+     - sign-off timing and layout passed; flat setup +19.9 ps under release 1.4's 25 ps aim
+     - tile +21.0, top +105.3, flat +19.9
+     - 0
+     - tile +12.5, top +18.1
+     -
+     - 0
+     - tile 2,183.8
+   * - derivative attempts T2 and A2: chains ordered by clock leaf after the tree, pad -6 ps
+     - the same into ``build/so_k16_t2`` and ``build/so_k16_a2``
+     - worst-case skew 81.8 ps over the 80 ps aim; tile hold cells 439 against release 2.0's 1,670
+     - tile +20.7, top +121.9, flat +20.6
+     - 0
+     - tile +13.6, top +16.9
+     -
+     - 0
+     - tile 2,127.6
+   * - derivative attempt A3: the spine's earliest registers held back (45 steps)
+     - the same into ``build/so_k16_a3``
+     - every aim met: worst-case skew 74.7 ps, clk-input offset +1.1 ps against -6 ps
+     - top +121.1, flat +20.6
+     - 0
+     - top +17.2, flat +13.6
+     -
+     - 0
+     - top 1,976.8
+   * - derivative recording run
+     - ``make VARIANT=k16 signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` on ``c1c16e0``
+     - SIGNOFF PASS at ``query_tile_k16`` (28 checks) and ``alfalfa_knn_k16`` (31), 45 min 38 s; every own check
+       passed but the DRC window check's bad case, which is drawn across the released die and since runs with
+       the released checks alone
+     - tile +20.7, top +121.1, flat +20.6
+     - 0
+     - tile +13.6, top +17.2, flat +13.6
+     -
+     - 0
+     - tile 2,127.6, top 1,976.8

@@ -87,6 +87,42 @@ The pad of -14 ps costs 79 hold cells and 6.2 um2 against -4 ps, under 0.01% of 
 these, 56 sit on the paths of the clk inputs and the other 23 elsewhere. From -4 to 0 ps only four more go.
 The top's hold and setup differ by less than 1.5 ps between the runs.
 
+Derivative K16
+--------------
+
+The derivative's route stage was run the same way on copies of its tree database
+(``build/alfalfa_knn_k16/alfalfa_knn_cts.odb`` of attempt A2, before the spine push-out of A3) in
+``build/review/k16_pad14``, ``k16_pad6`` and ``k16_pad0``, with its own constraints
+(``constraints/alfalfa_knn.func.sdc``) and tile views. The run at -6 ps, the derivative's pad, wrote a database
+equal to the flow's own. Its tree stage holds 40 repair cells (3.00 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pad
+     - hold cells added by the route stage
+     - their area
+     - on input port paths
+     - top's hold at FF, setup at SS
+   * - -14 ps
+     - 1,680
+     - 126.41 um2
+     - 45
+     - +17.0 ps, +106.0 ps
+   * - -6 ps (derivative)
+     - 1,671
+     - 125.29 um2
+     - 27
+     - +17.3 ps, +122.2 ps
+   * - 0 ps
+     - 1,658
+     - 124.37 um2
+     - 22
+     - +17.0 ps, +120.9 ps
+
+On the derivative a pad of -14 ps would cost 9 hold cells and 1.1 um2 over its own pad, and -6 ps costs 13 cells
+over 0 ps. Its flat reference reads +1.1 ps on the signed-off layout, so the pad keeps 7.1 ps of guard there.
+
 Not checked
 -----------
 
