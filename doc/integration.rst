@@ -8,7 +8,8 @@ layout is signed off in two speed grades, which differ only in the datapath cloc
 1,066 MHz grade and 833 ps in the 1,200 MHz grade. The ports, registers and protocols are specified in the
 Alfalfa-KNN interface document. This page gives what integration receives and what the cluster must provide.
 Budgets and figures are those of the 1,066 MHz grade, and section Speed grade 1,200 MHz gives what changes in a
-cluster that runs ``clk`` at 1.2 GHz.
+cluster that runs ``clk`` at 1.2 GHz. The derivative K16, a smaller block with a 16-entry sorter for the entry
+product, has notes of its own (Alfalfa-KNN derivative K16 integration notes).
 
 Figures that follow a layout run carry the label of that run (H1, S1 and S2 for release 2.0 at 938 ps, H2, S3 and
 S4 for the same layout in the 1,200 MHz grade), and Runs behind the figures at the end says which run each label
