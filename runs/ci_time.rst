@@ -159,3 +159,17 @@ the release commit ``b3b36e2`` with an empty HOME passed in 10 min 53 s (653 s) 
 
 The top's function checks were the longest part: its mutants ended at 574 s of that run (the tile's at
 342 s). The clone stood where no locked copy lies beside it, so the lock check was not applicable in CI.
+
+Release 2.1
+-----------
+
+CI adds a fifth part, ``make ci-k16``, for the derivative K16: its function checks with coverage and mutants at
+K = 16 on both levels, both levels' flow through placement with the floorplan checks, equivalence and the early
+sign-off, the four-state reset check, the mutant proofs at K = 16 with their bad case, and the comparison of both
+case folders with the model's. ``.ci/run`` on a clean clone of ``cb8702e`` (the sources of the release commit
+``33122f5``, with documents after it) with an empty HOME passed in 16 min 42 s (1,002 s) alone on the machine,
+against release 2.0's 9 min 48 s and the 20-minute aim::
+
+    ci: 5 passed, 0 failed (function checks of both levels at both grades, tile flow, top flow, own checks, derivative K16)
+
+The clone stood where no locked copy lies beside it, so the lock check was not applicable in CI.
