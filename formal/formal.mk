@@ -30,13 +30,13 @@ formal-handshake:
 	done; exit $$status
 
 # The proof must fail on the register block whose holding register loads at every commit (hold_on_commit),
-# and with a minimum rst_n of 8 clk cycles (main_reset_short). Eight cycles were enough while an hclk level
-# lasted at most three half clk periods. With levels of four, an acknowledge that rst_n cut short reaches the
-# hclk side so late that the request is still high when the clk side leaves reset, and the hclk side loads the
-# next set at the edge where the clk side captures the old request again. Each case runs on its own patched
-# copy of the sources.
+# on one that starts a send while it sees the clk domain in reset and keeps the request open through it
+# (resend_in_reset), and with a minimum rst_n of 8 clk cycles (main_reset_short). The second sends the set
+# committed before a commit made during rst_n. In the third, with hclk levels of four half clk periods, the
+# request opened just before rst_n is withdrawn only after the clk side has left an 8-cycle reset, so the clk
+# side captures a request from before its reset. Each case runs on its own patched copy of the sources.
 FORMAL_HANDSHAKE_CASE := $(FORMAL)/handshake_case
-FORMAL_HANDSHAKE_CASES := hold_on_commit main_reset_short
+FORMAL_HANDSHAKE_CASES := hold_on_commit resend_in_reset main_reset_short
 formal-handshake-case:
 	@rm -rf $(FORMAL_HANDSHAKE_CASE)
 	@mkdir -p $(FORMAL_HANDSHAKE_CASE)

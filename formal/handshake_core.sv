@@ -17,6 +17,7 @@ module handshake_core
   input  logic [31:0] hwdata,
   input  logic hready,
   input  logic pass_busy,
+  input  logic pass_start,
   input  logic pass_done,
   output logic request,
   output logic acknowledge_sync,
@@ -47,6 +48,7 @@ module handshake_core
     .config_radius_sq(),
     .config_pass_len(),
     .pass_busy(pass_busy),
+    .pass_start(pass_start),
     .pass_done(pass_done)
   );
   // verilator lint_on PINCONNECTEMPTY

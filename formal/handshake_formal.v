@@ -16,6 +16,7 @@ module handshake_formal #(
   input [31:0] hwdata,
   input        hready,
   input        pass_busy,
+  input        pass_start,
   input        pass_done
 );
 
@@ -95,6 +96,7 @@ module handshake_formal #(
     .hwdata(hwdata),
     .hready(hready),
     .pass_busy(pass_busy),
+    .pass_start(pass_start),
     .pass_done(pass_done),
     .request(request),
     .acknowledge_sync(acknowledge_sync),
@@ -111,6 +113,7 @@ module handshake_formal #(
   reg [CONFIG_W-1:0] hold_past;
   reg [CONFIG_W-1:0] hold_at_request;
   reg request_seen = 1'b0;
+  reg request_since_main_reset = 1'b0;
   reg [1:0] edges_counted = 2'd0;
   wire request_rise = request && !request_past;
   wire [1:0] edges_since_request = request_rise ? 2'd0 :
@@ -126,6 +129,8 @@ module handshake_formal #(
       hold_at_request <= hold;
       request_seen <= 1'b1;
     end
+    if (!rst_n) request_since_main_reset <= 1'b0;
+    else if (request_rise) request_since_main_reset <= 1'b1;
   end
 
   always @(*) begin
@@ -140,6 +145,11 @@ module handshake_formal #(
 
       // nor does it change at the capturing edge
       if (capture_past && clk_edge && rst_n_past) assert (hold == hold_past);
+
+      // After rst_n, the clk side captures only a request that rose once rst_n had risen, so the set it gets
+      // was loaded from the committed set after the clk domain left reset: a set committed while rst_n was
+      // low is never passed over for an older one.
+      if (capture && rst_n) assert (request_since_main_reset || request_rise);
     end
   end
 

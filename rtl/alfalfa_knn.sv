@@ -134,6 +134,7 @@ module alfalfa_knn
     .config_radius_sq (config_radius_sq),
     .config_pass_len  (config_pass_len),
     .pass_busy        (!idle),
+    .pass_start       (pass_start),
     .pass_done        (pass_end)
   );
 

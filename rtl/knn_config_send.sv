@@ -1,8 +1,10 @@
 // Configuration handshake, hclk side.
-// When the handshake is idle (request low and the synchronized acknowledge low) and a send is due, the
-// committed set is loaded into the holding register and the request rises in the same cycle. The request
-// falls once the acknowledge is seen, and the holding register keeps its value until the acknowledge has
-// fallen again. A commit or a clk-domain reset during a handshake marks one more send for when it ends.
+// When the handshake is idle (request low and the synchronized acknowledge low), a send is due and the clk
+// domain is seen out of reset, the committed set is loaded into the holding register and the request rises in
+// the same cycle. The request falls once the acknowledge is seen, and the holding register keeps its value
+// until the acknowledge has fallen again. A commit during a handshake marks one more send for when it ends.
+// While the synchronized reset flag of the clk domain is high, a send stays due, none starts and an open
+// request is withdrawn, so the first set sent after rst_n is the one committed last before the send starts.
 
 module knn_config_send
   import knn_pkg::*;
@@ -13,7 +15,7 @@ module knn_config_send
   input  logic hresetn,
   input  logic commit,
   input  logic [CONFIG_W-1:0] committed,
-  input  logic main_reset_rise,
+  input  logic main_reset,
   input  logic acknowledge,
   output logic request,
   output logic [CONFIG_W-1:0] hold,
@@ -33,10 +35,11 @@ module knn_config_send
   );
 
   assign idle = !request && !acknowledge_sync;
-  assign start = idle && send_again;
+  assign start = idle && send_again && !main_reset;
 
   // request and send-again flag
-  // send_again resets to 1, so the reset values go out as soon as hresetn is released.
+  // send_again resets to 1, so the reset values go out once hresetn is released and the clk domain is seen
+  // out of reset.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       request <= 1'b0;
@@ -44,10 +47,10 @@ module knn_config_send
     end else begin
       if (start) begin
         request <= 1'b1;
-      end else if (acknowledge_sync) begin
+      end else if (acknowledge_sync || main_reset) begin
         request <= 1'b0;
       end
-      if (commit || main_reset_rise) begin
+      if (commit || main_reset) begin
         send_again <= 1'b1;
       end else if (start) begin
         send_again <= 1'b0;

@@ -2,7 +2,8 @@
 // Software writes a working set, and CTRL.COMMIT copies it into a committed set. A four-phase handshake
 // sends the committed set through a holding register to the clk side, which keeps the newest set it has
 // received. A commit during a handshake, hresetn and a clk-domain reset each mark the committed set to be
-// sent again, and status returns from clk through synchronizers.
+// sent again; after a clk-domain reset the send starts once the reset is seen to have ended. Status returns
+// from clk through synchronizers, with pass ends and aborts decided in clk and sent as toggles.
 
 module knn_regs
   import knn_pkg::*;
@@ -30,6 +31,7 @@ module knn_regs
   output logic [DIST_W-1:0] config_radius_sq,
   output logic [PASS_LEN_W-1:0] config_pass_len,
   input  logic pass_busy,
+  input  logic pass_start,
   input  logic pass_done
 );
 
@@ -44,9 +46,9 @@ module knn_regs
   logic main_reset;
   logic busy;
   logic pass_toggle;
+  logic abort_toggle;
   logic main_reset_sync;
   logic busy_sync;
-  logic main_reset_rise;
   logic abort_event;
   logic pass_event;
 
@@ -78,7 +80,7 @@ module knn_regs
     .hresetn(hresetn),
     .commit(commit),
     .committed(committed),
-    .main_reset_rise(main_reset_rise),
+    .main_reset(main_reset_sync),
     .acknowledge(acknowledge),
     .request(request),
     .hold(hold),
@@ -91,9 +93,9 @@ module knn_regs
     .main_reset(main_reset),
     .busy(busy),
     .pass_toggle(pass_toggle),
+    .abort_toggle(abort_toggle),
     .main_reset_sync(main_reset_sync),
     .busy_sync(busy_sync),
-    .main_reset_rise(main_reset_rise),
     .abort_event(abort_event),
     .pass_event(pass_event)
   );
@@ -116,10 +118,12 @@ module knn_regs
     .clk(clk),
     .rst_n(rst_n),
     .pass_busy(pass_busy),
+    .pass_start(pass_start),
     .pass_done(pass_done),
     .main_reset(main_reset),
     .busy(busy),
-    .pass_toggle(pass_toggle)
+    .pass_toggle(pass_toggle),
+    .abort_toggle(abort_toggle)
   );
 
 endmodule

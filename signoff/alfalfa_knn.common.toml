@@ -28,8 +28,8 @@ reason = "scan chains are stitched after global placement, through the spine and
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_config_receive.acknowledge", "u_regs.u_config_send.request", "u_regs.u_main_status.busy",
-    "u_regs.u_main_status.pass_toggle"]
-reason = "handshake request and acknowledge, pass busy level and pass done toggle, each through a knn_sync"
+    "u_regs.u_main_status.pass_toggle", "u_regs.u_main_status.abort_toggle"]
+reason = "handshake request and acknowledge, pass busy level, pass done and abort toggles, each through a knn_sync"
 
 [[crossing]]
 scheme = "reset"
