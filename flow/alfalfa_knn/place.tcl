@@ -159,6 +159,9 @@ stitch_top $main_shares [spine_order $scan_flop_pattern hclk] $::env(TILE_SCAN_C
 foreach inst [$block getInsts] {
   if {[string match scan_out_* [$inst getName]]} { $spine addInst $inst }
 }
+# The repair below may remap a chain's output gate into a cell of a new name, which the chain checks and the
+# scan bench then cannot find, so the gates and their buffers stay as stitched.
+set_dont_touch [get_cells {scan_out_gate_* scan_out_buffer_*}]
 global_connect
 detailed_placement
 
