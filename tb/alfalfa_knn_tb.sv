@@ -10,6 +10,7 @@ module alfalfa_knn_tb;
   // minimum reset lengths, in sampling edges of each reset's own clock
   localparam int MAIN_RESET_MIN = 32;
   localparam int FABRIC_RESET_MIN = 8;
+  localparam int CLOSE_RESET_TRIALS = 40;
 
   localparam int VIABLE = 8;
   localparam int MAX_CANDS = 65536;
@@ -189,14 +190,24 @@ module alfalfa_knn_tb;
   int passes_done = 0;
   int passes_counted = 0;
   realtime passes_changed = 0.0;
-  bit passes_uncertain = 1'b0;
+  int passes_uncertain = 0;
   bit aborted_now = 1'b0;
   bit aborted_uncertain = 1'b0;
   realtime aborted_changed = 0.0;
+  realtime last_abort = -1.0e9;
   bit fabric_reset_now = 1'b1;
   realtime fabric_reset_rise = 0.0;
   realtime last_commit = -1.0e9;
   int aborted_passes = 0;
+  longint main_reset_cycle = 0;
+  realtime main_reset_fall = 0.0;
+  longint pass_end_cycle = 0;
+  int floor_edges = -1;
+  realtime second_edge_after_release = -1.0e9;
+
+  // Pass ends and aborts while hresetn is low count or not by how close they come to its release.
+  realtime held_passes [$];
+  realtime held_aborts [$];
 
   // Stream sources and sink
   logic [63:0] query_queue [$];
@@ -522,9 +533,28 @@ module alfalfa_knn_tb;
     busy_now = 1'b0;
     busy_changed = $realtime;
     passes_done++;
-    passes_counted++;
-    passes_changed = $realtime;
-    if (fabric_reset_now || $realtime - fabric_reset_rise < 4 * hclk_period) passes_uncertain = 1'b1;
+    pass_end_cycle = cycle;
+    if (fabric_reset_now) begin
+      held_passes.push_back($realtime);
+    end else begin
+      passes_counted++;
+      passes_changed = $realtime;
+    end
+  endfunction
+
+  // a pass abandoned by the edge that samples rst_n low
+  function automatic void abort_pass();
+    aborted_passes++;
+    busy_now = 1'b0;
+    busy_changed = $realtime;
+    last_abort = $realtime;
+    if (fabric_reset_now) begin
+      held_aborts.push_back($realtime);
+    end else begin
+      aborted_now = 1'b1;
+      aborted_uncertain = 1'b0;
+      aborted_changed = $realtime;
+    end
   endfunction
 
   function automatic void check_ready(string name, logic actual, logic expected);
@@ -580,8 +610,8 @@ module alfalfa_knn_tb;
           check_ready("cand_ready", cand_ready, 1'b0);
           check_ready("list_valid", list_valid, 1'b0);
           if (query_ready !== 1'b1 && !fabric_reset_now &&
-              $realtime > (wait_start > fabric_reset_rise ? wait_start : fabric_reset_rise)
-                          + 8 * hclk_period + 10 * clk_period) begin
+              $realtime - clk_period > (wait_start > fabric_reset_rise ? wait_start : fabric_reset_rise)
+                                       + 8 * hclk_period + 8 * clk_period) begin
             fail("query_ready did not rise within 8 hclk and 8 clk cycles of the resets ending");
             wait_start = $realtime;
           end
@@ -621,21 +651,14 @@ module alfalfa_knn_tb;
 
     if (!rst_n) begin
       if (mon_state != S_RESET) begin
-        if (busy_now) begin
-          if ($realtime - busy_changed < 6 * hclk_period) aborted_uncertain = 1'b1;
-          aborted_now = 1'b1;
-          aborted_changed = $realtime;
-          aborted_passes++;
-          busy_now = 1'b0;
-          busy_changed = $realtime;
-        end else if ($realtime - busy_changed < 6 * hclk_period) begin
-          aborted_uncertain = 1'b1;
-        end
+        // The beats of this edge are taken first, so a first query beat here starts a pass that the reset
+        // abandons at once, and a last list beat here has already ended its pass above.
+        if (mon_state inside {S_WAIT, S_IDLE} && query_valid && query_ready === 1'b1) start_pass();
+        if (busy_now) abort_pass();
         main_reset_now = 1'b1;
         main_reset_changed = $realtime;
-
-        // A pass that ends within 8 clk cycles before the edge that samples rst_n low may or may not count.
-        if ($realtime - passes_changed <= 8 * clk_period) passes_uncertain = 1'b1;
+        main_reset_fall = $realtime;
+        main_reset_cycle = cycle;
         file_expect_start.delete();
         file_expect_count.delete();
       end
@@ -649,6 +672,8 @@ module alfalfa_knn_tb;
         main_reset_changed = $realtime;
         main_reset_rise = $realtime;
         config_floor = commit_count - 1;
+        floor_edges = 0;
+        second_edge_after_release = -1.0e9;
         for (int n = 0; n < commit_count; n++)
           if (cfg_certain[n] < $realtime + settle_time && cfg_certain[n] < NEVER)
             cfg_certain[n] = $realtime + settle_time;
@@ -902,11 +927,11 @@ module alfalfa_knn_tb;
       fail($sformatf("STATUS.MAIN_RESET is %b, expected %b", value[2], main_reset_now));
     if (!aborted_uncertain && now - aborted_changed > window && value[3] !== aborted_now)
       fail($sformatf("STATUS.ABORTED is %b, expected %b", value[3], aborted_now));
-    // A pass that ends next to an hresetn edge may count or not, so the first settled read then decides.
+    // A pass that ends shortly before hresetn rises may count or not, so the first settled read then decides.
     if (now - passes_changed > window && now - fabric_reset_rise > window) begin
-      if (passes_uncertain && (value[31:16] == 16'(passes_counted + 1) || value[31:16] == 16'(passes_counted - 1)))
+      if (int'(value[31:16]) >= passes_counted && int'(value[31:16]) <= passes_counted + passes_uncertain)
         passes_counted = int'(value[31:16]);
-      passes_uncertain = 1'b0;
+      passes_uncertain = 0;
       if (value[31:16] !== 16'(passes_counted)) begin
         fail($sformatf("STATUS.PASSES is %0d, expected %0d", value[31:16], 16'(passes_counted)));
         passes_counted = int'(value[31:16]);
@@ -914,6 +939,11 @@ module alfalfa_knn_tb;
     end
     if (now - last_commit < 2.5 * hclk_period && value[1] !== 1'b1)
       fail($sformatf("STATUS.PENDING is 0 %0.1f ns after a commit", now - last_commit));
+    if (main_reset_now && now - main_reset_changed > 5 * hclk_period && value[1] !== 1'b1)
+      fail($sformatf("STATUS.PENDING is 0 %0.1f ns after rst_n fell", now - main_reset_changed));
+    if (!main_reset_now && now - main_reset_rise < 5 * hclk_period && value[1] !== 1'b1)
+      fail($sformatf("STATUS.PENDING is 0 %0.1f ns after rst_n rose, before the set sent after it can return",
+                     now - main_reset_rise));
     if (value[1] === 1'b0 && !fabric_reset_now && !main_reset_now && now - main_reset_changed > window &&
         now - fabric_reset_rise > 2 * hclk_period)
       for (int n = config_floor; n < commit_count; n++)
@@ -921,6 +951,26 @@ module alfalfa_knn_tb;
     if (!main_reset_now && now - main_reset_rise > settle_time + window && cfg_certain[latest] < NEVER &&
         now > cfg_certain[latest] + window && value[1] !== 1'b0)
       fail($sformatf("STATUS.PENDING is still 1 %0.1f ns after %s", now - cfg_time[latest], config_text(latest)));
+  endfunction
+
+  // An event more than 4 hclk cycles before the first edge that samples hresetn high is lost with the reset,
+  // one from 2 cycles before it on is counted, and one between may go either way.
+  function automatic void count_held_events();
+    realtime now;
+    now = $realtime;
+    foreach (held_passes[i]) begin
+      if (held_passes[i] > now - 2 * hclk_period + 0.001) passes_counted++;
+      else if (held_passes[i] > now - 4 * hclk_period - 0.001) passes_uncertain++;
+    end
+    foreach (held_aborts[i]) begin
+      if (held_aborts[i] > now - 2 * hclk_period + 0.001) aborted_now = 1'b1;
+      else if (held_aborts[i] > now - 4 * hclk_period - 0.001) aborted_uncertain = 1'b1;
+    end
+    if (aborted_now) aborted_uncertain = 1'b0;
+    passes_changed = now;
+    aborted_changed = now;
+    held_passes.delete();
+    held_aborts.delete();
   endfunction
 
   function automatic void check_read(logic [11:0] addr, logic [31:0] value);
@@ -957,7 +1007,8 @@ module alfalfa_knn_tb;
       ADDR_STATUS: begin
         if (value[3]) begin
           aborted_now = 1'b0;
-          aborted_uncertain = 1'b0;
+          // An abort still in its synchronizer sets the bit again after the clear.
+          aborted_uncertain = $realtime - last_abort < 5 * hclk_period;
           aborted_changed = $realtime;
         end
         if (value[4]) bus_error_now = 1'b0;
@@ -991,6 +1042,19 @@ module alfalfa_knn_tb;
     if (fabric_reset_acted && !fabric_in_reset && slave_phase && slave_legal && slave_write && hready === 1'b1)
       apply_write(slave_addr, hwdata);
 
+    // The send after rst_n starts at the third hclk edge after its release at the earliest, so a commit that
+    // ends by the second edge is surely in it.
+    if (floor_edges >= 0) begin
+      floor_edges++;
+      if (!hresetn || fabric_in_reset) begin
+        floor_edges = -1;
+      end else if (floor_edges == 2) begin
+        if (mon_state == S_WAIT) config_floor = commit_count - 1;
+        second_edge_after_release = $realtime;
+        floor_edges = -1;
+      end
+    end
+
     // an ERROR response sets BUS_ERROR at the edge that ends its first cycle
     if (fabric_reset_acted && !fabric_in_reset && hresetn && slave_phase && !slave_legal &&
         slave_error_cycle == 0) begin
@@ -1006,11 +1070,13 @@ module alfalfa_knn_tb;
         for (int n = 0; n < commit_count; n++) if (cfg_certain[n] > $realtime) cfg_certain[n] = NEVER;
         push_config(1'b1, 5'(K), 34'h3_FFFF_FFFF, 17'd4096, NEVER);
         passes_counted = 0;
-        passes_uncertain = $realtime - passes_changed < 6 * hclk_period;
+        passes_uncertain = 0;
         passes_changed = $realtime;
         aborted_now = 1'b0;
-        aborted_uncertain = main_reset_now || $realtime - main_reset_changed < 6 * hclk_period;
+        aborted_uncertain = 1'b0;
         aborted_changed = $realtime;
+        held_passes.delete();
+        held_aborts.delete();
       end
       fabric_in_reset = 1'b1;
       fabric_reset_acted = 1'b1;
@@ -1020,6 +1086,7 @@ module alfalfa_knn_tb;
         fabric_reset_now = 1'b0;
         fabric_reset_rise = $realtime;
         cfg_certain[commit_count - 1] = $realtime + settle_time;
+        count_held_events();
       end
       fabric_in_reset = 1'b0;
       if (hready === 1'b1) begin
@@ -1747,6 +1814,173 @@ module alfalfa_knn_tb;
     join
   endtask
 
+  // Trials that need the exact edge at which rst_n is sampled low drive it themselves, 10 ps after a clk
+  // edge, and leave its release to the reset process.
+  task automatic after_edges(int count);
+    repeat (count) @(posedge clk);
+    #0.01;
+  endtask
+
+  task automatic main_reset_begin(int cycles);
+    rst_n = 1'b0;
+    main_reset_left = cycles;
+  endtask
+
+  // returns 10 ps after the first edge that samples rst_n high
+  task automatic wait_main_release();
+    do @(posedge clk); while (rst_n !== 1'b1 || main_reset_left != 0 || main_reset_request != 0);
+    #0.01;
+  endtask
+
+  task automatic wait_query_ready(int limit_cycles);
+    int guard;
+    guard = 0;
+    while (query_ready !== 1'b1) begin
+      @(posedge clk);
+      guard++;
+      if (guard == limit_cycles) begin
+        fail($sformatf("waited %0d cycles for query_ready, monitor in %s", limit_cycles, mon_state.name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pending_clear();
+    logic [31:0] value;
+    for (int n = 0; n < 40; n++) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[1] === 1'b0) return;
+    end
+    fail("STATUS.PENDING still 1 after 40 reads");
+  endtask
+
+  // Set A (ball query, k 3, radius 100, PASS_LEN 20) runs one pass, and set B (kNN, k 5, the largest
+  // radius, PASS_LEN 40) is committed while rst_n is low. B must be the set of the first pass after the
+  // release, surely so when its commit ends by the second hclk edge after it.
+  task automatic run_on_set_a();
+    configure(MODE_BALL, 3, 34'd100, 20);
+    wait_pending_clear();
+    set_points(300, 1000, 0);
+    push_queries();
+    wait_passes(passes_done + 1, 1000);
+  endtask
+
+  task automatic commit_set_b();
+    int id;
+    ahb_issue(1'b1, 2'b10, ADDR_K, 1'b1, 3'd2, 32'd5, 0, id);
+    ahb_issue(1'b1, 2'b10, ADDR_RADIUS_LO, 1'b1, 3'd2, 32'hFFFF_FFFF, 0, id);
+    ahb_issue(1'b1, 2'b10, ADDR_RADIUS_HI, 1'b1, 3'd2, 32'd3, 0, id);
+    ahb_issue(1'b1, 2'b10, ADDR_PASS_LEN, 1'b1, 3'd2, 32'd40, 0, id);
+    ahb_issue(1'b1, 2'b10, ADDR_CTRL, 1'b1, 3'd2, COMMIT_BIT | 32'd1, 0, id);
+    ahb_wait(id);
+  endtask
+
+  task automatic first_pass_on_set_b(int set_b, string when);
+    realtime commit_end;
+    int done;
+    commit_end = cfg_time[set_b];
+    wait_main_release();
+    push_queries();
+    done = passes_done;
+    wait_passes(done + 1, 2000);
+    if (passes_done > done && commit_end <= second_edge_after_release + 0.001 &&
+        (last_used_config != set_b || cand_count != 40 || cfg_mode[last_used_config] != MODE_KNN))
+      fail($sformatf("set B committed %s: the first pass after rst_n took %0d candidates on %s", when, cand_count,
+                     config_text(last_used_config)));
+  endtask
+
+  task automatic commit_inside_main_reset();
+    int start;
+    set_gaps(0, 0, 0);
+    for (int trial = 0; trial < 6; trial++) begin
+      run_on_set_a();
+      @(posedge clk);
+      #0.01;
+      main_reset_begin(40);
+      start = 4 + 5 * trial;
+      after_edges(start + 1);
+      commit_set_b();
+      first_pass_on_set_b(commit_count - 1, $sformatf("from %0d clk cycles into a 40-cycle rst_n", start));
+    end
+  endtask
+
+  // rst_n sampled low at the edge that takes the first query beat of a pass while idle, and up to ten edges
+  // after it: each abandons the pass and sets ABORTED
+  task automatic young_pass_resets();
+    logic [31:0] value;
+    set_gaps(0, 0, 0);
+    configure(MODE_KNN, 2, 34'd0, 8);
+    settle();
+    for (int offset = 0; offset <= 10; offset++) begin
+      wait_query_ready(2000);
+      reg_write(ADDR_STATUS, 32'h8);
+      @(posedge clk);
+      #0.01;
+      set_points(500, 1000, 0);
+      push_queries();
+      after_edges(offset + 1);
+      main_reset_begin(MAIN_RESET_MIN);
+      after_edges(1);
+      if (main_reset_cycle - pass_start_cycle != longint'(offset))
+        fail($sformatf("rst_n fell %0d edges after the first query beat, the trial wanted %0d",
+                       main_reset_cycle - pass_start_cycle, offset));
+
+      // the queries left over and new ones make the next pass
+      for (int n = query_queue.size(); n < 32; n++) query_queue.push_back(auto_query());
+      wait_main_release();
+      wait_query_ready(100);
+      hclk_cycles(10);
+      reg_read(ADDR_STATUS, value);
+      if (value[3] !== 1'b1)
+        fail($sformatf("STATUS.ABORTED is %b after rst_n fell %0d edges after the first query beat", value[3],
+                       offset));
+      wait_passes(passes_done + 1, 1000);
+    end
+  endtask
+
+  // rst_n sampled low at the edge that transfers the last list beat of a pass, and up to twelve edges after
+  // it, with no query waiting: the pass counts and ABORTED stays clear
+  task automatic ended_pass_resets();
+    logic [31:0] value;
+    int passes_before;
+    int done;
+    set_gaps(0, 0, 0);
+    configure(MODE_BALL, 2, 34'd40000, 3);
+    settle();
+    for (int offset = 0; offset <= 12; offset++) begin
+      reg_write(ADDR_STATUS, 32'h8);
+      reg_read(ADDR_STATUS, value);
+      passes_before = int'(value[31:16]);
+      done = passes_done;
+      set_points(300, 1000, 0);
+      push_queries();
+      if (offset == 0) begin
+        // The sink holds the beat with list_last for a cycle and takes it at the edge that samples rst_n low.
+        for (int n = 0; n < 1000 && !(list_valid === 1'b1 && list_last === 1'b1); n++) after_edges(1);
+        force list_ready = 1'b0;
+        after_edges(1);
+        force list_ready = 1'b1;
+        main_reset_begin(MAIN_RESET_MIN);
+        after_edges(1);
+        release list_ready;
+      end else begin
+        for (int n = 0; n < 1000 && passes_done == done; n++) after_edges(1);
+        after_edges(offset - 1);
+        main_reset_begin(MAIN_RESET_MIN);
+      end
+      wait_main_release();
+      wait_query_ready(100);
+      hclk_cycles(10);
+      reg_read(ADDR_STATUS, value);
+      if (passes_done != done + 1 || main_reset_cycle - pass_end_cycle != longint'(offset))
+        fail($sformatf("the pass ended %0d edges before rst_n fell, the trial wanted %0d",
+                       main_reset_cycle - pass_end_cycle, offset));
+      if (value[3] !== 1'b0 || int'(value[31:16]) != passes_before + 1)
+        fail($sformatf("STATUS reads %08h after a pass that ended %0d edges before rst_n fell: %s %0d", value,
+                       offset, "ABORTED must read 0 and PASSES", passes_before + 1));
+    end
+  endtask
+
   task automatic run_reset_main();
     logic [31:0] value;
     start_up(40, 10);
@@ -1861,6 +2095,9 @@ module alfalfa_knn_tb;
       reg_write(ADDR_STATUS, 32'h8);
     end
     drain_traffic();
+    commit_inside_main_reset();
+    young_pass_resets();
+    ended_pass_resets();
     reg_read(ADDR_STATUS, value);
     if (value[4] !== 1'b1)
       fail("STATUS.BUS_ERROR is 0 at the end of the rst_n run: rst_n or a write without bit 4 cleared it");
@@ -1966,6 +2203,83 @@ module alfalfa_knn_tb;
     if (cfg_len[last_used_config] != 17'd4096) fail("the pass after hresetn did not use the reset values");
     reg_read(ADDR_STATUS, value);
     main_reset_inside_fabric_reset();
+    abort_after_fabric_reset();
+    no_phantom_pass();
+    commit_after_fabric_reset();
+  endtask
+
+  // A pass over 60 cycles old, hresetn, and rst_n sampled low at the first to fourth clk edge after the first
+  // hclk edge that samples hresetn high: the abort comes after hresetn, so ABORTED is set. Passes after the
+  // first run on the reset values, which rst_n cuts anyway.
+  task automatic abort_after_fabric_reset();
+    logic [31:0] value;
+    set_gaps(0, 0, 0);
+    configure(MODE_KNN, 3, 34'd0, 200);
+    settle();
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_query_ready(200);
+      set_points(2000, 1000, 0);
+      push_queries();
+      wait_state(S_CAND, 200);
+      clk_cycles(40 + trial);
+      fabric_reset(FABRIC_RESET_MIN);
+      after_edges(trial % 4);
+      main_reset_begin(MAIN_RESET_MIN);
+      wait_main_release();
+      wait_query_ready(200);
+      hclk_cycles(10);
+      reg_read(ADDR_STATUS, value);
+      if (value[3] !== 1'b1)
+        fail($sformatf("STATUS.ABORTED is %b after rst_n cut a pass at clk edge %0d after hresetn rose", value[3],
+                       trial % 4 + 1));
+      reg_write(ADDR_STATUS, 32'h8);
+    end
+  endtask
+
+  // One pass, then hresetn, and rst_n sampled low 2 to 4 hclk cycles before hresetn rises: neither reset
+  // makes up a pass or an abort
+  task automatic no_phantom_pass();
+    logic [31:0] value;
+    set_gaps(0, 0, 0);
+    for (int trial = 0; trial < 4; trial++) begin
+      configure(MODE_KNN, 2, 34'd0, 10);
+      settle();
+      set_points(1000, 1000, 0);
+      push_queries();
+      wait_passes(passes_done + 1, 1000);
+      hclk_cycles(10);
+      fork
+        fabric_reset(FABRIC_RESET_MIN);
+        begin
+          while (fabric_reset_left == 0) @(posedge hclk);
+          hclk_cycles(4 + trial % 2);
+          after_edges(trial / 2);
+          main_reset_begin(MAIN_RESET_MIN);
+        end
+      join
+      wait_main_release();
+      wait_query_ready(200);
+      hclk_cycles(10);
+      reg_read(ADDR_STATUS, value);
+      if (value[31:16] !== 16'd0 || value[3] !== 1'b0)
+        fail($sformatf("STATUS reads %08h after one pass, hresetn, and rst_n from %0.1f ns before hresetn rose: %s",
+                       value, fabric_reset_rise - main_reset_fall, "PASSES and ABORTED must read 0"));
+    end
+  endtask
+
+  // set B committed after hresetn, inside a long rst_n: the first pass after it uses B, not the reset values
+  task automatic commit_after_fabric_reset();
+    set_gaps(0, 0, 0);
+    for (int trial = 0; trial < 2; trial++) begin
+      run_on_set_a();
+      @(posedge clk);
+      #0.01;
+      main_reset_begin(100);
+      after_edges(6 + 5 * trial);
+      fabric_reset(FABRIC_RESET_MIN);
+      commit_set_b();
+      first_pass_on_set_b(commit_count - 1, "after hresetn inside a 100-cycle rst_n");
+    end
   endtask
 
   // rst_n at its minimum length inside a long hresetn. The clk domain then holds no configuration, and none
@@ -2115,10 +2429,83 @@ module alfalfa_knn_tb;
     end
   endtask
 
+  // rst_n twice, the second time sampled low 3 to 5 clk cycles after the first release. The hclk phase drifts
+  // from trial to trial, because the clock periods have no small common multiple.
+  task automatic close_main_resets(int trials);
+    realtime release_time;
+    realtime latency;
+    realtime longest;
+    int gap;
+    int id;
+    longest = 0.0;
+    set_gaps(0, 0, 0);
+    cands_always();
+    for (int trial = 0; trial < trials; trial++) begin
+      if (trial % 10 == 0)
+        configure(trial % 20 == 0 ? MODE_BALL : MODE_KNN, random_range(RNG_TEST, 1, K),
+                  34'(random_below(RNG_TEST, 3000000)), random_range(RNG_TEST, 4, 24));
+      wait_pending_clear();
+      after_edges(random_below(RNG_TEST, 4));
+      main_reset_begin(MAIN_RESET_MIN);
+      wait_main_release();
+      gap = random_range(RNG_TEST, 3, 5);
+      after_edges(gap - 1);
+      main_reset_begin(MAIN_RESET_MIN);
+
+      // STATUS late in the second reset and just after it
+      after_edges(MAIN_RESET_MIN - 12);
+      ahb_issue(1'b1, 2'b10, ADDR_STATUS, 1'b0, 3'd2, '0, 0, id);
+      wait_main_release();
+      release_time = $realtime - 0.01;
+      ahb_issue(1'b1, 2'b10, ADDR_STATUS, 1'b0, 3'd2, '0, 0, id);
+
+      // The query_ready seen at an edge was launched one clk cycle before it.
+      while (query_ready !== 1'b1 && $realtime < release_time + 8 * hclk_period + 9 * clk_period) @(posedge clk);
+      latency = $realtime - clk_period - release_time;
+      if (query_ready !== 1'b1)
+        fail($sformatf("query_ready still low %0.2f ns after the second of two rst_n pulses %0d clk cycles apart",
+                       latency, gap));
+      else if (latency > longest)
+        longest = latency;
+      ahb_wait(id);
+      if (trial % 10 == 9) begin
+        push_queries();
+        wait_passes(passes_done + 1, 1000);
+        if (last_used_config != commit_count - 1)
+          fail($sformatf("the pass after two close rst_n pulses used %s", config_text(last_used_config)));
+      end
+    end
+    $display("%0d trials of two close rst_n pulses, query_ready at most %0.2f ns after the second release", trials,
+             longest);
+  endtask
+
   // the handshake tests in one run, for several seeds of the synchronizer model
   task automatic run_crossing();
     run_reset_both();
     commit_races();
+    close_main_resets(CLOSE_RESET_TRIALS);
+  endtask
+
+  // the rst_n cases of the runs above, one at a time
+  task automatic run_reset_case();
+    start_up(40, 10);
+    set_gaps(0, 0, 0);
+    cands_always();
+    case (test_name)
+      "commit_in_reset": begin
+        commit_inside_main_reset();
+        commit_after_fabric_reset();
+      end
+      "close_resets": close_main_resets(CLOSE_RESET_TRIALS);
+      "young_pass": young_pass_resets();
+      "abort_after_hresetn": abort_after_fabric_reset();
+      "ended_pass": ended_pass_resets();
+      default: no_phantom_pass();
+    endcase
+    configure(MODE_KNN, 4, 34'd0, 16);
+    settle();
+    push_queries();
+    wait_passes(passes_done + 1, 1000);
   endtask
 
   realtime watchdog_ns = 100000.0;
@@ -2170,6 +2557,8 @@ module alfalfa_knn_tb;
       "reset_fabric": run_reset_fabric();
       "reset_both": run_reset_both();
       "crossing": run_crossing();
+      "commit_in_reset", "close_resets", "young_pass", "abort_after_hresetn", "ended_pass", "phantom_pass":
+        run_reset_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clk_cycles(20);
