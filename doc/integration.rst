@@ -602,8 +602,6 @@ Known weaknesses
   register.
 * The worst-case skew, which takes no credit for the common part of the tree, is 73.9 ps at SS (75.7 ps on the
   package's extraction), below the 100 ps limit by about a quarter.
-* A pass that ends within 8 ``clk`` cycles before ``rst_n`` falls may or may not be counted in ``STATUS.PASSES``,
-  as the interface document says.
 * Every surviving mutant of both levels is answered by a test or by a proof that it changes no output, the
   proofs under facts of their context (and the minimum ``hresetn`` length) that are stated rather than proved
   at the top level.

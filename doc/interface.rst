@@ -13,6 +13,11 @@ Every stream port is sampled or launched on the rising edge of ``clk``, and ever
 of ``hclk``. The two clocks are asynchronous. Port delays count from the mean clock arrival at the block's
 registers.
 
+``hclk`` runs at 2.5 ns, and ``clk`` at 938 ps or, in the 1,200 MHz grade, at 833 ps. The cycle counts on this
+page, and the configuration handshake, hold for an ``hclk`` period of 2 to 4 ``clk`` periods, that is for ``clk``
+from 625 ps to 1.25 ns with ``hclk`` at 2.5 ns. The two grades give ratios of 2.67 and 3.0. A slower ``clk``, at
+bring-up for example, needs ``hclk`` slowed with it to stay within that range.
+
 .. list-table::
    :header-rows: 1
 
@@ -235,8 +240,8 @@ query beat with no gap, and ``list_ready`` held high, a pass takes exactly
 
 where ``L`` = 27 is the block's fixed pipeline latency. The requirement is ``pass_cycles < 4186 + 4k`` for 32
 queries and 4,096 candidates, which at ``k`` = ``K`` = 20 and a full ``T`` of 640 allows ``L`` up to 49, so a full
-pass takes 4,239 cycles against a limit of 4,265. Gaps in the candidate stream and cycles with ``list_ready`` low add to
-the pass one for one, or less.
+pass takes 4,239 cycles against a limit of 4,265. Gaps in the query and candidate streams, and cycles with
+``list_ready`` low after the last candidate beat, add to the pass one for one, or less.
 
 Registers
 ---------
@@ -290,7 +295,7 @@ the block then sends to the ``clk`` domain. The ``MODE`` bit of the committing w
      - ``STATUS``
      - 0 ``BUSY``, 1 ``PENDING``, 2 ``MAIN_RESET``, 3 ``ABORTED``, 4 ``BUS_ERROR``, 31:16 ``PASSES``
      - RO, ``ABORTED`` and ``BUS_ERROR`` W1C
-     - 0, 1, 0, 0, 0, 0
+     - 0, 1, 1, 0, 0, 0
      - see below
    * - 0x018
      - ``PARAM``
@@ -303,10 +308,15 @@ Unlisted bits read 0 and ignore writes. The clamps of ``K`` and ``PASS_LEN`` act
 (``hwdata[4:0]`` and ``hwdata[16:0]``), so a write of 0x20 to ``K`` stores 1. A write that sets ``ABORTED`` in
 the same cycle as a new abort leaves it set. ``STATUS`` fields:
 
-* ``BUSY``: a pass is in progress in the ``clk`` domain.
-* ``PENDING``: the committed set has not yet reached the ``clk`` domain (a send is waiting or in flight).
-* ``MAIN_RESET``: the ``clk`` domain is in reset.
-* ``ABORTED``: sticky. Set when the ``clk`` domain enters reset while ``BUSY`` is set. A write with bit 3 set
+* ``BUSY``: a pass is in progress in the ``clk`` domain. A pass is in progress from the edge that takes its
+  first query beat to the edge that transfers its ``list_last`` beat.
+* ``PENDING``: a send is due or its acknowledge has not yet returned, so the committed set may not yet have
+  reached the ``clk`` domain. It is 1 while the ``clk`` domain is in reset, and until the set sent after the reset
+  has been acknowledged.
+* ``MAIN_RESET``: the ``clk`` domain is in reset, from the first edge that samples ``rst_n`` low to the first
+  edge that samples it high. It reads 1 after ``hresetn`` until its synchronizer has seen the ``clk`` domain.
+* ``ABORTED``: sticky. Set when the first edge that samples ``rst_n`` low finds a pass in progress or takes the
+  first query beat of a pass, unless that edge transfers the pass's ``list_last`` beat. A write with bit 3 set
   clears it.
 * ``BUS_ERROR``: sticky. Set by every transfer that gets the ERROR response (unaligned, byte or halfword, or
   an unused offset), at the edge that ends the response's first cycle, so a read in the next data phase sees
@@ -314,12 +324,39 @@ the same cycle as a new abort leaves it set. ``STATUS`` fields:
   clears it, and ``rst_n`` does not. A clear and a new ERROR cannot meet in one cycle: the clear acts in the
   data phase of a legal write, and an ERROR's first cycle is the data phase of an illegal transfer, and the
   slave takes one address phase a cycle. Were they to meet, the set would win, as for ``ABORTED``.
-* ``PASSES``: passes completed since ``hresetn``, modulo 65,536. A pass that ends within 8 ``clk`` cycles before
-  the edge that samples ``rst_n`` low may or may not be counted, and may or may not set ``ABORTED``, because the
-  ``clk`` domain's reset clears its pass toggle before the ``hclk`` side has seen it. The order is free there.
+* ``PASSES``: passes completed since ``hresetn``, modulo 65,536. A pass completes at the edge that transfers its
+  ``list_last`` beat, also when that edge samples ``rst_n`` low.
 
-``STATUS`` reads through synchronizers, so it follows the ``clk`` domain by up to four ``hclk`` cycles.
-``BUS_ERROR`` is an ``hclk`` register and needs no synchronizer.
+The ``clk`` domain's state reaches ``STATUS`` through two-register synchronizers, and each abort and pass end
+crosses as a toggle. A change shows in every read whose address phase is sampled at least the lag below after
+the ``clk`` edge of the change, and may show in an earlier one. ``BUS_ERROR`` is an ``hclk`` register and needs no
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - change
+     - lag
+   * - ``BUSY``
+     - a pass starts or ends
+     - 3 ``hclk`` cycles plus 1 ``clk`` cycle
+   * - ``MAIN_RESET``
+     - ``rst_n`` sampled low or high
+     - 3 ``hclk`` cycles
+   * - ``ABORTED``, ``PASSES``
+     - an abort or a pass end
+     - 4 ``hclk`` cycles
+   * - ``PENDING``
+     - ``rst_n`` sampled low
+     - 4 ``hclk`` cycles
+   * - ``PENDING``
+     - a set arrives in the ``clk`` domain (it falls)
+     - 3 ``hclk`` cycles
+
+``PENDING`` rises at the edge that ends a commit's data phase, so the read right behind the commit sees it. An
+abort or a pass end is counted at the third or fourth ``hclk`` edge after it, and is lost if that edge samples
+``hresetn`` low. Neither reset makes up a pass or an abort.
 
 ``PARAM.REV`` is the function revision of the block's register interface, which software reads to know
 what the registers do. It changes whenever a release changes what software sees, in metal or in a new mask
@@ -355,14 +392,30 @@ writes, the committed set that every commit copies into at once, and a holding r
 the ``clk`` domain. The holding register is loaded from the committed set only when no handshake is in flight, and
 it is never reset, so it is stable for the whole handshake.
 
-* A commit with no handshake in flight is sent at once.
-* A commit during a handshake is kept in the committed set. When the handshake ends, the newest committed set is
-  sent. Several commits during one handshake send only the last.
+* A commit with no handshake in flight is sent at the next ``hclk`` edge.
+* A commit during a handshake is kept in the committed set. A handshake ends when the ``hclk`` side sees the
+  acknowledge fall, at most 4 ``hclk`` cycles plus 4 ``clk`` cycles after ``PENDING`` falls, and the newest
+  committed set is sent at the next ``hclk`` edge. Several commits during one handshake send only the last.
 * A commit during a pass changes nothing in that pass. The next pass uses it if it has arrived.
 * Writes without a commit never reach the ``clk`` domain, so a pass never sees half of a change.
 
-A send arrives in the ``clk`` domain within 1 ``hclk`` cycle plus 4 ``clk`` cycles of the commit. ``PENDING`` is
-high from the commit until the acknowledge has returned, at most 5 ``hclk`` cycles.
+Each bound below counts from the edge that ends the committing write's data phase, with the ``clk`` domain out of
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - set arrives in the ``clk`` domain within
+     - ``PENDING`` falls within
+   * - no handshake in flight
+     - 1 ``hclk`` cycle plus 4 ``clk`` cycles
+     - 4 ``hclk`` cycles plus 4 ``clk`` cycles
+   * - during a handshake
+     - 8 ``hclk`` cycles plus 12 ``clk`` cycles
+     - 11 ``hclk`` cycles plus 12 ``clk`` cycles
+
+A commit while the ``clk`` domain is in reset is sent after the reset (section Resets).
 
 Resets
 ------
@@ -385,20 +438,29 @@ must meet the port budget above.
 
 ``rst_n`` alone:
 
-* The first edge that samples ``rst_n`` low clears ``cand_ready``, ``query_ready`` and ``list_valid``. A pass in
-  progress is abandoned with no further list beat, and ``ABORTED`` is set.
+* The first edge that samples ``rst_n`` low clears ``cand_ready``, ``query_ready`` and ``list_valid``. A beat whose
+  valid and ready are both high at that edge is transferred. A query or candidate taken there is dropped with its
+  pass, and a ``list_last`` beat transferred there completes its pass. A pass in progress, or started by a query
+  beat taken at that edge, is abandoned with no further list beat, and ``ABORTED`` is set.
 * While ``rst_n`` is low and until the ``clk`` domain has received a configuration, no stream port accepts a beat.
-* When the ``clk`` domain leaves reset, the ``hclk`` side sends the committed set again. It is the last value
-  committed, not the working registers, so a write that was not committed stays out. ``query_ready`` rises when the
-  set arrives, within 8 ``hclk`` cycles plus 8 ``clk`` cycles of ``rst_n`` rising.
+* While the ``hclk`` side sees the ``clk`` domain in reset, a send stays due and none starts, and a request in
+  flight is withdrawn. The send starts at the third or fourth ``hclk`` edge after the first edge that samples
+  ``rst_n`` high, with the last set committed before it, commits made while ``rst_n`` was low included. The
+  working registers are not sent, so a write that was not committed stays out. ``query_ready`` rises when the set
+  arrives, within 8 ``hclk`` cycles plus 8 ``clk`` cycles of that edge. The same holds after the last of several
+  ``rst_n`` pulses, however short the gaps between them.
 
 ``hresetn`` alone:
 
 * The first edge that samples ``hresetn`` low returns the registers to their reset values. ``hreadyout`` stays high
   and ``hresp`` low while in reset, and the first edge that samples ``hresetn`` high can take an address phase.
 * The ``clk`` domain keeps running. A pass in progress completes with the configuration that it started with, and
-  passes use the configuration that the ``clk`` domain already holds until the reset values, which are sent
-  when ``hresetn`` rises, have arrived.
+  passes use the configuration that the ``clk`` domain already holds until the reset values have arrived.
+* ``hresetn`` cancels a send in flight. The ``clk`` side may still take it, with the set it carried, when its
+  synchronizer had already seen the request.
+* The reset values are sent at the second or third ``hclk`` edge after the first edge that samples ``hresetn``
+  high, once the ``hclk`` side has seen the ``clk`` domain out of reset. With the ``clk`` domain running they
+  arrive within 3 ``hclk`` cycles plus 4 ``clk`` cycles of that edge.
 
 Both together: every register returns to its reset value. The block is ready once both have been released and
 the reset configuration has arrived.

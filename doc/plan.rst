@@ -234,6 +234,10 @@ handshake. Its ``clk`` side gives the top the newest received set.
      - in
      - 1
      - a pass is in progress
+   * - ``pass_start``
+     - in
+     - 1
+     - one-cycle pulse when the first query beat of a pass is taken
    * - ``pass_done``
      - in
      - 1
@@ -241,8 +245,19 @@ handshake. Its ``clk`` side gives the top the newest received set.
 
 The handshake is a four-phase request and acknowledge with two-register synchronizers behind the ``knn_sync``
 wrapper. The ``clk`` side captures the holding register in the cycle after its synchronized request rises, so
-the data is qualified by a synchronizer of the same domain. ``pass_done`` crosses as a toggle, ``pass_busy``
-and the ``clk`` reset flag as levels.
+the data is qualified by a synchronizer of the same domain. ``pass_busy`` and the ``clk`` reset flag cross as
+levels. While the ``hclk`` side sees the reset flag high, a send stays due and none starts, and a request in
+flight is withdrawn, so the first set sent after ``rst_n`` is the last one committed. The reset flag's
+synchronizer resets to 1 with ``hresetn``, so no send starts before the ``hclk`` side has seen the ``clk`` domain
+out of reset.
+
+Pass ends and aborts are decided in the ``clk`` domain, at the edge where they happen. A pass end is the edge of
+``pass_done``. An abort is the first edge that samples ``rst_n`` low, when ``pass_busy`` or ``pass_start`` is
+high there and ``pass_done`` is not. Each flips a toggle of its own, and the ``hclk`` side counts a flip once,
+when it has passed a synchronizer and one more register. The toggles, their synchronizers and those registers
+have no reset, so neither reset flips a toggle or loses one in flight. In a four-state simulation they stay
+unknown, so ``PASSES`` stays 0 and ``ABORTED`` never sets there; every other simulation starts them from a
+random or all-ones state, which the registers behind them follow while ``hresetn`` is low.
 
 Tile port budgets
 -----------------
@@ -1072,8 +1087,9 @@ tile clock pins. It fails on a miss of either, since the hop budgets above allow
 Verification
 ------------
 
-The testbench is self-checking and top-level. Sign-off runs it in Verilator, and it runs in the four-state
-simulator too. Each run ends with BENCH PASS, has a watchdog, and checks every beat against its own model and,
+The testbench is self-checking and top-level. Sign-off runs it in Verilator from random and all-ones start
+states. In the four-state simulator ``STATUS.PASSES`` stays 0, because its toggles have no reset (Register block
+interface), so the bench's ``PASSES`` checks fail there. Each run ends with BENCH PASS, has a watchdog, and checks every beat against its own model and,
 for the replayed cases, against the Python reference model's expected beats in tests/cases/.
 
 .. list-table::
@@ -1097,15 +1113,24 @@ for the replayed cases, against the Python reference model's expected beats in t
        case, other slaves' wait states, ``BUSY`` and ``PASSES``, one pass of 65,536 candidates
    * - ``test=reset_main``
      - ``rst_n`` in each cycle of a pass and after a commit, an access in the first cycle after it ends,
-       ``ABORTED``, an uncommitted write across ``rst_n``
+       ``ABORTED``, an uncommitted write across ``rst_n``; a commit at several points inside a 40-cycle
+       ``rst_n`` that the first pass after it must use; ``rst_n`` sampled low 0 to 10 edges after a pass's first
+       query beat (``ABORTED`` set) and 0 to 12 edges after its ``list_last`` beat (counted, ``ABORTED`` clear)
    * - ``test=reset_fabric``
-     - ``hresetn`` at each offset of a handshake, mid-traffic, with an access in the first cycle after it ends
+     - ``hresetn`` at each offset of a handshake, mid-traffic, with an access in the first cycle after it ends;
+       ``rst_n`` cutting a pass 1 to 4 ``clk`` edges after ``hresetn`` rises (``ABORTED`` set), ``rst_n`` falling
+       2 to 4 ``hclk`` cycles before ``hresetn`` rises (no pass counted), and a commit after ``hresetn`` inside a
+       long ``rst_n`` that the first pass after it must use
    * - ``test=crossing`` (three seeds, each from a random start state)
      - both resets, and each alone, at their minimum lengths, with an access in the first cycle after each, in
        each cycle of a handshake; then the commit races: commits racing a pass start, several commits in one
-       handshake, writes during a handshake, a commit that changes ``MODE`` in the committing write
+       handshake, writes during a handshake, a commit that changes ``MODE`` in the committing write; then 40
+       trials of two ``rst_n`` pulses 3 to 5 ``clk`` cycles apart, with ``query_ready`` held to 8 ``hclk`` plus 8
+       ``clk`` cycles of the second release and ``PENDING`` read in and after the second pulse
 
-``test=commit`` and ``test=reset_both`` run the two halves of ``test=crossing`` on their own. Every run uses the
+``test=commit`` and ``test=reset_both`` run the two halves of ``test=crossing`` on their own, and
+``test=commit_in_reset``, ``close_resets``, ``young_pass``, ``ended_pass``, ``abort_after_hresetn`` and
+``phantom_pass`` each of the ``rst_n`` cases above. Every run uses the
 synchronizer wrapper's simulation model (``KNN_SYNC_MODEL``), in which each change at a synchronizer's input is
 taken one cycle late at random, as a two-register synchronizer does when its input changes near the capturing
 edge. The draws come from the run's random-initialization seed.
@@ -1117,12 +1142,14 @@ chosen level by level. That covers ``hclk`` at 2 to 4 times the period of ``clk`
 which contains both speed grades (2.67 at 938 ps, 3.0 at 833 ps, where one ``hclk`` level can span four ``clk``
 edges). Each reset lasts at least its minimum length. The proof is unbounded (abc pdr), with a bounded check to
 300 steps, covers of a capture after a request cut by either reset, and a cover of a capture with every ``hclk``
-level four half periods long. It fails on two committed cases: the holding register loading at every commit,
-and a minimum ``rst_n`` of 8 ``clk`` cycles. The second case passes when levels last at most three half periods.
-With four, an acknowledge that ``rst_n`` cut short reaches the ``hclk`` side so late that its request is still
-high when the ``clk`` side leaves reset. The ``clk`` side then captures the old request again, and the ``hclk``
-side loads the next set at that capturing edge. The proof also fails with 9 cycles and passes with 10, so the
-32 ``clk`` cycles that the interface document requires (section Resets) leave room.
+level four half periods long. A second assertion holds the set sent after ``rst_n`` to the newest one: after
+``rst_n`` the ``clk`` side captures only a request that rose once ``rst_n`` had risen, so the holding register was
+loaded from the committed set after the reset. The proof fails on three committed cases: the holding register
+loading at every commit, a send that starts while the ``clk`` domain is seen in reset and keeps its request open
+through it, and a minimum ``rst_n`` of 8 ``clk`` cycles. In the third, with ``hclk`` levels of four half periods,
+a request raised just before ``rst_n`` is withdrawn only after the ``clk`` side has left the reset, which then
+captures it. The proof also fails with 13 cycles and passes with 14, so the 32 ``clk`` cycles that the interface
+document requires (section Resets) leave room.
 
 Coverage over all runs is 100% of lines and branches at both levels, and the mutants caught are 30 of 30 and
 17 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The four surviving control mutants change
