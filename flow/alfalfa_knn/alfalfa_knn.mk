@@ -194,9 +194,10 @@ $(AK)/alfalfa_knn_cts.odb: $(AK)/cts.stamp
 # The hold repair pads the clk inputs by this minimum input delay (ps) against the top's own clock
 # reference, and the flat timing check fails where the flat reference lies earlier than the pad covers.
 # Release 2.0's first layout read the flat reference 13.3 ps early at FF on sign-off's parasitics, past
-# the -12 ps that release 1.4 took, so the pad is -14 ps. The derivative's first layout read its reference
-# 1.2 ps early, and its pad keeps a guard of 4.8 ps on that.
-AK_CLK_INPUT_HOLD_PAD := $(if $(VARIANT),-6,-14)
+# the -12 ps that release 1.4 took, so the pad is -14 ps. The derivative took -6 ps from its first layout's
+# reading (1.2 ps early), but its top laid out again with release 2.2's register block read 8.1 ps early, so
+# both variants take -14 ps.
+AK_CLK_INPUT_HOLD_PAD := -14
 $(AK)/alfalfa_knn_route.odb: export TOP_CLK_INPUT_HOLD_PAD := $(AK_CLK_INPUT_HOLD_PAD)
 $(AK)/route.stamp: $(AK)/alfalfa_knn_cts.odb $(AK_FLOW)/route.tcl $(AK_SCRIPTS) flow/lib/report.tcl \
     $(ALFALFA_KNN_FLOW_SDC) FORCE
