@@ -5,7 +5,7 @@
 # source: constraints/alfalfa_knn_1200.func.sdc
 # database: build/alfalfa_knn/final/alfalfa_knn.odb, parasitics build/alfalfa_knn/final/alfalfa_knn.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: ce04197a3a3d65187737c6a18aee509895a2d914, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: 1c805b92f4a09819d087882f982ced0676465896, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
