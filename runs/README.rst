@@ -773,3 +773,50 @@ each run decided.
      -
      - 0
      - tile 2,127.6, top 1,976.8
+   * - release 2.2 top, K = 20, laid out anew with the repaired register block (`Register block repair of release 2.2`)
+     - ``make alfalfa_knn THREADS=8``
+     - final; floorplan check failed (chain 2 traced to no port: its output gate remapped by the setup repair)
+     - +94.2 (833 ps)
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 2,100.8 (65.8%)
+   * - release 2.2 top, K = 20, scan output gates and buffers held as stitched
+     - ``make alfalfa_knn THREADS=8``
+     - final, floorplan check passed
+     - +68.5 (833 ps)
+     - 0
+     - +18.8
+     - 0
+     - 0
+     - 2,105.5 (65.8%)
+   * - release 2.2 derivative top, ``clk``-input pad -6 ps
+     - ``make VARIANT=k16 alfalfa_knn THREADS=8``
+     - final, floorplan check passed; the recording run's flat check read the reference -8.1 ps against the pad
+     - +113.2
+     - 0
+     - +17.9
+     - 0
+     - 0
+     - 2,028.1 (64.6%)
+   * - release 2.2 derivative top, ``clk``-input pad -14 ps
+     - ``make VARIANT=k16 alfalfa_knn THREADS=8``
+     - final, floorplan check passed
+     - +118.8
+     - 0
+     - +17.7
+     - 0
+     - 0
+     - 2,030.0 (64.6%)
+   * - release 2.2 recording runs
+     - ``make -k -j 2 signoff SIGNOFF_FLAGS=--record THREADS=8 AK_SIGNOFF_JOBS=8`` on ``77e7043``, then
+       ``make VARIANT=k16 signoff-alfalfa_knn checks`` on ``1cef59a`` after the pad change and ``make
+       signoff-alfalfa_knn checks`` alone on ``dc9703c``
+     - SIGNOFF PASS at all six (tiles 28 checks, ``alfalfa_knn`` and ``alfalfa_knn_k16`` 31, ``alfalfa_knn_1200`` 30), every own check passed; two K = 20 top runs killed out of memory before
+     - top +125.5 (938 ps), +70.5 (833 ps), derivative +122.5; flat +107.5, +19.2, +20.6
+     - 0
+     - top +18.2, derivative +16.7; flat +12.0, +13.6
+     -
+     - 0
+     - top 2,105.5 (K = 20), 2,030.0 (derivative)
