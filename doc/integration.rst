@@ -13,7 +13,8 @@ product, has notes of its own (Alfalfa-KNN derivative K16 integration notes).
 
 Figures that follow a layout run carry the label of that run (H1, S1 and S2 for release 2.0 at 938 ps, H2, S3 and
 S4 for the same layout in the 1,200 MHz grade), and Runs behind the figures at the end says which run each label
-stands for.
+stands for. Release 2.2 keeps the tile and lays the top out again, and section Release 2.2 gives the top's new
+figures.
 
 Hand-off package
 ----------------
@@ -345,6 +346,44 @@ lifts a spare's dont_touch, cuts the inputs it needs off the tie net, joins them
 and routes the touched nets and the island's tie net again. The plan (Spare cells, Using a spare) gives the
 rules for flops and clock gates. Such a fix changes no cell, place or pin of the abstract, and the release
 that carries it comes with new timing views, netlists and SPEF.
+
+Release 2.2
+-----------
+
+Release 2.2 repairs the register block (the interface document gives the repaired behaviour in sections
+Registers, Configuration commit and Resets) and lays the top out again with it. The tile, the outline, pins, pin
+order, keep-out, escape, bumps and both abstracts are release 2.0's, so the block keeps its place in the cluster.
+What changes for the cluster: the top's netlist, GDS, SPEF, timing views and constraints (new placement and
+tree; the same budgets), and the top's figures below. ``STATUS.MAIN_RESET`` now resets to 1 and reads 1 after
+``hresetn`` until its synchronizer has seen the ``clk`` domain. The other figures of this page, the insertion
+delays (H1) among them, are release 2.0's, whose tile 2.2 keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.0
+   * - top setup, 938 and 833 ps
+     - +125.5 ps, +70.5 ps
+     - +147.6 ps, +92.6 ps
+   * - top hold at FF
+     - +18.2 ps
+     - +16.3 ps
+   * - flat setup and hold, 938 ps
+     - +107.5 ps, +12.0 ps
+     - +124.2 ps, +12.0 ps
+   * - worst-case skew, mean arrivals spread
+     - 79.3 ps, 24.5 ps
+     - 73.9 ps, 20.2 ps
+   * - power at the workload, 938 and 833 ps
+     - 61.87 mW, 69.44 mW
+     - 62.16 mW, 69.77 mW
+   * - static IR drop of the top, 938 and 833 ps
+     - 0.621%, 0.697%
+     - 0.631%, 0.709%
+
+The figures come from the release 2.2 recording runs (README, Release 2.2).
 
 Release 2.0
 -----------

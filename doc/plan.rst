@@ -470,8 +470,9 @@ After the tile's tree its chains are stitched again leaf by leaf, because a hop 
 7 ps of hold to the derates on the clock path that its flops do not share, and the hold repair pads it. After
 the top's tree the spine's earliest registers are held back, by LVT twins and smaller drives of the clock cells
 that feed no tile, to 18 ps before the latest tile register on late arrivals, because the derivative's spine
-spreads about 70 ps and its earliest registers set the block's worst case. The ``clk``-input hold pad is the
-derivative's own, -6 ps, with a guard of 4.8 ps on the -1.2 ps that its first layout read.
+spreads about 70 ps and its earliest registers set the block's worst case. The ``clk``-input hold pad is
+release 2.0's -14 ps. Release 2.1 took -6 ps from the -1.2 ps that the derivative's first layout read, but its top
+laid out again with release 2.2's register block read -8.1 ps.
 
 Function and testbench. The testbench replays case files that the model writes at the package's ``K``, and its
 workload requires k = K, so the K = 20 cases cannot test a K = 16 block. The model writes the derivative's cases
@@ -1151,6 +1152,8 @@ a request raised just before ``rst_n`` is withdrawn only after the ``clk`` side 
 captures it. The proof also fails with 13 cycles and passes with 14, so the 32 ``clk`` cycles that the interface
 document requires (section Resets) leave room.
 
-Coverage over all runs is 100% of lines and branches at both levels, and the mutants caught are 30 of 30 and
-17 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The four surviving control mutants change
-no output, which the proofs in ``formal/`` show under the context facts that runs/ states (Verification closure).
+Coverage over all runs is 100% of lines at both levels and of branches in the tile, and 99.5% of branches at the
+top, where no run reaches the stall arm of the pass controller's flush phase. The mutants caught are 30 of 30 and
+16 of 20 in control logic at the top, 30 of 30 and 19 of 20 in the tile. The four surviving control mutants at the
+top, and the tile's one, change no output, which the proofs in ``formal/`` show under the context facts that runs/
+states (Verification closure).
