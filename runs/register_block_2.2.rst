@@ -172,4 +172,8 @@ What failed on the way, or was not done:
   during its DRC. Run again beside CI, it was killed a second time. The third run was alone.
 * Branch coverage fell from 100% to 99.5% at every configuration: the stall arm of the pass controller's flush
   phase is no longer reached. Release 2.1 reached it only from a random start state before reset.
-* ``make release`` on a fresh clone under the release bars was not run for release 2.2, for lack of time after the two killed runs. Until it passes, release 2.2 is signed off by the recording runs alone.
+* ``make -k -j2 release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of ``f465f09`` was started late, after the
+  two killed runs. Under the release bars ``query_tile``, ``query_tile_1200`` and ``query_tile_k16`` ended with
+  SIGNOFF PASS (29 checks each) and ``alfalfa_knn_k16`` too (32 checks, its figures within the record), but the
+  runs of ``alfalfa_knn`` and ``alfalfa_knn_1200`` and the own checks had not ended when the session stopped.
+  Until the whole run passes, release 2.2 is signed off by the recording runs.
