@@ -122,7 +122,7 @@ def run_pass(config, query_beats, cand_beats):
 
 STATUS_ABORTED = 1 << 3
 STATUS_BUS_ERROR = 1 << 4
-METAL_REV = 1
+METAL_REV = 2
 
 
 def legal_access(address, size):
@@ -404,7 +404,7 @@ def self_test():
     assert status.transfer(0x14, 1, False) == "ERROR" and status.sticky() == STATUS_BUS_ERROR
     assert status.transfer(0x14, 2, True, STATUS_ABORTED) == "OKAY" and status.sticky() == STATUS_BUS_ERROR
     assert status.transfer(0x01C, 2, True) == "ERROR" and status.transfer(0x14, 2, True, 0x10) == "OKAY"
-    assert status.sticky() == 0 and status.param() >> 24 == 1
+    assert status.sticky() == 0 and status.param() >> 24 == 2
     status.transfer(0x002, 2, False)
     status.hreset()
     assert status.sticky() == 0

@@ -52,7 +52,7 @@ module knn_ahb_regs
   localparam logic [K_W-1:0] K_MAX = K_W'(K);
   localparam logic [PASS_LEN_W-1:0] PASS_LEN_MAX = PASS_LEN_W'(65536);
   localparam logic [PASS_LEN_W-1:0] PASS_LEN_RESET = PASS_LEN_W'(4096);
-  localparam logic [7:0] METAL_REV = 8'd1;
+  localparam logic [7:0] METAL_REV = 8'd2;
 
   logic access;
   logic legal;

@@ -69,3 +69,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rev_reads_0.patch"
 fails = "bench"
+
+# PARAM.REV reads 1, as in releases 1.3 to 2.1, whose STATUS fields differ from this release's
+[[fault]]
+patch = "tests/faults/rev_reads_1.patch"
+fails = "bench"

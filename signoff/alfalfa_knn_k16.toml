@@ -64,3 +64,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/rev_reads_0.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rev_reads_1.patch"
+fails = "bench"

@@ -895,9 +895,10 @@ module alfalfa_knn_tb;
     return size == 3'd2 && addr[1:0] == 2'b00 && addr <= ADDR_PARAM;
   endfunction
 
-  // REV = 1 from release 1.3
+  // the function revision of the register interface (interface, section Registers)
+  localparam logic [7:0] REV = 8'd2;
   function automatic logic [31:0] param_value();
-    return {8'd1, 8'(TILES), 8'(LANES), 8'(K)};
+    return {REV, 8'(TILES), 8'(LANES), 8'(K)};
   endfunction
 
   function automatic void reset_registers();
@@ -1506,7 +1507,7 @@ module alfalfa_knn_tb;
 
     // REV
     reg_read(ADDR_PARAM, value);
-    if (value[31:24] !== 8'd1) fail($sformatf("PARAM.REV reads %0d, expected 1", value[31:24]));
+    if (value[31:24] !== REV) fail($sformatf("PARAM.REV reads %0d, expected %0d", value[31:24], REV));
 
     foreach (bad_addr[i]) begin
       for (int write = 0; write < 2; write++) begin
@@ -1606,6 +1607,12 @@ module alfalfa_knn_tb;
     // reset values and PARAM
     for (int n = 0; n <= 6; n++) reg_read(12'(4 * n), value);
     bus_error_read(1'b0, "the reset", value);
+
+    // PARAM after hresetn alone, low for 8 hclk cycles with clk running
+    fabric_reset(8);
+    reg_read(ADDR_PARAM, value);
+    if (value !== param_value())
+      fail($sformatf("PARAM reads 0x%08h after hresetn, expected 0x%08h (REV %0d)", value, param_value(), REV));
 
     // patterns and read after write
     for (int n = 0; n < 8; n++) begin
