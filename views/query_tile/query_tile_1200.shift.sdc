@@ -5,7 +5,7 @@
 # source: constraints/query_tile.shift.sdc
 # database: build/query_tile/7_final.odb, parasitics build/query_tile/views/query_tile.spef
 # corners: ss and ff, both loaded to choose the reference pins
-# commit: 1c805b92f4a09819d087882f982ced0676465896, the newest to change rtl, constraints, flow, tools or the Makefile
+# commit: cc05397334cc3a05957b6bd62d6fdbaf352221c7, the newest to change rtl, constraints, flow, tools or the Makefile
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
