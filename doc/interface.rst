@@ -301,7 +301,7 @@ the block then sends to the ``clk`` domain. The ``MODE`` bit of the committing w
      - ``PARAM``
      - 7:0 ``K``, 15:8 lanes, 23:16 tiles, 31:24 ``REV``
      - RO
-     - 20, 32, 16, 1
+     - 20, 32, 16, 2
      - build parameters and the function revision
 
 Unlisted bits read 0 and ignore writes. The clamps of ``K`` and ``PASS_LEN`` act on the field bits alone
@@ -360,10 +360,27 @@ abort or a pass end is counted at the third or fourth ``hclk`` edge after it, an
 
 ``PARAM.REV`` is the function revision of the block's register interface, which software reads to know
 what the registers do. It changes whenever a release changes what software sees, in metal or in a new mask
-set, and it stays when a release only lays the same function out again. So it reads 1 from release 1.3, which
-added ``BUS_ERROR`` in metal alone, and also in release 1.4, the full mask set that carries 1.3's function in
-new base layers. It reads 0 in releases up to 1.2, which have no ``BUS_ERROR`` (bit 4 of ``STATUS`` reads 0
-there). Software that needs to tell mask sets apart reads the chip's own identification, not ``REV``.
+set, and it stays when a release only lays the same function out again. The releases read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REV``
+     - releases
+     - what software sees
+   * - 0
+     - up to 1.2
+     - no ``BUS_ERROR`` (bit 4 of ``STATUS`` reads 0)
+   * - 1
+     - 1.3 to 2.1
+     - ``BUS_ERROR``, added in metal alone in 1.3; ``MAIN_RESET`` resets to 0
+   * - 2
+     - from 2.2
+     - ``STATUS`` and the send after ``rst_n`` as this document gives them: ``MAIN_RESET`` resets to 1,
+       ``ABORTED`` and ``PASSES`` follow the rules above, and the first set after ``rst_n`` is the last committed
+
+Both variants read the same ``REV``. Software that needs to tell mask sets apart reads the chip's own
+identification, not ``REV``.
 
 Accesses
 ~~~~~~~~
@@ -392,15 +409,16 @@ writes, the committed set that every commit copies into at once, and a holding r
 the ``clk`` domain. The holding register is loaded from the committed set only when no handshake is in flight, and
 it is never reset, so it is stable for the whole handshake.
 
-* A commit with no handshake in flight is sent at the next ``hclk`` edge.
+* A commit with no handshake in flight, made once the send that follows a reset has started, is sent at the next
+  ``hclk`` edge. A commit before that goes with that send (section Resets).
 * A commit during a handshake is kept in the committed set. A handshake ends when the ``hclk`` side sees the
   acknowledge fall, at most 4 ``hclk`` cycles plus 4 ``clk`` cycles after ``PENDING`` falls, and the newest
   committed set is sent at the next ``hclk`` edge. Several commits during one handshake send only the last.
 * A commit during a pass changes nothing in that pass. The next pass uses it if it has arrived.
 * Writes without a commit never reach the ``clk`` domain, so a pass never sees half of a change.
 
-Each bound below counts from the edge that ends the committing write's data phase, with the ``clk`` domain out of
-reset.
+Each bound below counts from the edge that ends the committing write's data phase, for a commit made once the send
+that follows a reset has started.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +432,6 @@ reset.
    * - during a handshake
      - 8 ``hclk`` cycles plus 12 ``clk`` cycles
      - 11 ``hclk`` cycles plus 12 ``clk`` cycles
-
-A commit while the ``clk`` domain is in reset is sent after the reset (section Resets).
 
 Resets
 ------
@@ -458,9 +474,10 @@ must meet the port budget above.
   passes use the configuration that the ``clk`` domain already holds until the reset values have arrived.
 * ``hresetn`` cancels a send in flight. The ``clk`` side may still take it, with the set it carried, when its
   synchronizer had already seen the request.
-* The reset values are sent at the second or third ``hclk`` edge after the first edge that samples ``hresetn``
-  high, once the ``hclk`` side has seen the ``clk`` domain out of reset. With the ``clk`` domain running they
-  arrive within 3 ``hclk`` cycles plus 4 ``clk`` cycles of that edge.
+* The reset values, or the last set committed before the send starts, are sent at the second or third ``hclk``
+  edge after the first edge that samples ``hresetn`` high, once the ``hclk`` side has seen the ``clk`` domain out
+  of reset. With the ``clk`` domain running they arrive within 3 ``hclk`` cycles plus 4 ``clk`` cycles of that
+  edge.
 
 Both together: every register returns to its reset value. The block is ready once both have been released and
 the reset configuration has arrived.
