@@ -355,7 +355,8 @@ Registers, Configuration commit and Resets) and lays the top out again with it. 
 order, keep-out, escape, bumps and both abstracts are release 2.0's, so the block keeps its place in the cluster.
 What changes for the cluster: the top's netlist, GDS, SPEF, timing views and constraints (new placement and
 tree; the same budgets), and the top's figures below. ``STATUS.MAIN_RESET`` now resets to 1 and reads 1 after
-``hresetn`` until its synchronizer has seen the ``clk`` domain. The other figures of this page, the insertion
+``hresetn`` until its synchronizer has seen the ``clk`` domain, and ``PARAM.REV`` reads 2 (1 in releases 1.3 to
+2.1), so that software can tell which ``STATUS`` it reads. The other figures of this page, the insertion
 delays (H1) among them, are release 2.0's, whose tile 2.2 keeps.
 
 .. list-table::

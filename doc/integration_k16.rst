@@ -150,11 +150,11 @@ The register map is release 2.0's. Two registers show the depth.
      - reset 20, and 21 to 31 store 20
    * - 0x018
      - ``PARAM``
-     - 0x0110_2010: ``K`` = 16, 32 lanes, 16 tiles, ``REV`` = 1
-     - 0x0110_2014: ``K`` = 20
+     - 0x0210_2010: ``K`` = 16, 32 lanes, 16 tiles, ``REV`` = 2
+     - 0x0210_2014: ``K`` = 20
 
 The clamp acts on the field bits ``hwdata[4:0]`` alone, as in release 2.0, so a write of 0x20 stores 1 and a
-write of 0x31 stores 16. ``PARAM.REV`` reads 1 in both variants, because the registers behave as the
+write of 0x31 stores 16. ``PARAM.REV`` reads the same in both variants (2 from release 2.2), because the registers behave as the
 Alfalfa-KNN interface document specifies for any ``K``. Software tells the variants apart by ``PARAM.K``.
 
 Lists and pass length
