@@ -820,3 +820,35 @@ each run decided.
      -
      - 0
      - top 2,105.5 (K = 20), 2,030.0 (derivative)
+   * - release 2.2 tops with ``PARAM.REV`` 2, both variants (`Register block repair of release 2.2`, section PARAM.REV and the release run)
+     - ``make -j 2 all THREADS=7`` on ``cc05397`` (both tops, their views and the derivative's), 1 min 51 s
+     - final, floorplan checks passed; tiles unchanged
+     - K = 20 +83.6 (833 ps), derivative +126.3
+     - 0
+     - K = 20 +18.0, derivative +18.3
+     - 0
+     - 0
+     - K = 20 2,101.5 (65.8%), derivative 2,068.2 (64.7%)
+   * - release 2.2 record of the three tops
+     - ``make signoff-alfalfa_knn``, ``make VARIANT=k16 signoff-alfalfa_knn`` (side by side) and ``make
+       signoff-alfalfa_knn_1200`` with ``SIGNOFF_FLAGS="--record --only
+       bench,size,placement,routing,power,slack,constrained,exceptions,goals"`` on ``60ba3e2``
+     - SIGNOFF PARTIAL (9 checks passed each, record written), 12 min 9 s, 9 min 33 s and 7 min 49 s
+     - top +140.8 (938 ps), +85.8 (833 ps), derivative +126.6
+     - 0
+     - top +17.4, derivative +17.9
+     -
+     -
+     - top 2,101.5 (K = 20), 2,068.2 (derivative)
+   * - release 2.2 release run (`Register block repair of release 2.2`, section PARAM.REV and the release run)
+     - ``make -k -j2 release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of ``3749fbd``, 128 min 38 s; then
+       ``make signoff-alfalfa_knn SIGNOFF_FLAGS=--release`` and ``make checks`` alone in the same build, 57 min 3 s
+     - SIGNOFF PASS under the release bars at all six (tiles 29 checks, ``alfalfa_knn`` and ``alfalfa_knn_k16``
+       32, ``alfalfa_knn_1200`` 31), every own check passed; the first ``alfalfa_knn`` run killed out of memory
+       during its faults check
+     - top +140.8 (938 ps), +85.8 (833 ps), derivative +126.6; flat +124.2, +19.2, +20.6
+     - 0
+     - top +17.4, derivative +17.9; flat +12.0, +13.6
+     -
+     - 0
+     - top 2,101.5 (K = 20), 2,068.2 (derivative)

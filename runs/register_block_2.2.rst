@@ -176,4 +176,78 @@ What failed on the way, or was not done:
   two killed runs. Under the release bars ``query_tile``, ``query_tile_1200`` and ``query_tile_k16`` ended with
   SIGNOFF PASS (29 checks each) and ``alfalfa_knn_k16`` too (32 checks, its figures within the record), but the
   runs of ``alfalfa_knn`` and ``alfalfa_knn_1200`` and the own checks had not ended when the session stopped.
-  Until the whole run passes, release 2.2 is signed off by the recording runs.
+  That commit also left ``PARAM.REV`` at 1; release 2.2 is the later commit ``3749fbd`` (section PARAM.REV and
+  the release run).
+
+PARAM.REV and the release run
+-----------------------------
+
+``f465f09`` left ``PARAM.REV`` at 1, although software sees ``STATUS`` change (``MAIN_RESET`` resets to 1, and
+``ABORTED``, ``PASSES`` and the send after ``rst_n`` follow new rules). The interface's rule counts such a change,
+so ``cc05397`` sets the revision constant of the register slave to 2 in both variants and the model's to 2.
+
+*Test.* The bench reads ``PARAM`` after ``hresetn`` alone (low for 8 ``hclk`` cycles, ``clk`` running) in the
+``ahb`` run and checks the whole word, and the bus-error run checks ``REV``; both expect 2. On the RTL with the
+constant at 1 (release 2.2's candidate), the simulator's ``test=ahb`` seed 1 from a random two-state start failed
+with 10 errors, the first "read of 0x018 gives 01102014, expected 02102014"; with 2 it passes. A new fault,
+``rev_reads_1`` (``REV`` 1, as in releases 1.3 to 2.1), joins ``rev_reads_0`` in the top's and the derivative's
+sign-off, where the bench must catch it.
+
+*Layout.* The change is one constant, so the two tops were laid out again by the same flow rather than by a metal
+ECO on ``f465f09``'s database: ``make -j 2 all THREADS=7`` on ``cc05397`` (1 min 51 s). The tiles did not change,
+and the K = 20 tile again equals the eight tile digests of ``eco/release_2.0.sha256``. The views were written
+again (``60ba3e2``); both abstracts are unchanged but for their headers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - ``f465f09``
+     - ``3749fbd`` (release 2.2)
+   * - K = 20, setup at 938 and 833 ps, hold at FF
+     - +125.5 ps, +70.5 ps, +18.2 ps
+     - +140.8 ps, +85.8 ps, +17.4 ps
+   * - K = 20, power at 938 and 833 ps
+     - 61.87 mW, 69.44 mW
+     - 61.75 mW, 69.31 mW
+   * - K = 20, synthesized cells, cell area, wire length
+     - 7,456, 2,105.5 um2, 286,294 um
+     - 7,469, 2,101.5 um2, 285,757 um
+   * - derivative, setup, hold, power
+     - +122.5 ps, +16.7 ps, 59.08 mW
+     - +126.6 ps, +17.9 ps, 58.97 mW
+   * - derivative, synthesized cells, cell area
+     - 7,400, 2,030.0 um2
+     - 7,475, 2,068.2 um2
+
+The derivative's synthesis took a different structure for the ``list_ready`` input's fan-out to the list output
+registers (its worst path at synthesis -38.0 ps against +25.1 ps for ``f465f09``), with 75 more cells; placement
+repair buffers that fan-out, and the top's cell area rose 1.9%. The K = 20 top's synthesis changed by 13 cells.
+
+*Record.* The three tops' recorded figures were renewed on ``60ba3e2`` by sign-off runs limited to the checks
+that give them (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions,goals``), each
+SIGNOFF PARTIAL with all nine passing; the tiles' figures stand. ``3749fbd`` commits the record and both layout
+pictures.
+
+*Release run.* ``make -k -j2 release THREADS=8 AK_SIGNOFF_JOBS=8`` on a fresh clone of ``3749fbd`` beside the
+locked copy, with an empty build folder and HOME, ran 128 min 38 s. ``query_tile``, ``query_tile_1200`` and
+``query_tile_k16`` ended with SIGNOFF PASS (29 checks each), ``alfalfa_knn_k16`` with 32 and
+``alfalfa_knn_1200`` with 31, all under the release bars with the record compared, and the own checks of the
+1,200 MHz grade and of the derivative passed. The run of ``alfalfa_knn`` was killed by the kernel's
+out-of-memory killer (its sign-off process at 8.0 GB) during the faults check, after every check it had reported
+had passed, with the derivative's top run beside it; so the 1,066 MHz grade's own checks, which wait for it, did
+not run. In the same clone and build, ``make signoff-alfalfa_knn SIGNOFF_FLAGS=--release THREADS=8
+AK_SIGNOFF_JOBS=8`` and then ``make checks THREADS=8`` ran alone, with nothing rebuilt, in 57 min 3 s: SIGNOFF
+PASS with 32 checks (five faults, ``rev_reads_1`` among them, and the record included), and every own check of
+the grade passed. runs/release_2.2.txt holds the verdict lines of both parts, runs/checks_2.2.txt the own checks'
+reports and ``runs/*_signoff.txt`` each configuration's checks. The layouts of the release run equal those of the
+recording runs (the final DEFs of both tops have the same SHA-256), and ``eco/release_2.2.sha256`` holds the
+twelve digests of the K = 20 layouts in the release run's build.
+
+Against ``f465f09``'s top, the release run's own checks read at 938 ps: flat setup +124.2 ps (+107.5), stall
++303.9 ps (+242.1), worst-case skew 75.5 ps (79.3), spread of mean arrivals 22.4 ps (24.5), chain neighbors
+7.8 ps (3.9), tile clock pins 12.6 ps (7.8), least spine-to-tile spare +57.6 ps (+48.6), top SLVT share 18.0%
+(17.3%), top's own power 7.17 mW (7.29); at 833 ps the stall path reads +198.9 ps (+137.1). The derivative's:
+worst-case skew 68.5 ps (73.8), ``clk``-input reference -5.0 ps (-7.9) against the -14 ps pad, top's own power
+7.03 mW (7.14).
+
