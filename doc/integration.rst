@@ -366,25 +366,25 @@ delays (H1) among them, are release 2.0's, whose tile 2.2 keeps.
      - release 2.2
      - release 2.0
    * - top setup, 938 and 833 ps
-     - +125.5 ps, +70.5 ps
+     - +140.8 ps, +85.8 ps
      - +147.6 ps, +92.6 ps
    * - top hold at FF
-     - +18.2 ps
+     - +17.4 ps
      - +16.3 ps
    * - flat setup and hold, 938 ps
-     - +107.5 ps, +12.0 ps
+     - +124.2 ps, +12.0 ps
      - +124.2 ps, +12.0 ps
    * - worst-case skew, mean arrivals spread
-     - 79.3 ps, 24.5 ps
+     - 75.5 ps, 22.4 ps
      - 73.9 ps, 20.2 ps
    * - power at the workload, 938 and 833 ps
-     - 61.87 mW, 69.44 mW
+     - 61.75 mW, 69.31 mW
      - 62.16 mW, 69.77 mW
    * - static IR drop of the top, 938 and 833 ps
      - 0.621%, 0.697%
      - 0.631%, 0.709%
 
-The figures come from the release 2.2 recording runs (README, Release 2.2).
+The figures come from release 2.2's release run (README, Release 2.2).
 
 Release 2.0
 -----------

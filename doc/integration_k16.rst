@@ -14,10 +14,10 @@ what the cluster must time, is as the Alfalfa-KNN integration notes give it for 
 Figures that follow a layout run carry a label (D1 for the derivative's package, D2 and D3 for its sign-off),
 and Runs behind the figures at the end says which run each label stands for. Release 2.2 repairs the register
 block and lays the derivative's top out again. Its tile, outline, pins and abstracts stay, and so do the figures
-labelled here, but for the top's: setup +122.5 ps (release 2.1: +121.1 ps), hold +16.7 ps (+17.2 ps), power at
-the workload 59.08 mW (59.07 mW), worst-case skew 73.8 ps (74.7 ps), flat setup and hold +20.6 and +13.6 ps (the
-same), static IR drop of the top 0.706% (0.703%), from release 2.2's recording run. The top's ``clk``-input hold
-pad is -14 ps, against which the new layout reads its flat reference at -7.9 ps.
+labelled here, but for the top's: setup +126.6 ps (release 2.1: +121.1 ps), hold +17.9 ps (+17.2 ps), power at
+the workload 58.97 mW (59.07 mW), worst-case skew 68.5 ps (74.7 ps), flat setup and hold +20.6 and +13.6 ps (the
+same), static IR drop of the top 0.703% (the same), from release 2.2's release run. The top's ``clk``-input hold
+pad is -14 ps, against which the new layout reads its flat reference at -5.0 ps. ``PARAM`` reads 0x0210_2010.
 
 Hand-off package
 ----------------

@@ -784,7 +784,8 @@ release 1.2 layout in metal alone. The RTL of 1.2 stays in rtl/, and the change 
 applies to a copy, so that the 1.2 layout is still rebuilt from its own sources and serves as the base. The
 base must equal what release 1.2 built: make holds the rebuilt final DEF, GDS and netlist of the top, the
 tile's views and both chain files to their 1.2 digests (eco/rev1_base.sha256, written with sha256sum from
-the release 1.2 build) before the ECO stage may run.
+the release 1.2 build) before the ECO stage may run. Release 1.3 (commit ``4f8e832``) runs these files; eco/rev1/
+keeps them as they stood there.
 
 The RTL change is one register and two read bits in ``knn_ahb_regs``. With ``reset`` the slave's
 synchronous reset, ``error_first`` the first cycle of an ERROR response and ``write_status`` a legal write
