@@ -852,3 +852,12 @@ each run decided.
      -
      - 0
      - top 2,101.5 (K = 20), 2,068.2 (derivative)
+   * - CI of release 2.2
+     - ``.ci/run`` on a clean clone of ``3749fbd``, empty HOME, alone on the machine
+     - ci: 5 passed, 0 failed, 21 min 30 s
+     -
+     -
+     -
+     -
+     -
+     -
